@@ -14,6 +14,16 @@ source $constraints/ports.sdc
 
 source $constraints/crossings.sdc
 
+# Functional inputs against scan_clk
+# With test_mode free, scan_clk also reaches the flops behind the sample and bin
+# inputs. It clocks them only in shift mode, where scan_en holds every scan flop on
+# its scan input, so no path from these inputs to scan_clk exists in any mode. The
+# core_clk to scan_clk bound above would otherwise fail on the bin inputs, which
+# count from core_clk's mean arrival, and stop hold repair on the same flops.
+
+# Remove paths from the sample and bin inputs to scan_clk
+set_false_path -from [get_ports {fe_* bin_*}] -to [get_clocks scan_clk]
+
 # Register domain in both modes
 # With its mux free, the register domain sees reg_clk and scan_clk at once. The mux
 # holds one of them for the whole of a mode, so no path runs between the two.

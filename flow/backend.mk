@@ -66,7 +66,8 @@ $(FLOW_BUILD)/final.png: $(RESULTS)/6_final.odb flow/image.tcl flow/image_view.t
 # Insertion delay and skew of the routed trees at every corner
 clock-report: $(FLOW_BUILD)/clock_report.rst
 $(FLOW_BUILD)/clock_report.rst: $(RESULTS)/6_final.odb flow/clock_report.tcl scripts/clock_report.sh
-	CLOCK_OUT=$(FLOW_BUILD)/clock_report scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	CLOCK_OUT=$(FLOW_BUILD)/clock_report FLOW_VIEWS=$(FLOW_BUILD)/views \
+	  scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
 # Feed points of the supply nets, for the [power] table of the sign-off configuration
 power-sources: $(RESULTS)/2_floorplan.odb

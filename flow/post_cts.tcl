@@ -38,13 +38,15 @@ proc clock_leaves {net} {
 }
 
 # Give each SRAM clock pin a leaf buffer of its own
-# pre_cts.tcl took these pins off the domain nets. The nearest upright leaf
-# buffer of the domain's tree is copied beside itself, fed from the same net,
-# and drives the pin alone, so the SRAM is clocked at the registers' depth and
-# the wire to it loads no other branch. Hung on a leaf net directly, the
-# farthest pin took 1.1 mm of wire and came 0.3 ns late, and with the copy
-# beside the pin that wire slowed the branch above by 0.3 ns.
+# pre_cts.tcl took these pins off the domain nets. A clkbuf_16 beside the
+# nearest upright leaf buffer of the domain's tree, fed from the same net,
+# drives the pin alone, so the SRAM is clocked at the registers' depth and the
+# wire to it loads no other branch. Hung on a leaf net directly, the farthest pin
+# took 1.1 mm of wire and came 0.3 ns late, and with the copy beside the pin that
+# wire slowed the branch above by 0.3 ns. A copy of the leaf's own size drove
+# those wires with up to 265 ps of slew at the typical corner (limit 150).
 set dbu [$block getDbUnitsPerMicron]
+set sram_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set count 0
 dict for {net_name pins} $::sram_clock_nets {
   set leaves [clock_leaves [$block findNet $net_name]]
@@ -71,7 +73,7 @@ dict for {net_name pins} $::sram_clock_nets {
 
     # Copy the leaf buffer beside itself for the pin
     lassign [$best getLocation] x y
-    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$count]
+    set buffer [odb::dbInst_create $block $sram_clock_master sram_clock_buffer_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block sram_clock_$count]
@@ -155,7 +157,7 @@ proc tree_below {pin} {
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $load]
       set master [get_property $cell ref_name]
-      if {[regexp {__(clkbuf|clkinv|buf|inv)_\d+$} $master]} {
+      if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} $master]} {
         lappend front {*}[get_pins -of_objects $cell -filter "direction==output"]
       } elseif {[string match *sdlclkp* $master]} {
         lappend gates $load
@@ -223,6 +225,81 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
     }
   }
 }
+
+# Delay the register domain's tree to the mean of scan_clk
+# In shift mode scan_clk clocks every chained flop, and the register port's
+# delays count from scan_clk's mean arrival over all of them. The register
+# domain's tree is shallow (170 flops), so its registers came 1.5 ns before that
+# mean at the slow corner: past the port-skew limit, and reg_rdata failed output
+# hold in shift. Delay buffers at the register mux's output bring the domain's
+# mean to within 0.3 ns before the mean of all registers under scan_clk. In
+# functional mode reg_clk only gains insertion, which its port delays follow.
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set mux_output [get_pins u_reg_clk_mux/u_cell/X]
+lassign [[$block findInst u_reg_clk_mux/u_cell] getLocation] x y
+set delays 0
+while {1} {
+  set all {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e20 && $arrival < 1e20} {
+      lappend all $arrival
+    }
+  }
+  set register_mean [mean [lindex [tree_below $mux_output] 0]]
+  set offset [expr {$register_mean - [mean $all]}]
+  puts [format "post_cts: register domain %+.3f ns from the mean of %d registers under scan_clk, after %d delay buffers" \
+    $offset [llength $all] $delays]
+  if {$offset > -0.3 || $delays >= 8} {
+    break
+  }
+  set net [get_nets -of_objects $mux_output]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net [get_full_name $net] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name reg_clock_delay_$delays -net_name reg_clock_delay_$delays
+  incr delays
+  estimate_parasitics -placement
+}
+unset_case_analysis [get_ports test_mode]
+detailed_placement
+
+# Upsize clock buffers whose sinks see a slow edge
+# Sign-off limits clock-pin slew to 150 ps at the typical corner, about 250 ps
+# at the slow one. Placement parasitics read low against the routed wires, so a
+# driver whose sinks see more than 200 ps at the slow corner takes the next size.
+estimate_parasitics -placement
+set sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+for {set round 0} {$round < 3} {incr round} {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > 0.200} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr upsized
+    }
+  }
+  puts "post_cts: round $round upsized $upsized clock buffers for slew"
+  if {!$upsized} {
+    break
+  }
+  estimate_parasitics -placement
+}
 detailed_placement
 
 # Read the constraints again with the tree built
@@ -230,6 +307,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Repair capacitance with a margin
+# The SRAM outputs may load 27.56 fF, and routed wires came in above the
+# placement estimate (29.9 fF on a ring bank's read data).
+repair_design -cap_margin 25
 
 # Repair setup and hold at both corners
 repair_timing_helper

@@ -4,6 +4,16 @@
 # Without the margin, detailed routing leaves nets just over the limit, and each
 # later repair costs another detailed route.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# Repair slew and capacitance again with the diodes in
+# The diodes come after the stage's last repair and load their nets. As in the
+# stage's own repair, parasitics are estimated from the global routes first, and
+# the moved cells and changed nets are routed again incrementally.
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 source $::env(FLOW_DIR)/supplies.tcl

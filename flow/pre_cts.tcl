@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Upsize the clock gates and clock muxes
 # The wrappers instantiate the smallest cells. Each drives the root of a tree
-# that can sit far from it, and at the slow corner a sdlclkp_1 took 1.4 ns.
+# that can sit far from it, and at the slow corner an sdlclkp_1 took 1.4 ns.
 set stronger {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_8}
 set clock_cells {}
 foreach inst [$block getInsts] {
@@ -81,3 +81,26 @@ dict for {net pins} $::sram_clock_nets {
 # Each controller sits beside its pin, so the port drives its few cells
 # directly, and a tree there only puts two buffers ahead of the gate.
 set_cts_config -skip_nets {core_clk smp_clk reg_clk}
+
+# Buffer the clock of each controller's own flops
+# Sign-off wants a buffer between a clock port and its registers. The gate stays
+# on the port net, so the domain's insertion delay does not change.
+foreach pin_name {core_clk smp_clk} {
+  set net [[$block findBTerm $pin_name] getNet]
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match *clkp* $master]} {
+      lappend flops "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $flops]} {
+    continue
+  }
+  set location [[$block findInst [file dirname [lindex $flops 0]]] getLocation]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [$net getName] -load_pins [get_pins $flops] \
+    -location [lmap coordinate $location {expr {double($coordinate) / $dbu}}] \
+    -buffer_name ${pin_name}_controller_buffer -net_name ${pin_name}_controller
+  puts "pre_cts: [llength $flops] flops of the $pin_name controller behind a clock buffer"
+}
+detailed_placement

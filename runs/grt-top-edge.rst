@@ -72,14 +72,21 @@ or read address net of the two stores::
    bbox = (1587.0000, 2007.9000) - (1593.9000, 2014.8000) on Layer -
 
 Every one lies in the routing row from 2,007.9 to 2,014.8 um, which holds the
-lower store's top edge (2,008.78 um, 0.88 um above the 6.9 um grid). That edge
-carries the read data pins, which are 1.06 um tall (2,007.72 to 2,008.78 um), so
-each pin straddles the grid line and the router gives it to the row inside the
-macro. The tops were set 0.88 um above the grid for the macro's outline, not
-for its pins. With a top edge 1.06 to 1.48 um above the grid, the read data pins
-of both stores (the lower store's top edge and the upper store's bottom edge,
-4.36 um further round the grid) and the upper store's write data pins would each
-lie inside one routing row. This was reasoned from the geometry and not run.
+lower store's top edge (2,008.78 um, 0.88 um above the 6.9 um grid) and its read
+data pins (met4, 1.06 um tall, 2,007.72 to 2,008.78 um). The pins straddle the
+grid line, so a run lifted both stores by 0.42 um, which puts the edge 1.30 um
+above the grid and each pin inside the row. The same net still overflowed, in the
+same row (``align_test.rpt``)::
+
+   Total          1936522        267555           13.82%             1 /  1 /  2
+   srcs: net:u_pilot_estimator/store1_data\[10\]
+   comment: capacity:0 usage:1 overflow:1
+
+The straddling pins are therefore not the cause, and the cause is not yet known.
+The net runs straight up 44 um from ``dout1[10]`` to its capture register, yet the
+router takes it along the row for 40 to 320 um first, so something in that row
+leaves it no vertical capacity. Detailed routing later routed it without a
+violation (see the first full pass).
 
 To reach detailed routing in this pass, ``build/backend_r3`` wrapped
 ``global_route`` and ``repair_antennas`` with ``-allow_congestion`` in an
@@ -91,6 +98,28 @@ repaired (1,077 diodes and 206 jumpers over five rounds)::
 
 The committed flow has no such wrapper: on this placement it stops at global
 routing, as it should.
+
+The flow's own placement at 4be33a2 (``build/backend_r4``, columns 41.4 um below
+the core top from ``flow/floorplan.tcl``) routed globally without overflow::
+
+   Total          1901787        264654           13.92%             0 /  0 /  0
+
+Its repair at global routing, run with slew and capacitance margins of 30 and
+20%, took 902 s and left overflow in the incremental route that followed
+(``GRT-0115``). The margins were dropped again, and without them the
+incremental route after repair still left three overflowing cells, two of them
+with capacity 0 in the routing row that holds the lower store's top edge::
+
+   srcs: net:u_pilot_estimator/u_rotate/g_iteration\[0\].y_in\[20\]
+   comment: capacity:0 usage:1 overflow:1
+   bbox = (1338.6000, 1973.4000) - (1345.5000, 1980.3000) on Layer -
+
+Without the experiment hook the flow's incremental route stops there with
+``GRT-0232``, so ``make signoff`` on this placement stops at global routing too.
+The row is the one that the macro enters by 0.8 um. Moving the stores so that
+their read data edge lies on a routing cell boundary, or letting the incremental
+routes finish with a few overflowing cells for detailed routing to clear, are the
+two ways left to try.
 
 Settings that stand: ``flow/global_route.tcl`` with met1 0.45, met2 0.2, met3
 and met4 0.1.

@@ -7,8 +7,11 @@ corner (ss, 1.60 V, 100 C) and hold the worst at the fast corner (ff, 1.95 V,
 -40 C), both with ideal clocks and placement parasitics, read by
 ``flow/timing.tcl`` with ``constraints/flow.sdc``. The SRAM timing rests on the
 kit's typical view with a 10% derate, so every figure that involves an SRAM is an
-estimate. No run has reached global routing, so overflow and DRC counts do not
-exist yet. Cell area is the synthesized area without macros.
+estimate. Cell area is the synthesized area without macros. From the clock tree
+on, clocks are propagated and the parasitics are the stage's own: placement after
+the tree, global routes after global routing, and sign-off's extraction for a
+routed run, where setup and hold are sign-off's worst in the func mode (setup at
+ss, hold at any corner). DRC is the router's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +106,30 @@ exist yet. Cell area is the synthesized area without macros.
      - not routed
      - 392,035
      - placement-taps2
+   * - First back end pass, build/backend_r3, clock tree
+     - clock tree
+     - -0.136
+     - -4.692
+     - -0.115
+     - not routed
+     - not routed
+     - 392,141
+     - first-full-pass
+   * - First back end pass, build/backend_r3, global routes
+     - global routing
+     - -0.001
+     - -0.001
+     - -0.112
+     - 2
+     - not routed
+     - 392,141
+     - grt-top-edge
+   * - First back end pass, build/backend_r3, routed
+     - GDS
+     - +0.489
+     - 0.000
+     - -0.121
+     - 2
+     - 0
+     - 392,141
+     - first-full-pass

@@ -40,16 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched after synthesis, so the synthesized netlist leaves scan_in unread and scan_out low."
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "The scan inputs drive nothing until the chains are stitched."
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "The scan outputs are tied low until the chains are stitched, so that the ports stand in the RTL and the abstract alike."
-
 # Supplies
 # The flow puts supply pins at both ends of every met5 strap on the west and east
 # edges, and the grid is fed at those pins alone, so no other sources are given.
@@ -93,6 +83,17 @@ scheme = "synchroniser"
 from = ["u_reg_port*_req", "u_smp_bridge*ack", "u_core_bridge*ack"]
 gated_by = ["scan_en"]
 reason = "Four-phase request and acknowledge of the register bridges, each through a two-flop sync_bit. Synthesis names the request flops after the far_req array or after the ports that they drive."
+
+# Chain ends
+# In func and capture the last flop of each chain is a functional register, and
+# scan_out follows it in that register's clock. The tester reads scan_out only in
+# shift, when the chains run on scan_clk, so these paths carry nothing across.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func", "capture"]
+reason = "scan_out is read only in shift mode, when every chain runs on scan_clk; in func and capture the tester ignores it, and the next shift unloads the captured values on scan_clk."
 
 # Held data
 [[crossing]]
