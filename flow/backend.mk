@@ -12,7 +12,7 @@ BACKEND_ORFS = $(ORFS) NUM_CORES=$(BACKEND_CORES) FLOW_SDC=$(abspath $(SDC)) SKI
 
 # Hash the inputs of each stage
 cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/stage_timing.tcl flow/supplies.tcl
-global_route_inputs = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
+global_route_inputs = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/overflow_check.tcl
 route_inputs = flow/route.mk
 finish_inputs = flow/klayout_tech.tcl
 
@@ -31,10 +31,14 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	$(BACKEND_ORFS) do-4_1_cts do-4_cts
 
 # Global routing, repair and antenna repair
-# The router stops on any overflow that remains after its congestion passes.
+# The routes may end with a few overflowing cells (flow/global_route.tcl); the
+# stage fails where more than 10 are left.
+GRT_OVERFLOW_LIMIT = 10
 global-route: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash | $(RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
+	tclsh flow/overflow_check.tcl $(GRT_OVERFLOW_LIMIT) $(LOGS)/5_1_grt.log $(FLOW_BUILD)/reports/sky130hd/galatia_sync/base \
+	  || { rm -f $@; exit 1; }
 
 # Detailed routing and filler cells
 route: $(RESULTS)/5_route.odb

@@ -70,7 +70,7 @@ foreach {clock target} $targets {
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $load]
       set master [get_property $cell ref_name]
-      if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+|dlygate4sd\d|sdlclkp|dlclkp)_\d+$} $master]} {
+      if {[regexp {__(clkbuf|clkinv|clkinvlp|bufinv|buf|inv|clkdlybuf4s\d+|dlygate4sd\d|sdlclkp|dlclkp)_\d+$} $master]} {
         lappend front {*}[get_pins -of_objects $cell -filter "direction==output"]
       } elseif {[get_property $load is_register_clock]} {
         lappend sinks $load

@@ -3,14 +3,19 @@
 # Repair with a 30% margin on the ratio
 # Without the margin, detailed routing leaves nets just over the limit, and each
 # later repair costs another detailed route.
+# The repair routes the diodes' nets again, and like the stage's other routes
+# it may leave the few overflowing cells that flow/global_route.tcl allows.
+grt::set_allow_congestion 1
 repair_antennas -iterations 5 -ratio_margin 30
 
 # Repair slew and capacitance again with the diodes in
 # The diodes come after the stage's last repair and load their nets. As in the
 # stage's own repair, parasitics are estimated from the global routes first, and
-# the moved cells and changed nets are routed again incrementally.
+# the moved cells and changed nets are routed again incrementally. A 10% margin
+# on capacitance covers the extracted wires, which came in up to 1.5% over the
+# global routes' estimate on a hold buffer.
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt

@@ -106,3 +106,69 @@ die width, from the ring column to the FIFO's write half, and its west branches
 come 0.65 ns after its east ones. The typical and fast corners meet every target.
 Tried and dropped: ``-balance_levels`` (no change), trim buffers beside the net's
 driver rather than the gate (a clkbuf_2 then drove the long wire, +1.0 ns).
+
+Trees on the placement of 4be33a2
+---------------------------------
+
+The placement of commit 4be33a2 (the RTL of this pass) was rebuilt in
+``build/flow`` and the tree stage run on it in experiment folders, 4 or 8
+threads each, with ``flow/cts.mk`` and ``flow/post_cts.tcl`` as they stood at
+each step. Figures are from ``scripts/clock_report.sh`` on ``4_1_cts.odb`` with
+placement parasitics, at the slow corner unless named.
+
+The sign-off run of the first full pass had shown three more faults of the
+trees: the register domain's registers came 1.5 ns before scan_clk's mean in
+shift mode (port skew and output hold of ``reg_rdata``), the SRAM clock pins
+hung on 0.6 to 1.1 mm wires saw up to 265 ps of slew at the typical corner
+(limit 150), and some leaves saw more than 150 ps too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - core_clk insertion / skew (ns)
+     - smp_clk insertion / skew (ns)
+   * - first
+     - as committed, SRAM copies as clkbuf_16; the register-domain step measured
+       its arrivals with the selects' input delays mixed in and added 8 delay
+       buffers (7 ns); rerun
+     - 3.524 / 0.633
+     - 4.035 / 0.514
+   * - v1
+     - each tree's first buffer moved beside its mux; register domain measured
+       with test_mode and scan_en held high: one clkdlybuf4s50_2
+     - 3.577 / 0.733
+     - 3.451 / 0.516
+   * - v2
+     - v1 with clusters of 40 sinks within 150 um
+     - 3.382 / 0.395
+     - 3.535 / 0.385
+   * - x1
+     - v2's clusters of 40 within 100 um, with clkbuf_8 repeaters beside SRAM pins
+       200 um or more from their leaf, late SRAM clocks fed one level up, leaves
+       split where their sinks see more than 0.21 ns
+     - 3.830 / 0.835
+     - 4.091 / 0.977
+   * - x2
+     - x1 with clusters of 30 within 150 um
+     - 3.897 / 1.067
+     - 4.092 / 0.900
+   * - x3
+     - x1 with clusters of 40 within 150 um; split copies beside their leaf and
+       moved SRAM buffers beside the leaf's parent, so that neither adds wire to
+       the net above
+     - 3.496 / 0.657
+     - 3.643 / 0.487
+
+v2 met both core_clk targets and came within 35 ps of smp_clk's insertion, but
+left the slews that sign-off had failed: its leaves of 40 sinks saw up to
+0.29 ns at the slow corner (about 0.19 ns at the typical one), and the SRAM pins
+0.18 to 0.19 ns at the typical corner even behind a clkbuf_16. In x1 and x2 the
+split copies sat among their sinks and the moved SRAM buffers beside their old
+leaves, so their input wires hung on the nets above and slowed whole branches:
+every register came 0.3 to 0.5 ns later. x3 keeps those wires short. Its core_clk
+skew comes from the upper pilot store's write clock, which one level up came
+0.41 ns before the mean, against 0.44 ns after it at its leaf; the final
+configuration adds clkbuf_2 pad buffers ahead of a moved SRAM buffer until its pin
+is within 0.15 ns of the mean.
