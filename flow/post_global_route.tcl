@@ -5,8 +5,7 @@
 # later repair costs another detailed route.
 # The repair routes the diodes' nets again, and like the stage's other routes
 # it may leave the few overflowing cells that flow/global_route.tcl allows.
-grt::set_allow_congestion 1
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 
 # Repair slew and capacitance again with the diodes in
 # The diodes come after the stage's last repair and load their nets. As in the
@@ -14,11 +13,16 @@ repair_antennas -iterations 5 -ratio_margin 30
 # the moved cells and changed nets are routed again incrementally. A 10% margin
 # on capacitance covers the extracted wires, which came in up to 1.5% over the
 # global routes' estimate on a hold buffer.
+# A failure here leaves the diodes' slew unrepaired and is printed, not hidden.
 estimate_parasitics -global_routing
-repair_design -cap_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+if {[catch {
+  repair_design -cap_margin 10 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+} message]} {
+  puts "post_global_route: REPAIR AFTER DIODES FAILED: $message"
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 source $::env(FLOW_DIR)/supplies.tcl

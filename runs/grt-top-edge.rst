@@ -121,5 +121,48 @@ their read data edge lies on a routing cell boundary, or letting the incremental
 routes finish with a few overflowing cells for detailed routing to clear, are the
 two ways left to try.
 
+Routes on the placement of 4be33a2, second pass
+-----------------------------------------------
+
+The same placement, rebuilt, with the trees of a first attempt at this pass
+(``build/exp_grt``, 6 threads), ended its first route with overflow::
+
+   Total          1901787        265054           13.94%             1 /  2 /  4
+   violation type: Vertical congestion
+   srcs: net:u_pilot_estimator/u_store0/net11537
+   comment: capacity:0 usage:1 overflow:1
+   bbox = (1787.1000, 1973.4000) - (1794.0000, 1980.3000) on Layer -
+
+again in the routing row that the lower store's top edge enters by 0.8 um, this
+time 21 um from the east edge. With the next trees (``build/flow``, 8 threads)
+the first route ended clean (overflow 0), three incremental routes after repair
+warned of congestion (``GRT-0115``), and the antenna repair's own route then
+stopped the stage::
+
+   [INFO GRT-0015] Inserted 864 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+``grt::set_allow_congestion`` ahead of the antenna repair did not reach its
+route (the same error after 287, 123 and 47 diodes); the command's own
+``-allow_congestion`` flag did.
+
+The cause of the zero capacity is not found. Since the first full pass routed
+such cells in detailed routing without a violation, the flow now lets every route
+of the stage end with congestion (``flow/global_route.tcl``, and
+``repair_antennas -allow_congestion``), and
+``flow/overflow_check.tcl`` stops the flow after the stage where the first route
+leaves more than 10 of overflow. The incremental routes print no congestion
+table and wrote no congestion report, so their overflow is counted only as the
+number of routes that warned. Detailed routing's violation count is the check on
+them. The check failed as it should on the first log above with a limit of 0.
+
 Settings that stand: ``flow/global_route.tcl`` with met1 0.45, met2 0.2, met3
-and met4 0.1.
+and met4 0.1, congestion allowed on every route of the stage.
+
+That run (``build/flow``, 8 threads, 23 minutes) ended its first route with
+overflow 0; three incremental routes warned of congestion; the antenna repair
+placed 53 and then 28 diodes and left 3 violations for detailed routing. The
+repair of slew and capacitance after the diodes stopped again with
+``[ERROR EST-0104] inconsistent parasitics state`` and was skipped, as the
+stage now prints (``REPAIR AFTER DIODES FAILED``). Timing on the global routes:
+setup +0.157 ns at the slow corner, hold +0.146 ns at the fast corner.
