@@ -170,6 +170,12 @@ In capture mode each OCC's mux select is held at its capture value by case analy
 since ``scan_en`` is low through both pulses. The register domain runs on scan_clk for
 the whole of test mode, so its mux never switches while ``scan_en`` moves.
 
+In shift mode scan_clk clocks every chained flop, and the register port's delays count
+from scan_clk's mean arrival over all of them. The register domain's own tree is
+shallow, so the flow delays it by clock delay cells after its mux until its mean lies
+within 0.5 ns of that mean at the slow corner. In functional mode this only adds to
+reg_clk's insertion, which its port delays follow.
+
 OCC
 ---
 

@@ -8,7 +8,7 @@
 BACKEND_CORES ?= 8
 BACKEND_ORFS = $(ORFS) NUM_CORES=$(BACKEND_CORES) FLOW_SDC=$(abspath $(SDC)) SKIP_REPORT_METRICS=1
 
-.PHONY: cts global-route route finish gds final-image clock-report power-sources signoff
+.PHONY: cts global-route route finish gds final-image clock-report sram-read power-sources signoff
 
 # Hash the inputs of each stage
 cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/stage_timing.tcl flow/supplies.tcl
@@ -73,6 +73,14 @@ $(FLOW_BUILD)/clock_report.rst: $(RESULTS)/6_final.odb flow/clock_report.tcl scr
 	CLOCK_OUT=$(FLOW_BUILD)/clock_report FLOW_VIEWS=$(FLOW_BUILD)/views \
 	  scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
+# SRAM read slack at the slow corner, an estimate on the SRAMs' typical view
+sram-read: $(FLOW_BUILD)/sram_read.txt
+$(FLOW_BUILD)/sram_read.txt: $(RESULTS)/6_final.odb flow/sram_read_slack.tcl
+	SRAM_DB=$(RESULTS)/6_final.odb SRAM_SPEF=$(RESULTS)/6_final.spef \
+	  SRAM_LIB=$(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib OUT=$@ \
+	  openroad -no_init -no_splash -threads 2 -exit flow/sram_read_slack.tcl
+	cat $@
+
 # Feed points of the supply nets, for the [power] table of the sign-off configuration
 power-sources: $(RESULTS)/2_floorplan.odb
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_OUT=$(FLOW_BUILD)/power_sources.toml \
@@ -86,5 +94,5 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # project's own checks run, each to its own report under build/signoff.
 SIGNOFF_DIR = build/signoff
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.rpt
-signoff: $(RESULTS)/6_final.gds power-sources
+signoff: $(RESULTS)/6_final.gds power-sources sram-read
 	scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(FLOW_BUILD) $(SCAN_CHAINS)

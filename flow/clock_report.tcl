@@ -56,10 +56,12 @@ foreach {clock target} $targets {
   }
 
   # Trace the tree from the mux output to its sinks
-  # Buffers, inverters and clock gates pass the clock on. Any other pin that the
-  # clock reaches is neither a sink nor part of the tree, and fails the report.
+  # Buffers, inverters and clock gates pass the clock on, and antenna diodes only
+  # load it. Any other pin that the clock reaches is neither a sink nor part of
+  # the tree, and fails the report.
   set sinks {}
   set stray {}
+  set diodes 0
   set front [list [get_pins [lindex $mux 0]/X]]
   while {[llength $front]} {
     set front [lassign $front driver]
@@ -74,6 +76,9 @@ foreach {clock target} $targets {
         lappend front {*}[get_pins -of_objects $cell -filter "direction==output"]
       } elseif {[get_property $load is_register_clock]} {
         lappend sinks $load
+      } elseif {[regexp {__diode_\d+$} $master]} {
+        # An antenna diode loads the tree and clocks nothing
+        incr diodes
       } else {
         lappend stray [get_full_name $load]
       }
@@ -123,9 +128,9 @@ foreach {clock target} $targets {
     set verdict FAIL
     incr failures
   }
-  puts [format "clock_report: %s %-8s %s insertion %.3f ns (limit %s), skew %.3f ns (limit %s), earliest %.3f, mean %.3f, %d sinks, SRAM clocks %s ns" \
+  puts [format "clock_report: %s %-8s %s insertion %.3f ns (limit %s), skew %.3f ns (limit %s), earliest %.3f, mean %.3f, %d sinks, %d diodes, SRAM clocks %s ns" \
     $verdict $clock $corner $latest [expr {$insertion_limit eq "" ? "none" : $insertion_limit}] $skew \
-    [expr {$skew_limit eq "" ? "none" : $skew_limit}] $earliest $mean [llength $arrivals] $sram_range]
+    [expr {$skew_limit eq "" ? "none" : $skew_limit}] $earliest $mean [llength $arrivals] $diodes $sram_range]
   puts $out [list $corner $clock $latest $skew $earliest $mean [llength $arrivals] $sram_range $insertion_limit $skew_limit $verdict]
 }
 close $out

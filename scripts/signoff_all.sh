@@ -45,7 +45,7 @@ run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck scripts/reset_xcheck_
 
 # Run the sign-off command
 echo "signoff_all: signoff run signoff/galatia_sync.toml --out $out/full"
-signoff run signoff/galatia_sync.toml -D results=$results -j 8 ${SIGNOFF_RECORD:+--record} --out $out/full > $out/full.log 2>&1
+signoff run signoff/galatia_sync.toml -D results=$results -j 12 ${SIGNOFF_RECORD:+--record} --out $out/full > $out/full.log 2>&1
 signoff_status=$?
 tail -5 $out/full.log
 
