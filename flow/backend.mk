@@ -88,6 +88,9 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	@grep -v '^#' $(FLOW_BUILD)/power_sources.toml | while IFS= read -r line; do \
 	  grep -Fxq -- "$$line" signoff/galatia_sync.toml || { echo "power-sources: the sign-off configuration lacks: $$line"; exit 1; }; \
 	done
+	@grep -F '["met5",' signoff/galatia_sync.toml | while IFS= read -r line; do \
+	  grep -Fxq -- "$$line" $(FLOW_BUILD)/power_sources.toml || { echo "power-sources: no strap end at: $$line"; exit 1; }; \
+	done
 
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, then the sign-off command and the

@@ -166,3 +166,6 @@ Changes that followed: the controllers' flops now hang behind a clkbuf_4
    [ERROR EST-0104] inconsistent parasitics state
 
 It was taken out again, so the diode slew stays open.
+
+The second full pass (``second-full-pass``) took these up, with the flow and
+configuration changes listed there.

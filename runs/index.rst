@@ -133,3 +133,30 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 392,141
      - first-full-pass
+   * - Second pass, 4be33a2 RTL, cd24021 flow, clock tree
+     - clock tree
+     - +0.266
+     - 0.000
+     - +0.150
+     - not routed
+     - not routed
+     - 392,035
+     - second-full-pass
+   * - Second pass, global routes
+     - global routing
+     - +0.157
+     - 0.000
+     - +0.146
+     - 0 (first route)
+     - not routed
+     - 392,035
+     - second-full-pass
+   * - Second pass, routed, sign-off
+     - GDS
+     - +0.460
+     - 0.000
+     - +0.070
+     - 0 (first route)
+     - 0
+     - 392,035
+     - second-full-pass

@@ -222,8 +222,6 @@ sources.VDD = [
   ["met5", 1.000, 2458.880],
   ["met5", 1.000, 2486.080],
   ["met5", 1.000, 2513.280],
-  ["met5", 1.000, 2540.480],
-  ["met5", 1.000, 2567.680],
   ["met5", 1824.740, 38.080],
   ["met5", 1824.740, 65.280],
   ["met5", 1824.740, 92.480],
@@ -316,8 +314,6 @@ sources.VDD = [
   ["met5", 1824.740, 2458.880],
   ["met5", 1824.740, 2486.080],
   ["met5", 1824.740, 2513.280],
-  ["met5", 1824.740, 2540.480],
-  ["met5", 1824.740, 2567.680],
 ]
 sources.VSS = [
   ["met5", 1.000, 24.480],
@@ -413,7 +409,6 @@ sources.VSS = [
   ["met5", 1.000, 2472.480],
   ["met5", 1.000, 2499.680],
   ["met5", 1.000, 2526.880],
-  ["met5", 1.000, 2554.080],
   ["met5", 1824.740, 24.480],
   ["met5", 1824.740, 51.680],
   ["met5", 1824.740, 78.880],
@@ -507,5 +502,4 @@ sources.VSS = [
   ["met5", 1824.740, 2472.480],
   ["met5", 1824.740, 2499.680],
   ["met5", 1824.740, 2526.880],
-  ["met5", 1824.740, 2554.080],
 ]

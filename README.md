@@ -9,42 +9,55 @@ exactly 29 core_clk cycles after each bin. It is one flat hard block in sky130
 asynchronous functional clocks (core_clk at 82.5 MHz behind an on-chip clock
 controller, smp_clk at 40 MHz behind another, reg_clk at 27 MHz) and scan_clk.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The placed design: four ring SRAMs on the west, two pilot SRAMs on the east, and
+The routed design: four ring SRAMs on the west, two pilot SRAMs on the east, and
 the logic coloured by unit (pilot estimator green, interpolator purple, derotator
 cyan, slot synchronizer yellow, FIFO red, register port blue).
 
 ## Status
 
-The block is not signed off. It is placed on its designed floorplan with setup and
-hold met at placement, and its function checks pass. Clock trees, routing, GDS and
-the full sign-off run are the next work. Figures below come from commit 4be33a2
-(placement and function checks); each names its run record in
-`runs/`.
+The block is not signed off. It has been taken through every stage to GDS, and
+`make signoff` has run the sign-off command in all three modes at ss, tt and ff
+together with the project's own checks; the misses stand in `signoff/pending`,
+each with its figure and cause. Figures below come from the second full pass
+(`runs/second-full-pass.rst`): RTL of commit 4be33a2, flow of commit cd24021,
+reports of commit b302bf4.
+
+RTL freeze: the RTL under `rtl/` is frozen at commit 4be33a2. The full pass
+called for no RTL change. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol throughput, first bin to last estimate | at most 4,200 cycles | 4,124 | bench `workload` |
 | Estimate latency, every bin | exactly 29 cycles | 29 (shortest and longest) | bench `workload` |
-| Setup at ss after placement, core_clk | WNS no worse than -0.61 ns | +0.980 ns | placement-taps2 |
-| Setup at ss after placement, smp_clk / reg_clk | within 5% of the period | +4.35 / +16.28 ns | placement-taps2 |
-| Hold at ff after placement | not negative | +0.094 ns | placement-taps2 |
-| Size | plan 37,000 cells, bar 74,000 | 54,427 cells at TAPS = 2 | placement-taps2 |
-| Outline | 1.4 tall to 1 wide, 46% | 1.400, 46.0% | placement-taps2 |
-| Scan chains | 8, each in one domain, within 10% | core 4 x 752-753, smp 3 x 814-815, reg 1 x 170 | placement-taps2 |
+| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass; rtl, ir, clocks and electrical fail (`signoff/pending`) | second-full-pass |
+| Setup, all modes and corners | no negative slack | +0.460 ns worst (func and capture, ss); shift +7.139 ns | second-full-pass |
+| Hold and output hold, all modes and corners | no negative slack | +0.070 ns worst (shift, ff) | second-full-pass |
+| DRC, LVS, antennas, routing | clean | clean (0 DRC, LVS 10 of 10, antenna and routing pass) | second-full-pass |
+| Crossings, constrained, exceptions | clean in every mode, capture included | pass | second-full-pass |
+| Clock-pin slew at tt | at most 150 ps | **202.5 ps**, 3,361 of 5,679 pins over | second-full-pass |
+| Slew at ss | at most 0.75 ns | **1.086 ns** on antenna diode pins, 297 pins over | second-full-pass |
+| Port skew | within 1.2 ns of the mean (scan_clk) | 0.353 ns worst | second-full-pass |
+| Power on the workload | | 111.15 mW, 90.06 mW of it in the six SRAMs | second-full-pass |
+| Size | plan 37,000 cells, bar 74,000 | 54,421 cells synthesized at TAPS = 2 | second-full-pass |
+| Outline | 1.4 tall to 1 wide, 46% | 1.400, 46.0% | second-full-pass |
+| Scan chains | 8, each in one domain, within 10% | core 4 x 752-753, smp 3 x 814-815, reg 1 x 170; shift simulation of the final database passes | second-full-pass |
+| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.388 / **0.670** ns | second-full-pass |
+| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.500 / 0.520 ns | second-full-pass |
+| Clock targets at tt and ff | as above | met (core 1.930 / 0.386 at tt) | second-full-pass |
+| Detailed routing | no violation | 0 after 9 iterations and 4 antenna rounds | second-full-pass |
+| SRAM read slack at ss | positive (estimate) | +2.806 ns worst | second-full-pass |
 | OCC pulses | two at the functional period, no runt | 512 captures pass | `scripts/occ_pulse_sim.sh` |
 | Four-state reset | no unknown control output | 22,722 samples pass | `scripts/reset_xcheck_sim.sh` |
 | Coverage | 90% of lines and branches | passes | `signoff --only coverage` in CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; both survivors have no legal test | mutants |
-| Clock insertion and skew | core 3.5 / 0.5 ns, smp 3.5 / 0.8 ns | not yet routed | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
 
 Closed: the specification and review table, the reference model, the RTL of every
-unit, the testbench, the constraints of the three modes, and the flow through
-detailed placement with scan stitching. Open: clock trees, routing, GDS, power and
-the full sign-off run in every mode and corner.
+unit, the testbench, the constraints of the three modes, scan stitching, clock
+trees, routing to GDS and the full sign-off run. Open: the items of
+`signoff/pending`.
 
 The four-state run covers 22,722 samples, one acquisition and three windows, not
 two slots, because Icarus needs over an hour for two slots. The SRAM timing rests
@@ -74,8 +87,10 @@ installs the Debian and PyPI packages and checks for the rest.
 |---|---|
 | `make ci` | the test command: bench, mutants, model checks, own simulations, flow through global placement, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, placement and repair, with a database after each stage under `build/flow` |
+| `make gds` | after `make place`: clock trees, global routing, detailed routing, fill and the GDS, with a database after each stage |
 | `make cases` | regenerates the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts |
+| `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts (floorplan and scan targets, clock insertion and skew, scan shift, OCC pulses, four-state reset), each to its report under `build/signoff`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make sram-read` | each SRAM's worst read setup slack at the slow corner on the final database (estimates) |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the content of
 its inputs changes.
