@@ -187,7 +187,11 @@ The four failures:
 - ``ir``: the configuration's feed points still held 6 strap ends of an older
   floorplan, past the top strap (``['met5', 1.0, 2554.08] lies on no wire of
   VSS``). The [power] table is now written from ``make power-sources`` again, and
-  that target checks both ways.
+  that target checks both ways (it failed on the old table: ``power-sources: no
+  strap end at: ["met5", 1.000, 2540.480]``). ``signoff run ... --only ir --out
+  build/signoff/ir`` on the same database with the new table then passed: static
+  drop 2.81 mV (0.156%) on VDD at the upper pilot store and 2.24 mV (0.125%) on
+  VSS at ring bank 2, limit 3%, fed at the 184 and 186 strap ends.
 
 Review tests of this pass: DR-8, the crossings check in capture mode on the
 stitched layout, passes; DR-10, 'constrained' in capture mode, passes; DR-11, the

@@ -32,13 +32,14 @@ review or a failing test.
 |---|---|---|---|
 | Symbol throughput, first bin to last estimate | at most 4,200 cycles | 4,124 | bench `workload` |
 | Estimate latency, every bin | exactly 29 cycles | 29 (shortest and longest) | bench `workload` |
-| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass; rtl, ir, clocks and electrical fail (`signoff/pending`) | second-full-pass |
+| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass; rtl, ir, clocks and electrical fail; ir passes on its own run with corrected feed points; the rest stand in `signoff/pending` | second-full-pass |
 | Setup, all modes and corners | no negative slack | +0.460 ns worst (func and capture, ss); shift +7.139 ns | second-full-pass |
 | Hold and output hold, all modes and corners | no negative slack | +0.070 ns worst (shift, ff) | second-full-pass |
 | DRC, LVS, antennas, routing | clean | clean (0 DRC, LVS 10 of 10, antenna and routing pass) | second-full-pass |
 | Crossings, constrained, exceptions | clean in every mode, capture included | pass | second-full-pass |
 | Clock-pin slew at tt | at most 150 ps | **202.5 ps**, 3,361 of 5,679 pins over | second-full-pass |
 | Slew at ss | at most 0.75 ns | **1.086 ns** on antenna diode pins, 297 pins over | second-full-pass |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.156% VDD, 0.125% VSS (`--only ir` after the feed points were corrected) | second-full-pass |
 | Port skew | within 1.2 ns of the mean (scan_clk) | 0.353 ns worst | second-full-pass |
 | Power on the workload | | 111.15 mW, 90.06 mW of it in the six SRAMs | second-full-pass |
 | Size | plan 37,000 cells, bar 74,000 | 54,421 cells synthesized at TAPS = 2 | second-full-pass |
