@@ -108,6 +108,6 @@ its inputs changes.
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
-The whole run took 13 minutes on commit 4be33a2 in a clean clone. The four-state reset
+The whole run took 19 minutes on commit 41796fc in a clean clone with an empty HOME ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
 simulation takes about 4 minutes and the scan shift simulation about 2, so both
 run in `make signoff` rather than in CI.
