@@ -8,13 +8,14 @@
 BACKEND_CORES ?= 8
 BACKEND_ORFS = $(ORFS) NUM_CORES=$(BACKEND_CORES) FLOW_SDC=$(abspath $(SDC)) SKIP_REPORT_METRICS=1
 
-.PHONY: cts global-route route finish gds final-image clock-report sram-read power-sources signoff
+.PHONY: cts global-route route finish gds eco eco-gds final-image clock-report sram-read power-sources signoff
 
 # Hash the inputs of each stage
 cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/stage_timing.tcl flow/supplies.tcl
 global_route_inputs = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/overflow_check.tcl
 route_inputs = flow/route.mk
 finish_inputs = flow/klayout_tech.tcl
+eco_inputs = flow/eco.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stamp,cat $<,$(cts_inputs))
@@ -24,6 +25,8 @@ $(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
 	$(call stamp,cat $<,$(route_inputs))
 $(STAMPS)/finish.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,cat $<,$(finish_inputs))
+$(STAMPS)/eco.hash: $(STAMPS)/finish.hash FORCE
+	$(call stamp,cat $<,$(eco_inputs))
 
 # Clock tree, then repair with the port delays at the mean arrival
 cts: $(RESULTS)/4_cts.odb
@@ -61,22 +64,47 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	@if grep -i "warn\|error" $(LOGS)/6_1_merge.log; then \
 	  echo "gds: the merge warned, see $(LOGS)/6_1_merge.log"; rm -f $@; exit 1; fi
 
+# Engineering change on the routed database
+# The eco variant starts from a copy of the base variant's routed database and
+# repairs it against the base variant's extraction (flow/eco.tcl) before metal
+# fill; the finishing steps then run as in the base variant. Sign-off and the
+# later reports read the eco variant's final database. The fill stage keeps
+# every setting (KEEP_VARS), since the change places filler cells again.
+ECO_RESULTS = $(FLOW_BUILD)/results/sky130hd/galatia_sync/eco
+ECO_LOGS = $(FLOW_BUILD)/logs/sky130hd/galatia_sync/eco
+ECO_ORFS = $(BACKEND_ORFS) FLOW_VARIANT=eco KEEP_VARS=1
+eco: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.hash | $(RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) PRE_DENSITY_FILL_TCL=$(abspath flow/eco.tcl) ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(FLOW_BUILD)/views
+	tclsh flow/klayout_tech.tcl $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FLOW_BUILD)/views/sky130hd_fill.lyt
+	$(ECO_ORFS) do-gds
+	@if grep -i "warn\|error" $(ECO_LOGS)/6_1_merge.log; then \
+	  echo "eco-gds: the merge warned, see $(ECO_LOGS)/6_1_merge.log"; rm -f $@; exit 1; fi
+
 # Layout picture of the routed design
 final-image: $(FLOW_BUILD)/final.png
-$(FLOW_BUILD)/final.png: $(RESULTS)/6_final.odb flow/image.tcl flow/image_view.tcl
+$(FLOW_BUILD)/final.png: $(ECO_RESULTS)/6_final.odb flow/image.tcl flow/image_view.tcl
 	FLOW_DIR=$(CURDIR)/flow IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
 
 # Insertion delay and skew of the routed trees at every corner
 clock-report: $(FLOW_BUILD)/clock_report.rst
-$(FLOW_BUILD)/clock_report.rst: $(RESULTS)/6_final.odb flow/clock_report.tcl scripts/clock_report.sh
+$(FLOW_BUILD)/clock_report.rst: $(ECO_RESULTS)/6_final.odb flow/clock_report.tcl scripts/clock_report.sh
 	CLOCK_OUT=$(FLOW_BUILD)/clock_report FLOW_VIEWS=$(FLOW_BUILD)/views \
-	  scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	  scripts/clock_report.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
 
 # SRAM read slack at the slow corner, an estimate on the SRAMs' typical view
 sram-read: $(FLOW_BUILD)/sram_read.txt
-$(FLOW_BUILD)/sram_read.txt: $(RESULTS)/6_final.odb flow/sram_read_slack.tcl
-	SRAM_DB=$(RESULTS)/6_final.odb SRAM_SPEF=$(RESULTS)/6_final.spef \
+$(FLOW_BUILD)/sram_read.txt: $(ECO_RESULTS)/6_final.odb flow/sram_read_slack.tcl
+	SRAM_DB=$(ECO_RESULTS)/6_final.odb SRAM_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  SRAM_LIB=$(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib OUT=$@ \
 	  openroad -no_init -no_splash -threads 2 -exit flow/sram_read_slack.tcl
 	cat $@
@@ -97,5 +125,5 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # project's own checks run, each to its own report under build/signoff.
 SIGNOFF_DIR = build/signoff
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.rpt
-signoff: $(RESULTS)/6_final.gds power-sources sram-read
-	scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(FLOW_BUILD) $(SCAN_CHAINS)
+signoff: $(ECO_RESULTS)/6_final.gds power-sources sram-read
+	scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(ECO_RESULTS) $(FLOW_BUILD) $(SCAN_CHAINS)

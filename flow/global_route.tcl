@@ -32,3 +32,9 @@ if {[info commands ::grt_global_route] eq ""} {
     ::grt_global_route {*}$args
   }
 }
+
+# Repair slew with a margin
+# Detailed routing and the antenna diodes came 297 pins over the 0.75 ns limit
+# at the slow corner (second full pass), on long nets that the global routes had
+# under it. The stage's repair works to 80% of the limit.
+set ::env(SLEW_MARGIN) 20

@@ -2,6 +2,19 @@
 
 set block [ord::get_db_block]
 
+# Place a clock buffer fed from a net, driving a new clock net
+proc add_clock_buffer {master name net_name location input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return [list $buffer $output]
+}
+
 # Find the leaf buffers below a clock net
 # A leaf buffer drives register clock pins and no other buffer. The walk passes
 # buffers and inverters only, so a leaf behind a clock gate is never found, and
@@ -60,6 +73,136 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
   puts "post_cts: [$root getName] moves beside $mux"
 }
 
+# Drive the tree's wide branch nets from parallel copies
+# The tree builder stops dividing its H-tree once a branch holds fewer than 15
+# clusters, so each of its last branch buffers drives up to 19 leaf buffers
+# spread over as much as 1.1 mm. On the second full pass such a net carried
+# 0.49 pF of wire, its far leaf buffers saw a 0.64 ns edge at the typical corner,
+# and those leaves gave their registers up to 0.20 ns (limit 0.15) with 40 sinks
+# and 0.08 pF of their own; the same net delayed its branch by 0.9 ns at the slow
+# corner against 0.58 for the lighter ones, which set core_clk's skew. Each
+# buffer that drives at least six clock buffers over more than 300 um keeps
+# one group of them, split by location, and gives every other group of up to
+# five to a copy of itself placed beside it, so the depth of the tree stays as
+# it was and each wire is driven alone.
+proc location_groups {items count} {
+  # items: {key x y} triples; returns count groups of keys by k-means
+  set centers {}
+  lappend centers [lrange [lindex $items 0] 1 2]
+  while {[llength $centers] < $count} {
+    set best ""
+    foreach item $items {
+      lassign $item key x y
+      set near ""
+      foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$near eq "" || $distance < $near} {
+          set near $distance
+        }
+      }
+      if {$best eq "" || $near > $best_distance} {
+        set best [list $x $y]
+        set best_distance $near
+      }
+    }
+    lappend centers $best
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach item $items {
+      lassign $item key x y
+      set nearest 0
+      set near ""
+      set index 0
+      foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$near eq "" || $distance < $near} {
+          set near $distance
+          set nearest $index
+        }
+        incr index
+      }
+      lset groups $nearest [concat [lindex $groups $nearest] [list $item]]
+    }
+    set moved_centers {}
+    foreach group $groups center $centers {
+      if {![llength $group]} {
+        lappend moved_centers $center
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach item $group {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+      }
+      lappend moved_centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$moved_centers eq $centers} {
+      break
+    }
+    set centers $moved_centers
+  }
+  set result {}
+  foreach group $groups {
+    if {[llength $group]} {
+      lappend result [lmap item $group {lindex $item 0}]
+    }
+  }
+  return $result
+}
+set wide_dbu [expr {300 * [$block getDbUnitsPerMicron]}]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set items {}
+  lassign [$inst getLocation] x0 y0
+  set xmin $x0
+  set xmax $x0
+  set ymin $y0
+  set ymax $y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {__clk(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $iterm $x $y]
+    set xmin [expr {min($xmin, $x)}]
+    set xmax [expr {max($xmax, $x)}]
+    set ymin [expr {min($ymin, $y)}]
+    set ymax [expr {max($ymax, $y)}]
+  }
+  if {[llength $items] < 6 || $xmax - $xmin + $ymax - $ymin <= $wide_dbu} {
+    continue
+  }
+  # Start the groups from the load farthest from the driver
+  set items [lsort -decreasing -command [list apply {{x0 y0 a b} {
+    expr {(abs([lindex $a 1] - $x0) + abs([lindex $a 2] - $y0)) - (abs([lindex $b 1] - $x0) + abs([lindex $b 2] - $y0))}
+  }} $x0 $y0] $items]
+  set groups [location_groups $items [expr {([llength $items] + 4) / 5}]]
+  set kept [llength [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    lassign [add_clock_buffer [$inst getMaster] clock_branch_buffer_$copies clock_branch_$copies \
+      [list $x0 $y0] [[$inst findITerm A] getNet]] copy copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
+  }
+  puts [format "post_cts: %s drives %d clock buffers over %.0f um, split into %d groups" [$inst getName] \
+    [llength $items] [expr {double($xmax - $xmin + $ymax - $ymin) / [$block getDbUnitsPerMicron]}] [llength $groups]]
+}
+puts "post_cts: $copies copies drive wide branch nets"
+
 # Give each SRAM clock pin a leaf buffer of its own
 # pre_cts.tcl took these pins off the domain nets. A clkbuf_16 beside the
 # nearest upright leaf buffer of the domain's tree, fed from the same net,
@@ -98,13 +241,8 @@ dict for {net_name pins} $::sram_clock_nets {
 
     # Copy the leaf buffer beside itself for the pin
     lassign [$best getLocation] x y
-    set buffer [odb::dbInst_create $block $sram_clock_master sram_clock_buffer_$count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm X] connect $net
+    lassign [add_clock_buffer $sram_clock_master sram_clock_buffer_$count sram_clock_$count \
+      [list $x $y] [[$best findITerm A] getNet]] buffer net
     $iterm connect $net
     puts [format "post_cts: %s/%s gets a copy of %s, %.1f um away" $inst_name $pin_name \
       [$best getName] [expr {double($best_distance) / $dbu}]]
@@ -115,13 +253,8 @@ dict for {net_name pins} $::sram_clock_nets {
     # the pin alone. Its delay is taken back below, where late SRAM clocks move
     # up the tree.
     if {$best_distance > 200 * $dbu} {
-      set repeater [odb::dbInst_create $block $sram_repeater_master sram_clock_repeater_$count]
-      $repeater setLocation {*}$pin_location
-      $repeater setPlacementStatus PLACED
-      set pin_net [odb::dbNet_create $block sram_clock_pin_$count]
-      $pin_net setSigType CLOCK
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm X] connect $pin_net
+      lassign [add_clock_buffer $sram_repeater_master sram_clock_repeater_$count sram_clock_pin_$count \
+        $pin_location $net] repeater pin_net
       $iterm disconnect
       $iterm connect $pin_net
       puts "post_cts: $inst_name/$pin_name gets a repeater beside it"
@@ -184,69 +317,85 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell u_reg_clk_mux/u_cell
 }
 puts "post_cts: moved $moved registers from branch nets to leaves"
 
-# Split clock leaves whose far sinks see a slow edge
+# Split clock leaves whose sinks see a slow edge
 # Sign-off limits clock-pin slew to 150 ps at the typical corner. The slow
-# corner reads about 1.5 times the typical slew, and routed wires a little more
-# than this estimate, so a leaf whose sinks see more than 0.21 ns at the slow
-# corner gives its farther half of sinks to a copy of itself placed beside it.
-# Placed among those sinks, the copy's input wire slowed the whole branch above.
-# The slews are the propagated clocks' own.
+# corner reads about 1.5 times the typical slew, and on the second full pass the
+# routed wires gave 1.43 times this estimate (0.21 ns here, 0.30 routed, 0.20 at
+# the typical corner), so a leaf whose sinks see more than 0.15 ns at the slow
+# corner splits its sinks into two groups by location and gives the one farther
+# from it to a copy of itself placed beside it, in two rounds. Placed among those
+# sinks, the copy's input wire slowed the whole branch above. Halves taken by
+# distance alone left the copy a ring of sinks around the leaf (0.27 ns).
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set split 0
-foreach inst [$block getInsts] {
-  if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set sinks {}
-  set others 0
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {[string match *clkinvlp* [$master getName]]} {
-      continue
-    }
-    if {[get_property $pin is_register_clock] && ![$master isBlock]} {
-      lappend sinks $iterm
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
+proc split_slow_leaves {first} {
+  set block [ord::get_db_block]
+  set split $first
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set split_round 0
+    foreach inst [$block getInsts] {
+      if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+        continue
       }
-    } else {
-      incr others
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set sinks {}
+      set others 0
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        # The tree builder's dummy loads (clkload*) drive nothing and stay behind
+        if {[string match *clkinvlp* [$master getName]] || [string match clkload* [[$iterm getInst] getName]]} {
+          continue
+        }
+        if {[get_property $pin is_register_clock] && ![$master isBlock]} {
+          lappend sinks $iterm
+          set slew [get_property $pin slew_max]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+        } else {
+          incr others
+        }
+      }
+      if {$others || [llength $sinks] < 4 || $worst <= 0.15} {
+        continue
+      }
+      lassign [$inst getLocation] leaf_x leaf_y
+      set items {}
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend items [list $iterm $x $y]
+      }
+      set items [lsort -decreasing -command [list apply {{x0 y0 a b} {
+        expr {(abs([lindex $a 1] - $x0) + abs([lindex $a 2] - $y0)) - (abs([lindex $b 1] - $x0) + abs([lindex $b 2] - $y0))}
+      }} $leaf_x $leaf_y] $items]
+      set groups [location_groups $items 2]
+      if {[llength $groups] < 2} {
+        continue
+      }
+      set far [lindex $groups 0]
+      lassign [add_clock_buffer [$inst getMaster] clock_split_buffer_$split clock_split_$split \
+        [list $leaf_x $leaf_y] [[$inst findITerm A] getNet]] copy copy_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      puts [format "post_cts: %s splits, %d of its %d sinks go to a copy (slew %.3f ns)" [$inst getName] \
+        [llength $far] [llength $sinks] $worst]
+      incr split
+      incr split_round
+    }
+    if {!$split_round} {
+      break
     }
   }
-  if {$others || [llength $sinks] < 4 || $worst <= 0.21} {
-    continue
-  }
-  lassign [$inst getLocation] leaf_x leaf_y
-  set ranked {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend ranked [list $iterm [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
-  }
-  set far [lrange [lsort -integer -index 1 $ranked] [expr {[llength $ranked] / 2}] end]
-  set copy [odb::dbInst_create $block [$inst getMaster] clock_split_buffer_$split]
-  $copy setLocation $leaf_x $leaf_y
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block clock_split_$split]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  foreach entry $far {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  puts [format "post_cts: %s splits, %d of its %d sinks go to a copy (slew %.3f ns)" [$inst getName] \
-    [llength $far] [llength $sinks] $worst]
-  incr split
+  return $split
 }
+set split [split_slow_leaves 0]
 puts "post_cts: split $split clock leaves"
 source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement
@@ -289,7 +438,13 @@ proc mean {values} {
 # clock pin moves to the latest ancestor net that still leaves its registers
 # early on the mean of the ungated ones, and clock buffers ahead of the gate
 # take up the rest. A level of the tree is about 0.5 ns at the slow corner.
+# The mux's own net is never chosen: hung there, the gates' wires delayed the
+# mux, and so every sink of the domain, by 0.46 ns at the slow corner.
+# Functional case analysis keeps the selects' input delays out of the arrivals:
+# left free, they put the pilot estimator's gated registers 0.39 ns after the
+# ungated mean by this step's reckoning, when they came 0.32 ns before it.
 set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 set count 0
 foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
@@ -304,17 +459,20 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
     while {1} {
       set net [get_nets -of_objects $pin]
       set driver [get_pins -of_objects $net -filter "direction==output"]
+      set driver_cell [get_cells -of_objects $driver]
+      if {![regexp {__clkbuf_\d+$} [get_property $driver_cell ref_name]]} {
+        break
+      }
       set predicted [expr {$gated_mean - $start + [get_property $driver arrival_max_rise]}]
       if {$best eq "" || ($predicted <= $target && ($best_predicted > $target || $predicted > $best_predicted))
           || ($predicted > $target && $best_predicted > $target && $predicted < $best_predicted)} {
         set best [get_full_name $net]
         set best_predicted $predicted
       }
-      set driver_cell [get_cells -of_objects $driver]
-      if {![regexp {__clkbuf_\d+$} [get_property $driver_cell ref_name]]} {
-        break
-      }
       set pin [get_pins -of_objects $driver_cell -filter "direction==input"]
+    }
+    if {$best eq ""} {
+      set best [get_full_name [get_nets -of_objects $gate]]
     }
     set iterm [[$block findInst $gate_name] findITerm CLK]
     $iterm disconnect
@@ -323,6 +481,40 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
     set offset [expr {[mean [lindex [tree_below [get_pins $gate_name/GCLK]] 0]] - $target}]
     puts [format "post_cts: %s moves to %s, its registers %+.3f ns from the ungated mean (were %+.3f)" \
       $gate_name $best $offset [expr {$gated_mean - $target}]]
+
+    # Feed a gate that stays late from the mux through a buffer of its own
+    # The gated subtree has a level more than the ungated one below the first
+    # buffer (the pilot estimator's registers came 0.60 ns after the ungated mean
+    # from there), so the gate takes a clkbuf_16 beside the mux in its place,
+    # where it does not load the mux with its wire. The buffer stays only if it
+    # brings the registers nearer the mean.
+    if {$offset > 0.15} {
+      set iterm [[$block findInst $gate_name] findITerm CLK]
+      $iterm disconnect
+      $iterm connect [[[$block findInst $mux] findITerm X] getNet]
+      estimate_parasitics -placement
+      lassign [[$block findInst $mux] getLocation] mux_x mux_y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $gate_name/CLK] \
+        -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+        -buffer_name gate_root_buffer_$count -net_name gate_root_$count
+      estimate_parasitics -placement
+      set root_offset [expr {[mean [lindex [tree_below [get_pins $gate_name/GCLK]] 0]] - $target}]
+      if {abs($root_offset) < abs($offset)} {
+        puts [format "post_cts: %s takes a buffer beside %s, its registers %+.3f ns from the ungated mean" \
+          $gate_name $mux $root_offset]
+        set offset $root_offset
+      } else {
+        set buffer [$block findInst gate_root_buffer_$count]
+        set buffer_net [[$buffer findITerm X] getNet]
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        estimate_parasitics -placement
+        puts [format "post_cts: %s stays on %s, a buffer beside %s gave %+.3f ns" $gate_name $best $mux $root_offset]
+      }
+      incr count
+    }
     set location [[$block findInst $gate_name] getLocation]
     while {$offset < -0.15 && $count < 12} {
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $gate_name/CLK] \
@@ -335,6 +527,8 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
     }
   }
 }
+
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Feed late SRAM clock buffers from one level up the tree
 # A copy of a leaf buffer clocks its SRAM a buffer and a long wire after the
@@ -396,12 +590,25 @@ foreach {mux domain} {u_occ_core/u_mux/u_cell core u_occ_smp/u_mux/u_cell smp} {
     if {!$in_domain || $arrival - $target <= 0.15} {
       continue
     }
-    lassign [$sram_buffer getLocation] copy_x copy_y
-    [$sram_buffer findITerm A] disconnect
-    [$sram_buffer findITerm A] connect $up
-    $sram_buffer setLocation {*}[[$parent getInst] getLocation]
-    estimate_parasitics -placement
-    set moved [get_property [get_pins $sram_pin] arrival_max_rise]
+    # Climb further while the pin stays late, short of the mux's own net
+    while {1} {
+      [$sram_buffer findITerm A] disconnect
+      [$sram_buffer findITerm A] connect $up
+      $sram_buffer setLocation {*}[[$parent getInst] getLocation]
+      estimate_parasitics -placement
+      set moved [get_property [get_pins $sram_pin] arrival_max_rise]
+      set next [$up getFirstOutput]
+      if {$moved - $target <= 0.15 || $next eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$next getInst] getMaster] getName]]} {
+        break
+      }
+      set next_up [[[$next getInst] findITerm A] getNet]
+      set above [$next_up getFirstOutput]
+      if {$above eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$above getInst] getMaster] getName]]} {
+        break
+      }
+      set parent $next
+      set up $next_up
+    }
     set pads 0
     while {$moved < $target - 0.15 && $pads < 3} {
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$sram_buffer getName]/A] \
@@ -421,7 +628,68 @@ foreach {mux domain} {u_occ_core/u_mux/u_cell core u_occ_smp/u_mux/u_cell smp} {
     }
   }
 }
+
+# Pad the early leaves of each domain
+# Gated branches, SRAM feeds and leaves of few sinks leave the domain's earliest
+# registers up to 0.5 ns before its latest at the slow corner, and routing has
+# widened that spread by up to 0.29 ns. A leaf whose sinks all come more than
+# 0.30 ns before the domain's latest sink takes a clkbuf_2 ahead of its input,
+# at most two, which leaves insertion delay as it is.
+proc leaf_arrivals {pin} {
+  set leaves [dict create]
+  set front [list $pin]
+  while {[llength $front]} {
+    set front [lassign $front driver]
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net]} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {__(clkbuf|clkinv|clkinvlp|bufinv|buf|inv|clkdlybuf4s\d+|sdlclkp)_\d+$} $master]} {
+        lappend front {*}[get_pins -of_objects $cell -filter "direction==output"]
+      } elseif {[get_property $load is_register_clock]} {
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [get_property $load arrival_max_rise]
+      }
+    }
+  }
+  return $leaves
+}
+set leaf_pads 0
+foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
+  for {set round 0} {$round < 2} {incr round} {
+    set leaves [leaf_arrivals [get_pins $mux/X]]
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    set padded 0
+    dict for {leaf arrivals} $leaves {
+      set cell [get_cells $leaf]
+      if {![regexp {__clkbuf_\d+$} [get_property $cell ref_name]]
+          || [tcl::mathfunc::max {*}$arrivals] >= $latest - 0.30} {
+        continue
+      }
+      set location [[sta::sta_to_db_inst $cell] getLocation]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins -of_objects $cell -filter "direction==input"] \
+        -location [lmap coordinate $location {expr {double($coordinate) / $dbu}}] \
+        -buffer_name leaf_clock_pad_$leaf_pads -net_name leaf_clock_pad_$leaf_pads
+      incr leaf_pads
+      incr padded
+    }
+    puts [format "post_cts: round %d pads %d early leaves below %s, latest sink %.3f ns" $round $padded $mux $latest]
+    if {!$padded} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Split the leaves that the later steps left slow
+# Leaves judged before the SRAM, gate and pad steps came out with up to 0.25 ns
+# at the slow corner, so the split runs again on the final tree.
+set split [split_slow_leaves $split]
+puts "post_cts: split $split clock leaves in all"
+detailed_placement
 
 # Delay the register domain's tree to the mean of scan_clk
 # In shift mode scan_clk clocks every chained flop, and the register port's

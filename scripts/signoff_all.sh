@@ -1,6 +1,8 @@
 #!/bin/bash
 # Sign-off and the project's own checks on the final layout
-# Usage: scripts/signoff_all.sh OUT_DIR RESULTS_DIR FLOW_BUILD SCAN_CHAINS
+# Usage: scripts/signoff_all.sh OUT_DIR RESULTS_DIR FINAL_DIR FLOW_BUILD SCAN_CHAINS
+# RESULTS_DIR holds the base variant's stages up to routing, FINAL_DIR the final
+# database after the engineering change.
 # Each check writes its log under OUT_DIR/own. A failing own check whose name
 # stands in signoff/pending counts as open, as the sign-off command treats its
 # own rows.
@@ -8,8 +10,9 @@ set -u
 
 out=$1
 results=$2
-build=$3
-chains=$4
+final=$3
+build=$4
+chains=$5
 mkdir -p $out/own
 rm -f $out/own/summary.txt
 
@@ -37,15 +40,15 @@ run_check() {
 # Run the project's own checks
 run_check check_floorplan make --no-print-directory -o $results/3_3_place_gp.odb check-floorplan FLOW_BUILD=$build
 run_check clock_report env CLOCK_OUT=$out/own/clock_report FLOW_VIEWS=$build/views \
-  scripts/clock_report.sh $results/6_final.odb $results/6_final.spef
+  scripts/clock_report.sh $final/6_final.odb $final/6_final.spef
 run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results FLOW_VIEWS=$build/views \
-  scripts/scan_shift_sim.sh $results/6_final.odb $chains
+  scripts/scan_shift_sim.sh $final/6_final.odb $chains
 run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse scripts/occ_pulse_sim.sh
 run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck scripts/reset_xcheck_sim.sh
 
 # Run the sign-off command
 echo "signoff_all: signoff run signoff/galatia_sync.toml --out $out/full"
-signoff run signoff/galatia_sync.toml -D results=$results -j 12 ${SIGNOFF_RECORD:+--record} --out $out/full > $out/full.log 2>&1
+signoff run signoff/galatia_sync.toml -D results=$results -D final=$final -j 12 ${SIGNOFF_RECORD:+--record} --out $out/full > $out/full.log 2>&1
 signoff_status=$?
 tail -5 $out/full.log
 

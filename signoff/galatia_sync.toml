@@ -3,13 +3,16 @@
 include = "signoff/galatia_sync.limits.toml"
 design = "design.json"
 
+# The base variant's synthesis, and the final layout after the engineering
+# change on the routed database (flow/eco.tcl)
 [vars]
 results = "build/flow/results/sky130hd/galatia_sync/base"
+final = "build/flow/results/sky130hd/galatia_sync/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # Modes
 [[mode]]
