@@ -189,6 +189,19 @@ appear. The mux select changes only when ``scan_en`` changes, while scan_clk is 
 the gate is closed. The OCC sits at its clock root, next to its clock pin, inside the
 3.5 ns insertion budget.
 
+Clock trees
+-----------
+
+The tree builder gives each domain an H-tree down to clusters of up to 40 sinks
+within 150 um, and the flow then reshapes it at the slow corner. A branch buffer that
+drives more than five clock buffers over more than 300 um hands groups of them to
+copies beside it, so that no single wire spans the block. Leaves whose sinks see more
+than 0.15 ns split into two groups by location, which keeps the clock-pin slew under
+the 150 ps limit at the typical corner once routed. Clock gates and SRAM clock pins
+move up the tree until they meet their domain's mean arrival, and any leaf more than
+0.30 ns ahead of its domain's latest sink gets a small pad buffer. These steps hold
+core_clk's skew within 0.5 ns without adding insertion delay.
+
 Data path timing
 ----------------
 

@@ -99,12 +99,15 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route in detail, then repair antennas
-# Each repair needs another detailed route; three rounds at most.
+# Each repair needs another detailed route; three rounds at most. With nothing
+# to route, the router's access passes (about 10 minutes) are skipped.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+if {$rerouted} {
+  detailed_route {*}$route_args
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args

@@ -37,6 +37,12 @@ run_check() {
   printf "%-16s %s\n" $name $verdict | tee -a $out/own/summary.txt
 }
 
+# Start the sign-off command
+# It runs on 12 jobs beside the own checks, which are single-threaded.
+echo "signoff_all: signoff run signoff/galatia_sync.toml --out $out/full"
+signoff run signoff/galatia_sync.toml -D results=$results -D final=$final -j 12 ${SIGNOFF_RECORD:+--record} --out $out/full > $out/full.log 2>&1 &
+signoff_pid=$!
+
 # Run the project's own checks
 run_check check_floorplan make --no-print-directory -o $results/3_3_place_gp.odb check-floorplan FLOW_BUILD=$build
 run_check clock_report env CLOCK_OUT=$out/own/clock_report FLOW_VIEWS=$build/views \
@@ -46,9 +52,8 @@ run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results FLO
 run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse scripts/occ_pulse_sim.sh
 run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck scripts/reset_xcheck_sim.sh
 
-# Run the sign-off command
-echo "signoff_all: signoff run signoff/galatia_sync.toml --out $out/full"
-signoff run signoff/galatia_sync.toml -D results=$results -D final=$final -j 12 ${SIGNOFF_RECORD:+--record} --out $out/full > $out/full.log 2>&1
+# Wait for the sign-off command
+wait $signoff_pid
 signoff_status=$?
 tail -5 $out/full.log
 
