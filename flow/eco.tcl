@@ -55,12 +55,87 @@ foreach inst [$block getInsts] {
 }
 electrical_misses "before"
 
-# Repair slew and capacitance on the extracted wires
-# A margin of 20% on slew covers the wires that detailed routing lengthens
-# again (second full pass: 297 pins over 0.75 ns at the slow corner, up to
-# 1.086 ns, on long nets to the SRAM address pins and their antenna diodes).
+# Find the nets that break the slew limit on the extracted wires
+set report ""
+with_output_to_variable report {
+  report_check_types -max_slew -violators -digits 3
+}
+set slow_nets [dict create]
+foreach line [split $report "\n"] {
+  if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {[llength $net]} {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] ne "CLOCK"} {
+        dict set slow_nets [$db_net getName] [list $db_net $net]
+      }
+    }
+  }
+}
+puts "eco: [dict size $slow_nets] signal nets over the slew limit: [lrange [dict keys $slow_nets] 0 9]"
+
+# Repeat each slow net halfway to its loads
+# repair_design served neither way here: against the extraction its new nets
+# had wire loads only, so it put long-wire buffers in the wrong places (3.3 ns
+# after routing), and on placement parasitics it crashed (signal 11). Each slow
+# signal net whose loads lie more than 150 um from its driver therefore takes a
+# buf_8 halfway between the driver and the loads' centre, a buffer weaker than
+# buf_8 takes that size, and a logic gate of size 1 or 2 its size 4 where the
+# library has one. Clock nets are the tree's and stay as they are.
+set buf_8 [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+set repeaters 0
+set upsized 0
+dict for {name nets} $slow_nets {
+  lassign $nets net sta_net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {!$loads} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $loads}]
+  set centre_y [expr {$sum_y / $loads}]
+  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
+  set master_name [[$driver_inst getMaster] getName]
+  if {[regexp {__buf_[124]$} $master_name]} {
+    $driver_inst swapMaster $buf_8
+    incr upsized
+  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i)\w*)_([12])$} $master_name -> base size]} {
+    # Take the strongest size of a weak logic driver
+    foreach stronger {4 2} {
+      set master [[ord::get_db] findMaster ${base}_$stronger]
+      if {$master ne "NULL" && $stronger > $size} {
+        $driver_inst swapMaster $master
+        incr upsized
+        break
+      }
+    }
+  }
+  if {$distance > 150} {
+    insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list [expr {($driver_x + $centre_x) / 2 / $dbu}] [expr {($driver_y + $centre_y) / 2 / $dbu}]] \
+      -buffer_name eco_repeater_$repeaters -net_name eco_repeater_$repeaters
+    incr repeaters
+  }
+  puts [format "eco: %s, %d loads %.0f um from its driver %s" $name $loads $distance [[$driver_inst getMaster] getName]]
+}
+puts "eco: $repeaters repeaters inserted, $upsized drivers upsized"
 
 # Legalize only the new and resized cells
 # Unchanged cells are locked meanwhile, and placed again after. Tie cells stay
