@@ -158,19 +158,53 @@ check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved
 set after [net_pins $block]
-set rerouted 0
+set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
     continue
   }
+  lappend changed $net
+}
+
+# Take the wires off the neighbours' nets too
+# With only the changed nets unrouted, detailed routing stopped with DRT-1231
+# on a flop's reset pin beside a new repeater, whose own net was untouched. Every
+# signal net of a cell within 15 um of a new or resized cell is routed again.
+set reach [expr {15 * $dbu}]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    lappend touched [$inst getBBox]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $touched {
+    if {[$box xMax] + $reach >= [$area xMin] && [$box xMin] - $reach <= [$area xMax]
+        && [$box yMax] + $reach >= [$area yMin] && [$box yMin] - $reach <= [$area yMax]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0} {
+          lappend changed $net
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+set rerouted 0
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: $rerouted nets to route again, $neighbours of them neighbours' nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route in detail, then repair antennas

@@ -89,6 +89,7 @@ installs the Debian and PyPI packages and checks for the rest.
 | `make ci` | the test command: bench, mutants, model checks, own simulations, flow through global placement, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, placement and repair, with a database after each stage under `build/flow` |
 | `make gds` | after `make place`: clock trees, global routing, detailed routing, fill and the GDS, with a database after each stage |
+| `make eco-gds` | after `make gds`'s routing: the engineering change on the routed database (`flow/eco.tcl`: repeaters and upsizing on the nets over the slew limit in the base variant's extraction, changed nets routed again, antennas repaired), then fill, extraction and the GDS of the eco variant, which sign-off reads |
 | `make cases` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts (floorplan and scan targets, clock insertion and skew, scan shift, OCC pulses, four-state reset), each to its report under `build/signoff`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make sram-read` | each SRAM's worst read setup slack at the slow corner on the final database (estimates) |
