@@ -214,12 +214,41 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
+# Route again after DRT-1231
+# The router may find a pin of an untouched net without an access point (an
+# angle flop's RESET_B on the third pass). That net loses its wires too, read
+# from the stage's log, and the route is run again, five times at most.
+proc route_in_detail {route_args} {
+  set log $::env(LOG_DIR)/6_1_fill.tmp.log
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set pin_name ""
+    if {[file exists $log]} {
+      set file [open $log]
+      foreach line [split [read $file] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $file
+    }
+    if {$pin_name eq ""} {
+      error "eco: detailed routing failed: $message"
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    puts "eco: $pin_name has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "eco: detailed routing failed five times"
+}
 if {$rerouted} {
-  detailed_route {*}$route_args
+  route_in_detail $route_args
 }
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_in_detail $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
