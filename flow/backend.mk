@@ -67,9 +67,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Engineering change on the routed database
 # The eco variant starts from a copy of the base variant's routed database and
 # repairs it against the base variant's extraction (flow/eco.tcl) before metal
-# fill; the finishing steps then run as in the base variant. Sign-off and the
-# later reports read the eco variant's final database. The fill stage keeps
-# every setting (KEEP_VARS), since the change places filler cells again.
+# fill; the finishing steps then run as in the base variant. The fill stage
+# keeps every setting (KEEP_VARS), since the change places filler cells again.
+# Sign-off reads the base variant: on the third pass the change's detailed
+# route ended with 202 violations that no iteration removed.
 ECO_RESULTS = $(FLOW_BUILD)/results/sky130hd/galatia_sync/eco
 ECO_LOGS = $(FLOW_BUILD)/logs/sky130hd/galatia_sync/eco
 ECO_ORFS = $(BACKEND_ORFS) FLOW_VARIANT=eco KEEP_VARS=1
@@ -91,20 +92,20 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 
 # Layout picture of the routed design
 final-image: $(FLOW_BUILD)/final.png
-$(FLOW_BUILD)/final.png: $(ECO_RESULTS)/6_final.odb flow/image.tcl flow/image_view.tcl
+$(FLOW_BUILD)/final.png: $(RESULTS)/6_final.odb flow/image.tcl flow/image_view.tcl
 	FLOW_DIR=$(CURDIR)/flow IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
 
 # Insertion delay and skew of the routed trees at every corner
 clock-report: $(FLOW_BUILD)/clock_report.rst
-$(FLOW_BUILD)/clock_report.rst: $(ECO_RESULTS)/6_final.odb flow/clock_report.tcl scripts/clock_report.sh
+$(FLOW_BUILD)/clock_report.rst: $(RESULTS)/6_final.odb flow/clock_report.tcl scripts/clock_report.sh
 	CLOCK_OUT=$(FLOW_BUILD)/clock_report FLOW_VIEWS=$(FLOW_BUILD)/views \
-	  scripts/clock_report.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
+	  scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
 # SRAM read slack at the slow corner, an estimate on the SRAMs' typical view
 sram-read: $(FLOW_BUILD)/sram_read.txt
-$(FLOW_BUILD)/sram_read.txt: $(ECO_RESULTS)/6_final.odb flow/sram_read_slack.tcl
-	SRAM_DB=$(ECO_RESULTS)/6_final.odb SRAM_SPEF=$(ECO_RESULTS)/6_final.spef \
+$(FLOW_BUILD)/sram_read.txt: $(RESULTS)/6_final.odb flow/sram_read_slack.tcl
+	SRAM_DB=$(RESULTS)/6_final.odb SRAM_SPEF=$(RESULTS)/6_final.spef \
 	  SRAM_LIB=$(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib OUT=$@ \
 	  openroad -no_init -no_splash -threads 2 -exit flow/sram_read_slack.tcl
 	cat $@
@@ -125,5 +126,5 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # project's own checks run, each to its own report under build/signoff.
 SIGNOFF_DIR = build/signoff
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.rpt
-signoff: $(ECO_RESULTS)/6_final.gds power-sources sram-read
-	scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(ECO_RESULTS) $(FLOW_BUILD) $(SCAN_CHAINS)
+signoff: $(RESULTS)/6_final.gds power-sources sram-read
+	scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(RESULTS) $(FLOW_BUILD) $(SCAN_CHAINS)

@@ -3,11 +3,11 @@
 include = "signoff/galatia_sync.limits.toml"
 design = "design.json"
 
-# The base variant's synthesis, and the final layout after the engineering
-# change on the routed database (flow/eco.tcl)
+# The synthesized netlist and the final layout (the base variant's unless an
+# engineering change is signed off in its place)
 [vars]
 results = "build/flow/results/sky130hd/galatia_sync/base"
-final = "build/flow/results/sky130hd/galatia_sync/eco"
+final = "build/flow/results/sky130hd/galatia_sync/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
