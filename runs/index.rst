@@ -160,3 +160,39 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 392,035
      - second-full-pass
+   * - Run from an empty build folder, 41bef5c
+     - GDS
+     - +0.460
+     - 0.000
+     - +0.133
+     - 0 (first route)
+     - 0
+     - 392,035
+     - third-full-pass
+   * - Third pass, rebuilt clock trees, clock tree
+     - clock tree
+     - +0.814
+     - 0.000
+     - +0.150
+     - not routed
+     - not routed
+     - 392,035
+     - third-full-pass
+   * - Third pass, global routes
+     - global routing
+     - +0.059
+     - 0.000
+     - +0.142
+     - 0 (first route)
+     - not routed
+     - 392,035
+     - third-full-pass
+   * - Third pass, routed, sign-off
+     - GDS
+     - +0.603
+     - 0.000
+     - +0.125
+     - 0 (first route)
+     - 0
+     - 392,035
+     - third-full-pass

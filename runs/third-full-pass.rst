@@ -95,25 +95,59 @@ get clkbuf_2 pads.
 Routing
 -------
 
-Global routing repaired with a 20% slew margin and ended the first route with no
+Global routing (27 minutes) repaired with a 20% slew margin and ended the first route with no
 overflow (three incremental routes warned of congestion, GRT-0115). Setup on the
 global routes fell to +0.059 ns at ss (+0.157 on the second pass); hold was
 +0.142 ns at ff. The repair after the antenna diodes was dropped: with placement
 parasitics in place of the global routes (which had stopped it with EST-0104), the
 legalization after it crashed the router's incremental update (signal 11 in
-``GlobalRouter::addDirtyNet``) and cost a 27-minute stage. Detailed routing took
+``GlobalRouter::addDirtyNet``) and cost a 30-minute stage. Detailed routing took
 62 minutes and ended with no violation after eight iterations and two antenna
 rounds (24 nets, then 5).
+
+Routed clock trees
+------------------
+
+``scripts/clock_report.sh`` on the routed database with its extraction (no
+derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion / skew (ns)
+     - smp_clk insertion / skew (ns)
+   * - ss
+     - 3.007 / **0.610** (limit 0.5)
+     - 3.331 / 0.565
+   * - tt
+     - 1.757 / 0.435
+     - 1.961 / 0.347
+   * - ff
+     - 1.239 / 0.346
+     - 1.381 / 0.252
+
+Routing widened core_clk's skew from 0.331 to 0.610 ns. The earliest sinks
+(2.397 ns) hang on unpadded split leaves below ``clkbuf_2_0__f_core_domain_clk``,
+and the latest on leaves whose pads were judged on placement parasitics and
+overshot once routed (``clkbuf_leaf_16_core_domain_clk`` at 2.997 ns behind
+``leaf_clock_pad_116``), and on ``clock_split_buffer_71``, a copy placed beside its
+leaf that drives a single far sink (3.007 ns, 0.494 ns of slew at ss). Four such
+single-sink copies carry the worst clock-pin slew (0.494, 0.415, 0.359 and
+0.281 ns at ss); every other leaf stays under 0.19 ns at ss. Placing such a copy
+beside its sink, and padding early leaves on the extracted arrivals, are the next
+steps; neither was run.
 
 Engineering change
 ------------------
 
-``flow/eco.tcl`` runs on a copy of the routed database in the eco variant before
-metal fill. It reads the base variant's extraction, lists the signal nets over
-the slew limit, puts a buf_8 halfway between each slow net's driver and its loads
-where they lie over 150 um away, and upsizes weak drivers. Only new and resized
-cells are legalized, the nets whose pins changed are routed again, antennas are
-repaired, and fillers go back in.
+``flow/eco.tcl`` (``make eco-gds``) runs on a copy of the routed database in the
+eco variant before metal fill. It reads the base variant's extraction, lists the
+signal nets over the slew limit, puts a buf_8 halfway between each slow net's
+driver and its loads where they lie over 150 um away, and upsizes weak drivers.
+Only new and resized cells are legalized, the nets whose pins changed and the
+nets of their neighbours are routed again, antennas are repaired, and fillers go
+back in.
 
 Tried first on the second pass's routed database, repair_design against the
 extraction gave its new nets wire loads only and put long-wire buffers in the
@@ -121,6 +155,67 @@ wrong places (3.3 ns of slew after routing), and on placement parasitics it
 crashed. The repeaters cut that database's pins over the limit from 297 to 139
 (``signoff run --only electrical``), the rest being the old tree's branch nets,
 which the change leaves alone.
+
+On this pass's database it found 20 pins over the slew limit and one over the
+capacitance limit at ss, on two signal nets (``u_sample_ring/net11184`` and
+``net11176``, buf_12 drivers about 1 mm from an SRAM address pin), and inserted two
+repeaters. Its detailed route first stopped with DRT-1231 on
+``u_pilot_estimator/u_vector/angle[2]``'s RESET_B pin, whose net it had not
+touched. Once that net was unrouted too the route went on, but it ended after 64
+iterations with 202 violations that no iteration removed. The change was
+therefore not signed off, and ``make signoff`` reads the base variant. The cause
+of the 202 violations was not examined.
+
+Sign-off
+--------
+
+``SIGNOFF_RECORD=1 make signoff`` on commit 0495617 rebuilt the base GDS and ran
+the sign-off command beside the own checks::
+
+    SIGNOFF FAIL galatia_sync (not signed off): 25 passed; failed: slack, electrical;
+    open: rtl, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass
+     - Third pass
+   * - Setup, worst (ns)
+     - +0.460 (func, ss)
+     - +0.603 (func and capture, ss)
+   * - Hold, worst (ns)
+     - +0.070 (shift, ff)
+     - **-0.011** (shift, ff, fe_valid to fe_valid_q)
+   * - Clock-pin slew at tt (ps)
+     - 202.5, 3,361 pins over
+     - 369.7, 4 pins over
+   * - Pins over 0.75 ns at ss
+     - 297, worst 1.086 ns
+     - 98, worst 1.099 ns
+   * - SRAM output load, worst (fF)
+     - 27.14
+     - **29.06** (limit 27.56)
+   * - core_clk skew at ss (ns, own report)
+     - 0.670
+     - 0.610
+   * - SRAM read slack at ss (ns, estimate)
+     - +2.806
+     - +3.091
+
+Three misses are new. The hold miss is one input port path in shift mode, where
+the rebuilt smp_clk tree now reaches the register earlier (its earliest sink at
+2.766 ns against 2.980). The upper pilot store's ``dout1[29]`` routed longer. The
+clock-pin slew now fails on four pins only, all behind single-sink split copies.
+The own checks gave check_floorplan, scan_shift (final database), occ_pulse and
+reset_xcheck pass and clock_report open (core_clk skew).
+
+Slack and electrical failed rather than stood open because their new items
+(the hold path and the SRAM output load) were listed in ``signoff/pending`` only
+after this run. DRC (0), LVS (10 of 10), antenna, routing, crossings,
+constrained, exceptions, IR (0.156%), power (114.88 mW), gatesim, coverage
+(99.1% of lines, 98.6% of branches) and mutants passed, and rtl gave the same
+1,611 open registers as before. The run took 58 minutes, the DRC deck most of it.
 
 Not done
 --------

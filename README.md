@@ -17,50 +17,56 @@ cyan, slot synchronizer yellow, FIFO red, register port blue).
 
 ## Status
 
-The block is not signed off. It has been taken through every stage to GDS, and
-`make signoff` has run the sign-off command in all three modes at ss, tt and ff
-together with the project's own checks; the misses stand in `signoff/pending`,
-each with its figure and cause. Figures below come from the second full pass
-(`runs/second-full-pass.rst`): RTL of commit 4be33a2, flow of commit cd24021,
-reports of commit b302bf4.
+The block is not signed off. `make signoff` has been run once without a break from
+an empty build folder (commit 41bef5c, 3 h 20 min): it made every stage to GDS and
+ran the sign-off command in all three modes at ss, tt and ff with the project's own
+checks, and every miss stood in `signoff/pending`. The clock trees were then
+rebuilt and the layout made again from the same placement. Figures below come from
+that third full pass (`runs/third-full-pass.rst`): RTL of commit 4be33a2, flow of
+commit 0495617, sign-off by `SIGNOFF_RECORD=1 make signoff` on that commit.
 
-RTL freeze: the RTL under `rtl/` is frozen at commit 4be33a2. The full pass
-called for no RTL change. A later RTL change needs a reason from a report, a
-review or a failing test.
+RTL freeze: the RTL under `rtl/` is frozen at commit 4be33a2. No pass has called
+for an RTL change. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol throughput, first bin to last estimate | at most 4,200 cycles | 4,124 | bench `workload` |
 | Estimate latency, every bin | exactly 29 cycles | 29 (shortest and longest) | bench `workload` |
-| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass; rtl, ir, clocks and electrical fail; ir passes on its own run with corrected feed points; the rest stand in `signoff/pending` | second-full-pass |
-| Setup, all modes and corners | no negative slack | +0.460 ns worst (func and capture, ss); shift +7.139 ns | second-full-pass |
-| Hold and output hold, all modes and corners | no negative slack | +0.070 ns worst (shift, ff) | second-full-pass |
-| DRC, LVS, antennas, routing | clean | clean (0 DRC, LVS 10 of 10, antenna and routing pass) | second-full-pass |
-| Crossings, constrained, exceptions | clean in every mode, capture included | pass | second-full-pass |
-| Clock-pin slew at tt | at most 150 ps | **202.5 ps**, 3,361 of 5,679 pins over | second-full-pass |
-| Slew at ss | at most 0.75 ns | **1.086 ns** on antenna diode pins, 297 pins over | second-full-pass |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.156% VDD, 0.125% VSS (`--only ir` after the feed points were corrected) | second-full-pass |
-| Port skew | within 1.2 ns of the mean (scan_clk) | 0.353 ns worst | second-full-pass |
-| Power on the workload | | 111.15 mW, 90.06 mW of it in the six SRAMs | second-full-pass |
+| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass; slack and electrical fail on misses new to this pass (listed in `signoff/pending` after the run); rtl and clocks stand in `signoff/pending` | third-full-pass |
+| Setup, all modes and corners | no negative slack | +0.603 ns worst (func and capture, ss); shift +7.053 ns | third-full-pass |
+| Hold and output hold, all modes and corners | no negative slack | **-0.011 ns** (shift, ff, input fe_valid), next +0.037 ns (shift, tt) | third-full-pass |
+| DRC, LVS, antennas, routing | clean | clean (0 DRC, LVS 10 of 10, antenna and routing pass) | third-full-pass |
+| Crossings, constrained, exceptions | clean in every mode, capture included | pass | third-full-pass |
+| Port skew | within 2% of the period or 0.5 ns of the mean | 0.413 ns worst, pass | third-full-pass |
+| Clock-pin slew at tt | at most 150 ps | **369.7 ps**, 4 of 5,679 pins over (3,361 on the second pass) | third-full-pass |
+| Slew at ss | at most 0.75 ns | **1.099 ns** on antenna diode pins, 98 pins over (297 on the second pass) | third-full-pass |
+| SRAM output load | at most 27.56 fF | **29.06 fF** on the upper pilot store's dout1[29] | third-full-pass |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.156% worst, pass | third-full-pass |
+| Power on the workload | | 114.88 mW, 90.06 mW of it in the six SRAMs | third-full-pass |
 | Size | plan 37,000 cells, bar 74,000 | 54,421 cells synthesized at TAPS = 2 | second-full-pass |
 | Outline | 1.4 tall to 1 wide, 46% | 1.400, 46.0% | second-full-pass |
-| Scan chains | 8, each in one domain, within 10% | core 4 x 752-753, smp 3 x 814-815, reg 1 x 170; shift simulation of the final database passes | second-full-pass |
-| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.388 / **0.670** ns | second-full-pass |
-| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.500 / 0.520 ns | second-full-pass |
-| Clock targets at tt and ff | as above | met (core 1.930 / 0.386 at tt) | second-full-pass |
-| Detailed routing | no violation | 0 after 9 iterations and 4 antenna rounds | second-full-pass |
-| SRAM read slack at ss | positive (estimate) | +2.806 ns worst | second-full-pass |
+| Scan chains | 8, each in one domain, within 10% | core 4 x 752-753, smp 3 x 814-815, reg 1 x 170; shift simulation of the final database passes | third-full-pass |
+| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.007 / **0.610** ns | third-full-pass |
+| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.331 / 0.565 ns | third-full-pass |
+| Clock targets at tt and ff | as above | met (core 1.757 / 0.435 at tt) | third-full-pass |
+| Detailed routing | no violation | 0 after 8 iterations and 2 antenna rounds | third-full-pass |
+| SRAM read slack at ss | positive (estimate) | +3.091 ns worst (upper pilot store) | third-full-pass |
 | OCC pulses | two at the functional period, no runt | 512 captures pass | `scripts/occ_pulse_sim.sh` |
-| Four-state reset | no unknown control output | 22,722 samples pass | `scripts/reset_xcheck_sim.sh` |
+| Four-state reset | no unknown control output | 22,720 samples pass | `scripts/reset_xcheck_sim.sh` |
 | Coverage | 90% of lines and branches | passes | `signoff --only coverage` in CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; both survivors have no legal test | mutants |
 
 Closed: the specification and review table, the reference model, the RTL of every
 unit, the testbench, the constraints of the three modes, scan stitching, clock
 trees, routing to GDS and the full sign-off run. Open: the items of
-`signoff/pending`.
+`signoff/pending`. The engineering-change stage (`make eco-gds`) ran on this pass
+but its detailed route ended with 202 violations, so sign-off reads the base
+layout. The cause of most of the rtl check's misses is known and its fix tested up
+to placement (`runs/rtl-register-match.rst`), but it needs a rebuild from
+synthesis that this pass did not make.
 
-The four-state run covers 22,722 samples, one acquisition and three windows, not
+The four-state run covers 22,720 samples, one acquisition and three windows, not
 two slots, because Icarus needs over an hour for two slots. The SRAM timing rests
 on the kit's typical view with a 10% derate, so every figure that involves an SRAM
 is an estimate.
@@ -109,6 +115,6 @@ its inputs changes.
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
-The whole run took 19 minutes on commit 41796fc in a clean clone with an empty HOME ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
+The whole run took 21 minutes on commit 1bc1867 in a clean clone with an empty HOME ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace); later commits change only the flow after placement and the records. The four-state reset
 simulation takes about 4 minutes and the scan shift simulation about 2, so both
 run in `make signoff` rather than in CI.
