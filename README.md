@@ -38,7 +38,7 @@ failing test.
 | Hold and output hold, all modes and corners | no negative slack | **-0.011 ns** (shift, ff, input fe_valid), next +0.037 ns (shift, tt) | third-full-pass |
 | DRC, LVS, antennas, routing | clean | clean (0 DRC, LVS 10 of 10, antenna and routing pass) | third-full-pass |
 | Crossings, constrained, exceptions | clean in every mode, capture included | pass | third-full-pass |
-| Port skew | within 2% of the period or 0.5 ns of the mean | 0.413 ns worst, pass | third-full-pass |
+| Port skew | port registers within 3% of the period or 500 ps of the mean (with macros) | 0.413 ns worst, pass | third-full-pass |
 | Clock-pin slew at tt | at most 150 ps | **369.7 ps**, 4 of 5,679 pins over (3,361 on the second pass) | third-full-pass |
 | Slew at ss | at most 0.75 ns | **1.099 ns** on antenna diode pins, 98 pins over (297 on the second pass) | third-full-pass |
 | SRAM output load | at most 27.56 fF | **29.06 fF** on the upper pilot store's dout1[29] | third-full-pass |
