@@ -26,7 +26,7 @@ netlist_inputs = $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl flow/v
 synth_inputs = $(wildcard $(dir $(SDC))*.sdc)
 floorplan_inputs = flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/tapcell.tcl \
   flow/pdn.tcl flow/pdn_pins.tcl flow/supplies.tcl
-global_place_inputs = flow/place.mk flow/supplies.tcl
+global_place_inputs = flow/place.mk flow/post_global_place.tcl flow/buffer_scope.tcl flow/supplies.tcl
 place_inputs = flow/padding.tcl flow/pre_resize.tcl flow/sram_capture.tcl flow/post_resize.tcl flow/scan_stitch.tcl scripts/scan_check.tcl
 
 define stamp

@@ -18,7 +18,7 @@ cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flo
 global_route_inputs = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/overflow_check.tcl
 route_inputs = flow/route.mk
 finish_inputs = flow/klayout_tech.tcl
-eco_inputs = flow/eco.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl
+eco_inputs = flow/buffer_scope.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stamp,cat $<,$(cts_inputs))

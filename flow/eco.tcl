@@ -251,6 +251,9 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
+# Name new top-level buffers by scope
+source $::env(FLOW_DIR)/buffer_scope.tcl
+
 # Put filler cells back and connect the supplies of every new cell
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

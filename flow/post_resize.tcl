@@ -7,4 +7,6 @@
 # keeps them within the slew limit without a margin on every other net.
 repair_design -max_wire_length 500 -verbose
 
+source $::env(FLOW_DIR)/buffer_scope.tcl
+
 source $::env(FLOW_DIR)/supplies.tcl
