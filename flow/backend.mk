@@ -18,7 +18,7 @@ cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flo
 global_route_inputs = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/overflow_check.tcl
 route_inputs = flow/route.mk
 finish_inputs = flow/klayout_tech.tcl
-eco_inputs = flow/buffer_scope.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl
+eco_inputs = flow/backend.mk flow/extract_corners.tcl flow/corner_parasitics.tcl flow/buffer_scope.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stamp,cat $<,$(cts_inputs))
@@ -71,20 +71,24 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # Engineering change on the routed database
 # The eco variant starts from a copy of the base variant's routed database and
-# repairs it against the base variant's extraction (flow/eco.tcl) before metal
-# fill; the finishing steps then run as in the base variant. The fill stage
-# keeps every setting (KEEP_VARS), since the change places filler cells again.
+# repairs it against its own extraction at the kit's corner rules (flow/eco.tcl)
+# before metal fill; the finishing steps then run as in the base variant, with
+# the final extraction at the kit's maximum rules, the slow corner's, which the
+# reports below read. The fill stage keeps every setting (KEEP_VARS), since the
+# change places filler cells again.
 # Sign-off and the reports below read the eco variant.
 ECO_RESULTS = $(FLOW_BUILD)/results/sky130hd/galatia_sync/eco
 FINAL = $(ECO_RESULTS)
 ECO_LOGS = $(FLOW_BUILD)/logs/sky130hd/galatia_sync/eco
-ECO_ORFS = $(ROUTE_ORFS) FLOW_VARIANT=eco KEEP_VARS=1
+ECO_ORFS = $(ROUTE_ORFS) FLOW_VARIANT=eco KEEP_VARS=1 RCX_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 eco: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.hash | $(RESULTS)/6_final.odb
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ECO_ORFS) PRE_DENSITY_FILL_TCL=$(abspath flow/eco.tcl) ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	EXTRACT_DB=$(ECO_RESULTS)/5_route.odb EXTRACT_PREFIX=$(ECO_RESULTS)/eco_before \
+	  openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/extract_corners.tcl
+	$(ECO_ORFS) PRE_DENSITY_FILL_TCL=$(abspath flow/eco.tcl) \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 eco-gds: $(ECO_RESULTS)/6_final.gds

@@ -1,20 +1,16 @@
 # Engineering change on the routed database
 # Sourced before metal fill (PRE_DENSITY_FILL_TCL) in the eco variant, whose
-# 5_route.odb is a copy of the base variant's. The base variant's extraction
-# gives the parasitics. Slew and capacitance are repaired against them, only
-# new and resized cells move, the nets whose pins changed are routed again, and
-# antennas, filler cells and supplies are put right before metal fill.
+# 5_route.odb is a copy of the base variant's, extracted beforehand with the
+# kit's corner rules (flow/extract_corners.tcl). Slew, capacitance and setup
+# are repaired against that extraction, the clock trees are balanced and hold
+# is repaired, only new and resized cells move, the nets whose pins changed are
+# routed again, and antennas, filler cells and supplies are put right before
+# metal fill.
 # Each step prints what it changed; a step that fails stops the stage.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Read the extracted parasitics for both corners
-# With one read, the fast corner keeps the slow corner's wires' delays.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/corner_parasitics.tcl
 
 # Record each net's pins with their cells' places and masters
 proc net_pins {block} {
@@ -48,6 +44,7 @@ proc electrical_misses {label} {
 source $::env(FLOW_DIR)/global_route.tcl
 
 remove_fillers
+read_corner_parasitics $::env(RESULTS_DIR)/eco_before
 set before [net_pins $block]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -55,53 +52,99 @@ foreach inst [$block getInsts] {
 }
 electrical_misses "before"
 
-# Find the nets that break the slew limit on the extracted wires
+# Find the nets over the slew target on the extracted wires
+# The target is 0.70 ns, 0.05 ns inside the 0.75 ns limit, for the via
+# resistance that the kit's rules leave out and for the nets routed again. It
+# holds through the setup repair below, and the limit is restored after.
+set_max_transition 0.70 [current_design]
 set report ""
 with_output_to_variable report {
   report_check_types -max_slew -violators -digits 3
 }
 set slow_nets [dict create]
 foreach line [split $report "\n"] {
-  if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  # An SRAM pin carries the macro's own, tighter limit, which the constraints
+  # leave to the macro; every pin is judged here by its slew against the target.
+  if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || $slew <= 0.70} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net]} {
       set db_net [sta::sta_to_db_net $net]
-      if {[$db_net getSigType] ne "CLOCK"} {
+      if {[$db_net getSigType] in {SIGNAL CLOCK}} {
         dict set slow_nets [$db_net getName] [list $db_net $net]
       }
     }
   }
 }
-puts "eco: [dict size $slow_nets] signal nets over the slew limit: [lrange [dict keys $slow_nets] 0 9]"
+puts "eco: [dict size $slow_nets] nets over the slew target: [lrange [dict keys $slow_nets] 0 9]"
 
-# Repeat each slow net halfway to its loads
+# Repeat each slow net halfway to its loads, and strengthen its driver
 # repair_design served neither way here: against the extraction its new nets
 # had wire loads only, so it put long-wire buffers in the wrong places (3.3 ns
-# after routing), and on placement parasitics it crashed (signal 11). Each slow
-# signal net whose loads lie more than 150 um from its driver therefore takes a
-# buf_8 halfway between the driver and the loads' centre, a buffer weaker than
-# buf_8 takes that size, and a logic gate of size 1 or 2 its size 4 where the
-# library has one. Clock nets are the tree's and stay as they are.
-set buf_8 [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-global_route -start_incremental
+# after routing), and on placement parasitics it crashed (signal 11). So each
+# slow net whose loads lie more than 150 um from its driver takes a repeater
+# halfway between the driver and the loads' centre: a buf_8 on a signal net, a
+# clkbuf_16 on a clock net (on the fourth pass, the feed of the upper pilot
+# store's clock ran 1.3 mm from near the root with 50 antenna diodes). Such a
+# net's diodes are removed first, since they were placed for the long wire;
+# the antenna repair below places what the two shorter nets need. A driver
+# takes the next stronger buffer (buf_8, buf_12, buf_16, or a clkbuf_16 on a
+# clock net), and a logic gate of size 1 or 2 its size 4 where the library has
+# one.
 set repeaters 0
 set upsized 0
+set diodes_removed 0
+proc stronger_master {master_name clock} {
+  set stronger ""
+  if {$clock} {
+    if {[regexp {__clkbuf_([0-9]+)$} $master_name -> size] && $size < 16} {
+      set stronger sky130_fd_sc_hd__clkbuf_16
+    }
+  } elseif {[regexp {__(?:clk)?buf_([0-9]+)$} $master_name -> size]} {
+    foreach next {8 12 16} {
+      if {$next > $size} {
+        set stronger sky130_fd_sc_hd__buf_$next
+        break
+      }
+    }
+  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i)\w*)_([12])$} $master_name -> base size]} {
+    foreach next {4 2} {
+      if {$next > $size && [[ord::get_db] findMaster ${base}_$next] ne "NULL"} {
+        set stronger ${base}_$next
+        break
+      }
+    }
+  }
+  return $stronger
+}
+global_route -start_incremental
 dict for {name nets} $slow_nets {
   lassign $nets net sta_net
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
+    puts "eco: $name has no driving cell and is left as it is"
     continue
   }
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set driver_inst [$driver getInst]
   lassign [$driver_inst getLocation] driver_x driver_y
   set sum_x 0.0
   set sum_y 0.0
   set loads 0
+  set diodes {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {[string match *__diode_* [[$inst getMaster] getName]]} {
+      lappend diodes $inst
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    if {![$iterm isInputSignal] && !($clock && [$iterm getIoType] eq "INPUT")} {
+      continue
+    }
+    lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr loads
@@ -113,29 +156,28 @@ dict for {name nets} $slow_nets {
   set centre_y [expr {$sum_y / $loads}]
   set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
   set master_name [[$driver_inst getMaster] getName]
-  if {[regexp {__buf_[124]$} $master_name]} {
-    $driver_inst swapMaster $buf_8
+  set stronger [stronger_master $master_name $clock]
+  if {$stronger ne ""} {
+    $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
     incr upsized
-  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i)\w*)_([12])$} $master_name -> base size]} {
-    # Take the strongest size of a weak logic driver
-    foreach stronger {4 2} {
-      set master [[ord::get_db] findMaster ${base}_$stronger]
-      if {$master ne "NULL" && $stronger > $size} {
-        $driver_inst swapMaster $master
-        incr upsized
-        break
-      }
-    }
   }
+  set action ""
   if {$distance > 150} {
-    insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__buf_8 \
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+      incr diodes_removed
+    }
+    set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
+    insert_buffer -net $sta_net -buffer_cell $cell \
       -location [list [expr {($driver_x + $centre_x) / 2 / $dbu}] [expr {($driver_y + $centre_y) / 2 / $dbu}]] \
       -buffer_name eco_repeater_$repeaters -net_name eco_repeater_$repeaters
     incr repeaters
+    set action ", repeated, [llength $diodes] diodes removed"
   }
-  puts [format "eco: %s, %d loads %.0f um from its driver %s" $name $loads $distance [[$driver_inst getMaster] getName]]
+  puts [format "eco: %s%s, %d loads %.0f um from its driver %s%s" $name [expr {$clock ? " (clock)" : ""}] \
+    $loads $distance $master_name [expr {$stronger ne "" ? " now $stronger" : ""}]$action]
 }
-puts "eco: $repeaters repeaters inserted, $upsized drivers upsized"
+puts "eco: $repeaters repeaters inserted, $upsized drivers upsized, $diodes_removed antenna diodes removed"
 
 # Balance the clock trees on the extracted wires
 # Insertion stays within the domain's latest sink, so the window is the skew
@@ -143,6 +185,13 @@ puts "eco: $repeaters repeaters inserted, $upsized drivers upsized"
 source $::env(FLOW_DIR)/eco_clock.tcl
 balance_leaves u_occ_core/u_mux/u_cell 0.40
 balance_leaves u_occ_smp/u_mux/u_cell 0.70
+
+# Repair setup on the extracted wires, by sizing and pin swaps alone
+# A resized cell keeps its nets' extracted wires, whereas a new buffer's net
+# would have no wire until routed and look faster than it is. The 0.05 ns
+# margin is for the nets that are routed again.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -verbose
+set_max_transition 0.75 [current_design]
 
 # Repair hold at both corners
 # The pads delay the capture clock of every path into their leaves.

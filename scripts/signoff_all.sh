@@ -39,8 +39,11 @@ run_check() {
 
 # Start the sign-off command
 # It runs on 12 jobs beside the own checks, which are single-threaded.
-echo "signoff_all: signoff run signoff/galatia_sync.toml --out $out/full"
-signoff run signoff/galatia_sync.toml -D results=$results -D final=$final -j 12 ${SIGNOFF_RECORD:+--record} --out $out/full > $out/full.log 2>&1 &
+# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
+# applies the release bars, under which an open item fails.
+flags="${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}"
+echo "signoff_all: signoff run signoff/galatia_sync.toml $flags --out $out/full"
+signoff run signoff/galatia_sync.toml -D results=$results -D final=$final -j 12 $flags --out $out/full > $out/full.log 2>&1 &
 signoff_pid=$!
 
 # Run the project's own checks
