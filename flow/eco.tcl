@@ -88,15 +88,14 @@ puts "eco: [dict size $slow_nets] nets over the slew target: [lrange [dict keys 
 # slow net whose loads lie more than 150 um from its driver takes a repeater
 # halfway between the driver and the loads' centre: a buf_8 on a signal net, a
 # clkbuf_16 on a clock net (on the fourth pass, the feed of the upper pilot
-# store's clock ran 1.3 mm from near the root with 50 antenna diodes). Such a
-# net's diodes are removed first, since they were placed for the long wire;
-# the antenna repair below places what the two shorter nets need. A driver
-# takes the next stronger buffer (buf_8, buf_12, buf_16, or a clkbuf_16 on a
-# clock net), and a logic gate of size 1 or 2 its size 4 where the library has
-# one.
+# store's clock ran 1.3 mm from near the root with 50 antenna diodes). The
+# net's antenna diodes go with its loads to the repeater's output. Removed
+# instead, they left the router's antenna repair a stale cell (signal 11 in
+# RepairAntennas::setDiodeLoc, runs/eco-extraction.rst). A driver takes the
+# next stronger buffer (buf_8, buf_12, buf_16, or a clkbuf_16 on a clock net),
+# and a logic gate of size 1 or 2 its size 4 where the library has one.
 set repeaters 0
 set upsized 0
-set diodes_removed 0
 proc stronger_master {master_name clock} {
   set stronger ""
   if {$clock} {
@@ -134,11 +133,11 @@ dict for {name nets} $slow_nets {
   set sum_x 0.0
   set sum_y 0.0
   set loads 0
-  set diodes {}
+  set diodes 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match *__diode_* [[$inst getMaster] getName]]} {
-      lappend diodes $inst
+      incr diodes
       continue
     }
     if {![$iterm isInputSignal] && !($clock && [$iterm getIoType] eq "INPUT")} {
@@ -163,21 +162,17 @@ dict for {name nets} $slow_nets {
   }
   set action ""
   if {$distance > 150} {
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-      incr diodes_removed
-    }
     set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
     insert_buffer -net $sta_net -buffer_cell $cell \
       -location [list [expr {($driver_x + $centre_x) / 2 / $dbu}] [expr {($driver_y + $centre_y) / 2 / $dbu}]] \
       -buffer_name eco_repeater_$repeaters -net_name eco_repeater_$repeaters
     incr repeaters
-    set action ", repeated, [llength $diodes] diodes removed"
+    set action ", repeated"
   }
-  puts [format "eco: %s%s, %d loads %.0f um from its driver %s%s" $name [expr {$clock ? " (clock)" : ""}] \
-    $loads $distance $master_name [expr {$stronger ne "" ? " now $stronger" : ""}]$action]
+  puts [format "eco: %s%s, %d loads and %d diodes %.0f um from its driver %s%s" $name [expr {$clock ? " (clock)" : ""}] \
+    $loads $diodes $distance $master_name [expr {$stronger ne "" ? " now $stronger" : ""}]$action]
 }
-puts "eco: $repeaters repeaters inserted, $upsized drivers upsized, $diodes_removed antenna diodes removed"
+puts "eco: $repeaters repeaters inserted, $upsized drivers upsized"
 
 # Balance the clock trees on the extracted wires
 # Insertion stays within the domain's latest sink, so the window is the skew
