@@ -85,12 +85,13 @@ puts "eco: [dict size $slow_nets] nets over the slew target: [lrange [dict keys 
 # repair_design served neither way here: against the extraction its new nets
 # had wire loads only, so it put long-wire buffers in the wrong places (3.3 ns
 # after routing), and on placement parasitics it crashed (signal 11). So each
-# slow net whose loads lie more than 150 um from its driver takes a repeater
-# halfway between the driver and the loads' centre: a buf_8 on a signal net, a
-# clkbuf_16 on a clock net (on the fourth pass, the feed of the upper pilot
-# store's clock ran 1.3 mm from near the root with 50 antenna diodes). The
-# net's antenna diodes go with its loads to the repeater's output. Removed
-# instead, they left the router's antenna repair a stale cell (signal 11 in
+# slow net whose load pins lie more than 150 um from its driver pin takes a
+# repeater halfway between them: a buf_8 on a signal net, a clkbuf_16 on a
+# clock net (on the fourth pass, the feed of the upper pilot store's clock ran
+# 1.3 mm from near the root with 50 antenna diodes). Pins are located by their
+# own shapes, since an SRAM's origin lies up to 420 um from its pins. The net's
+# antenna diodes go with its loads to the repeater's output. Removed instead,
+# they left the router's antenna repair a stale cell (signal 11 in
 # RepairAntennas::setDiodeLoc, runs/eco-extraction.rst). A driver takes the
 # next stronger buffer (buf_8, buf_12, buf_16, or a clkbuf_16 on a clock net),
 # and a logic gate of size 1 or 2 its size 4 where the library has one.
@@ -129,7 +130,7 @@ dict for {name nets} $slow_nets {
   }
   set clock [expr {[$net getSigType] eq "CLOCK"}]
   set driver_inst [$driver getInst]
-  lassign [$driver_inst getLocation] driver_x driver_y
+  lassign [$driver getAvgXY] found driver_x driver_y
   set sum_x 0.0
   set sum_y 0.0
   set loads 0
@@ -143,7 +144,7 @@ dict for {name nets} $slow_nets {
     if {![$iterm isInputSignal] && !($clock && [$iterm getIoType] eq "INPUT")} {
       continue
     }
-    lassign [$inst getLocation] x y
+    lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr loads
