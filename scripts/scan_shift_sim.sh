@@ -87,7 +87,7 @@ grep -q "^reg \[DATA_WIDTH-1:0\]    mem" $out/sram_model.v && grep -q "parameter
   || fail "the SRAM model did not have the expected form"
 
 echo "scan_shift: compiling $netlist with the sky130_fd_sc_hd models"
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o $out/scan_shift.vvp -s scan_shift_tb \
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -I tests -o $out/scan_shift.vvp -s scan_shift_tb \
   $cells/verilog/primitives.v $cells/verilog/sky130_fd_sc_hd.v $out/sram_model.v $netlist tests/scan_shift_tb.sv \
   > $out/compile.log 2>&1 || { tail -20 $out/compile.log; fail "compile error"; }
 

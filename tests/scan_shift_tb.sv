@@ -13,19 +13,6 @@ module scan_shift_tb;
   logic       scan_en   = 1'b1;
   logic [7:0] scan_in   = '0;
 
-  logic [11:0] fft_i;
-  logic [11:0] fft_q;
-  logic        fft_valid;
-  logic        fft_start;
-  logic [15:0] est_i;
-  logic [15:0] est_q;
-  logic [11:0] est_index;
-  logic        est_valid;
-  logic        reg_ack;
-  logic [31:0] reg_rdata;
-  logic        reg_irq;
-  logic [7:0]  scan_out;
-
   int lengths [CHAINS];
   int compared [CHAINS];
   int mismatches [CHAINS];
@@ -40,41 +27,14 @@ module scan_shift_tb;
   // Stitched netlist in shift, with the functional clocks stopped
   // The reset synchronizers pass the reset pins in test mode, so the pins
   // are held high to keep every flop out of reset while it shifts.
-  galatia_sync dut (
-    .smp_clk    (1'b0),
-    .smp_rst_n  (1'b1),
-    .fe_i       (12'd0),
-    .fe_q       (12'd0),
-    .fe_valid   (1'b0),
-    .core_clk   (1'b0),
-    .core_rst_n (1'b1),
-    .fft_i      (fft_i),
-    .fft_q      (fft_q),
-    .fft_valid  (fft_valid),
-    .fft_start  (fft_start),
-    .bin_i      (16'd0),
-    .bin_q      (16'd0),
-    .bin_index  (12'd0),
-    .bin_valid  (1'b0),
-    .est_i      (est_i),
-    .est_q      (est_q),
-    .est_index  (est_index),
-    .est_valid  (est_valid),
-    .reg_clk    (1'b0),
-    .reg_rst_n  (1'b1),
-    .reg_req    (1'b0),
-    .reg_we     (1'b0),
-    .reg_addr   (8'd0),
-    .reg_wdata  (32'd0),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .reg_irq    (reg_irq),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_clk   (scan_clk),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  logic core_clk   = 1'b0;
+  logic smp_clk    = 1'b0;
+  logic reg_clk    = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic smp_rst_n  = 1'b1;
+  logic reg_rst_n  = 1'b1;
+
+  `include "galatia_sync_dut.svh"
 
   // Pattern bit shifted into a chain, by its order from the first
   // Alternating bits, then a walking one at a place of the chain's own, then
