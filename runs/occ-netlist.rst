@@ -290,3 +290,72 @@ fault confined to another branch of a tree, or behind a unit's clock gate, is no
 seen here. The eco variant's database was not simulated, since the sign-off run of
 this pass read the base variant. What the registers load on the two pulses is not
 checked, only the clocks. A whole ``make signoff`` with this check has not been run.
+
+Shared bench code
+-----------------
+
+The two OCC testbenches and the scan shift testbench share their common code
+through two include files in ``tests/``. ``occ_clocks.svh`` holds what both OCC
+benches use: the clock periods, the functional clock generators and scan_clk, the
+reset and scan input ties, the failure count, the tester's rule for ``scan_en``,
+entry into test mode, the restart of the clocks before each capture, the capture
+window with its phase bins, the two-pulse check and the bin report.
+``galatia_sync_dut.svh`` instantiates the block with its data inputs idle and takes
+the clocks, resets and test pins from signals that each bench declares. Each bench
+keeps its own watched pins, phase checks, sweep and verdict line. The only script
+change is ``-I tests`` on the scan shift compile.
+
+Every bench was run on the final database of the fourth full pass, eco variant
+(``results/sky130hd/galatia_sync/eco/6_final.odb`` in that pass's flow folder), once
+with the code of commit fbe45f9 and once with the shared files (commit 40add37).
+In the commands, ``$flow`` is that flow folder and ``$final`` its eco results::
+
+   BUILD_DIR=$scratch/occ_pulse scripts/occ_pulse_sim.sh
+   BUILD_DIR=$scratch/occ_netlist scripts/occ_netlist_sim.sh $final $flow
+   BUILD_DIR=$scratch/scan_shift FLOW_RESULTS=$flow/results/sky130hd/galatia_sync/base \
+     FLOW_VIEWS=$flow/views scripts/scan_shift_sim.sh $final/6_final.odb $flow/scan_chains.rpt
+
+The output of each bench was the same before and after, line for line, apart from
+the scratch paths, the source line of ``$finish`` and the run times. Each run ended
+at the same simulated time (391.72 us, 51.28 us per corner, 65.4 us).
+
+.. list-table:: Results before and after, fourth full pass, eco variant
+   :header-rows: 1
+
+   * - Bench
+     - Result lines, the same at fbe45f9 and 40add37
+   * - OCC pulses on the RTL
+     - ``OCC PULSE PASS: 512 captures, two pulses each at the functional period``, 16 of 16 phase bins hit for core, smp and reg at both scan_en edges
+   * - OCC pulses on the final netlist, ss
+     - ``OCC NETLIST PASS: 64 captures, two pulses each at the functional period and phases``, ``1174 of 59893 SDF cells annotated (61463 instances in the netlist), 1218 wires, 0 unmatched``, ``29 controller cells, all annotated: yes``
+   * - OCC pulses on the final netlist, ff
+     - the same three lines as at ss
+   * - Scan shift
+     - ``SCAN CHECK PASS: 8 chains of 5623 flops``, ``SCAN SHIFT PASS: 8 chains, 5623 flops, 7417 bits compared``
+
+The netlist bench watched ``u_pilot_estimator/store0_captured[17]$_DFF_P_`` as the
+core sink at ss and ``store1_captured[8]`` at ff, with
+``u_sample_ring/captured[0][23]$_DFFE_PP_`` as the smp sink at both corners. Its
+corners took 146 s and 161 s after the change and 158 s and 138 s before it.
+
+Each bench was then run with the shared files on a broken input, kept outside the
+repository. Every run failed with exit status 1:
+
+.. list-table:: Failing inputs with the shared files
+   :header-rows: 1
+
+   * - Bench and input
+     - Result
+   * - Netlist bench, core gate test enable moved to the mux select as in DR-7, third argument ``'s|\.SCE(net14)|.SCE(\\u_occ_core/_1_ )|'``
+     - ``core root: 3 rising edges in capture 16/0``, ``core root low for 42.142 ns between pulses, functional 5.776 ns``, ``OCC NETLIST FAIL: 188 errors in 64 captures`` at ss; ``core root high phase of 3.847 ns, functional 6.137 ns``, 224 errors at ff; two SDF entries unmatched at each corner
+   * - RTL bench, copy of ``rtl/occ.sv`` with the gate's test enable on ``scan_en`` (``scripts/occ_pulse_sim.sh rtl/occ.sv COPY``)
+     - ``core clk_out high phase of 5.686 ns, shorter than 6.061 ns``, ``smp: 3 rising edges in capture 0/0``, ``OCC PULSE FAIL: 1536 errors in 512 captures``
+   * - RTL bench, copy of ``rtl/occ.sv`` whose pulse window holds the launch cycle alone
+     - ``core: 1 rising edges in capture 0/0``, ``OCC PULSE FAIL: 1024 errors in 512 captures``
+   * - Scan bench, copy of the written netlist with the scan input of link 85 of chain 7 (``u_reg_port/far_wdata[0][1]$_DFFE_PP_``) tied to 1'b0, given in place of the database
+     - ``chain 7, 170 flops, 1460 bits out, 701 wrong``, ``SCAN SHIFT FAIL: 701 of 7417 bits wrong``, and from the chain check ``chain 7 reaches no scan_out after 85 flops``
+
+The DR-7 edit also leaves the wire into the edited pin unannotated, which fails the
+netlist script by itself, but the bench's own verdict fails as well. The tt corner
+was not simulated, and the four-state reset bench, which shares none of these
+files, was not run again.
