@@ -86,13 +86,12 @@ puts "eco: [dict size $slow_nets] nets over the slew target: [lrange [dict keys 
 # had wire loads only, so it put long-wire buffers in the wrong places (3.3 ns
 # after routing), and on placement parasitics it crashed (signal 11). So each
 # slow net whose load pins lie more than 150 um from its driver pin takes a
-# repeater halfway between them: a buf_8 on a signal net, a clkbuf_16 on a
+# repeater halfway along its route: a buf_8 on a signal net, a clkbuf_16 on a
 # clock net (on the fourth pass, the feed of the upper pilot store's clock ran
 # 1.3 mm from near the root with 50 antenna diodes). Pins are located by their
 # own shapes, since an SRAM's origin lies up to 420 um from its pins. The net's
-# antenna diodes go with its loads to the repeater's output. Removed instead,
-# they left the router's antenna repair a stale cell (signal 11 in
-# RepairAntennas::setDiodeLoc, runs/eco-extraction.rst). A driver takes the
+# antenna diodes, placed for the long wire, are removed, and the antenna repair
+# below places what the shorter nets need. A driver takes the
 # next stronger buffer (buf_8, buf_12, buf_16, or a clkbuf_16 on a clock net),
 # and a logic gate of size 1 or 2 its size 4 where the library has one.
 set repeaters 0
@@ -120,7 +119,62 @@ proc stronger_master {master_name clock} {
   }
   return $stronger
 }
-global_route -start_incremental
+# Find a point halfway along an L-shaped route that keeps clear of the macros
+# The straight midpoint of a net that runs round an SRAM lies inside it, and
+# the legalizer then moved the repeater up to 230 um, into the rows above it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {10 * $dbu}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc repeater_location {macro_boxes from_x from_y to_x to_y} {
+  set half [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / 2.0}]
+  set step_x [expr {$to_x >= $from_x ? 1 : -1}]
+  set step_y [expr {$to_y >= $from_y ? 1 : -1}]
+  set first_x [expr {min($half, abs($to_x - $from_x))}]
+  set first_y [expr {min($half, abs($to_y - $from_y))}]
+  set candidates [list \
+    [list [expr {$from_x + $step_x * $first_x}] [expr {$from_y + $step_y * ($half - $first_x)}]] \
+    [list [expr {$from_x + $step_x * ($half - $first_y)}] [expr {$from_y + $step_y * $first_y}]]]
+  foreach point $candidates {
+    lassign $point x y
+    set clear 1
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $point
+    }
+  }
+  # Leave the macro by its nearest edge where both routes cross it
+  lassign [list [expr {($from_x + $to_x) / 2.0}] [expr {($from_y + $to_y) / 2.0}]] x y
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      return [lrange [lindex [lsort -real -index 0 $exits] 0] 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
+# Measure each slow net and take the diodes off the nets to be repeated
+# The diodes go before the incremental router starts: removed after it, they
+# stayed known to it, and its antenna repair stopped on one (signal 11 in
+# RepairAntennas::setDiodeLoc). Moved to the repeater's output with the loads
+# instead, they stopped the detailed router's guide processing (an assertion
+# in GuideProcessor::genGuides), runs/eco-extraction.rst.
+set plans {}
+set diodes_removed 0
 dict for {name nets} $slow_nets {
   lassign $nets net sta_net
   set driver [$net getFirstOutput]
@@ -128,17 +182,16 @@ dict for {name nets} $slow_nets {
     puts "eco: $name has no driving cell and is left as it is"
     continue
   }
-  set clock [expr {[$net getSigType] eq "CLOCK"}]
-  set driver_inst [$driver getInst]
   lassign [$driver getAvgXY] found driver_x driver_y
   set sum_x 0.0
   set sum_y 0.0
   set loads 0
-  set diodes 0
+  set diodes {}
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match *__diode_* [[$inst getMaster] getName]]} {
-      incr diodes
+      lappend diodes $inst
       continue
     }
     if {![$iterm isInputSignal] && !($clock && [$iterm getIoType] eq "INPUT")} {
@@ -155,6 +208,21 @@ dict for {name nets} $slow_nets {
   set centre_x [expr {$sum_x / $loads}]
   set centre_y [expr {$sum_y / $loads}]
   set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
+  if {$distance > 150} {
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+      incr diodes_removed
+    }
+  }
+  lappend plans [list $name $net $sta_net $driver $clock $loads [llength $diodes] $driver_x $driver_y $centre_x $centre_y $distance]
+}
+puts "eco: $diodes_removed antenna diodes removed from the nets to be repeated"
+
+# Repeat and strengthen
+global_route -start_incremental
+foreach plan $plans {
+  lassign $plan name net sta_net driver clock loads diodes driver_x driver_y centre_x centre_y distance
+  set driver_inst [$driver getInst]
   set master_name [[$driver_inst getMaster] getName]
   set stronger [stronger_master $master_name $clock]
   if {$stronger ne ""} {
@@ -164,8 +232,8 @@ dict for {name nets} $slow_nets {
   set action ""
   if {$distance > 150} {
     set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
-    insert_buffer -net $sta_net -buffer_cell $cell \
-      -location [list [expr {($driver_x + $centre_x) / 2 / $dbu}] [expr {($driver_y + $centre_y) / 2 / $dbu}]] \
+    lassign [repeater_location $macro_boxes $driver_x $driver_y $centre_x $centre_y] x y
+    insert_buffer -net $sta_net -buffer_cell $cell -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name eco_repeater_$repeaters -net_name eco_repeater_$repeaters
     incr repeaters
     set action ", repeated"
@@ -284,6 +352,9 @@ proc route_in_detail {route_args} {
   }
   error "eco: detailed routing failed five times"
 }
+# Save the database ahead of detailed routing
+write_db $::env(RESULTS_DIR)/eco_placed.odb
+
 if {$rerouted} {
   route_in_detail $route_args
 }
