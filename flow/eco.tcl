@@ -355,6 +355,13 @@ proc route_in_detail {route_args} {
 # Save the database ahead of detailed routing
 write_db $::env(RESULTS_DIR)/eco_placed.odb
 
+# Let the detailed router patch guides up to met5
+# With met4 as its top layer, the detailed router's guide processing stopped
+# on an assertion (a guide layer past the top, GuideProcessor::genGuides) on
+# this stage's database, and with met5 it went on. The global routes stay on
+# met1 to met4, so met5 can carry only a patched guide.
+set_routing_layers -signal met1-met5 -clock met3-met5
+
 if {$rerouted} {
   route_in_detail $route_args
 }
@@ -362,6 +369,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   route_in_detail $route_args
 }
+set_routing_layers -signal met1-met4 -clock met3-met4
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
