@@ -37,3 +37,17 @@ proc clock_walk {pin {through_gates 1}} {
   }
   return [list $sinks $gates $diodes $stray]
 }
+
+# Take the arrival of every register clock pin below a clock mux, by leaf
+# Returns a dictionary from each leaf's instance name to the latest rising
+# arrivals of the register clock pins that it drives. The caller sets the case
+# analysis under which the arrivals are read.
+proc leaf_arrivals {mux} {
+  set leaves [dict create]
+  lassign [clock_walk [get_pins $mux/X]] sinks
+  foreach sink $sinks {
+    set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction==output"]
+    dict lappend leaves [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] [get_property $sink arrival_max_rise]
+  }
+  return $leaves
+}

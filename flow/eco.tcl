@@ -87,8 +87,8 @@ puts "eco: [dict size $slow_nets] nets over the slew target: [lrange [dict keys 
 # after routing), and on placement parasitics it crashed (signal 11). So each
 # slow net whose load pins lie more than 150 um from its driver pin takes a
 # repeater halfway along its route: a buf_8 on a signal net, a clkbuf_16 on a
-# clock net (on the fourth pass, the feed of the upper pilot store's clock ran
-# 1.3 mm from near the root with 50 antenna diodes). Pins are located by their
+# clock net (a clock feed can run a millimetre from near the root to a far
+# SRAM). Pins are located by their
 # own shapes, since an SRAM's origin lies up to 420 um from its pins. The net's
 # antenna diodes, placed for the long wire, are removed, and the antenna repair
 # below places what the shorter nets need. A driver takes the
@@ -311,12 +311,12 @@ if {[info exists ::env(OR_SEED)]} {
 # Route again after DRT-1231
 # The router's first pass over kept wires can stop with DRT-1231 where a wire
 # meets a pin on the edge of one of its 48.3 um routing windows and every access
-# point of the pin lies in the next window (an angle flop's RESET_B on the third
-# pass). That net loses its wires too, read from the stage's log, and the route
-# runs again, five times at most. pin_access reads the design afresh before each
-# new route, because the stopped route leaves its violation markers in the
-# router: the third pass counted 202 of them to the end although its wires were
-# clean. A route that ends with violations stops the stage.
+# point of the pin lies in the next window. That net loses its wires too, read
+# from the stage's log, and the route runs again, five times at most.
+# pin_access reads the design afresh before each new route, because the stopped
+# route leaves its violation markers in the router, which then counts them to
+# the end although the wires are clean (runs/eco-route.rst). A route that ends
+# with violations stops the stage.
 proc route_in_detail {route_args} {
   set log $::env(LOG_DIR)/6_1_fill.tmp.log
   set fresh {}

@@ -2,21 +2,6 @@
 
 source $::env(FLOW_DIR)/clock_walk.tcl
 
-# Take the mean extracted arrival of every leaf below a clock mux
-# Arrivals are the slow corner's, with functional case analysis, so that the
-# selects' input delays do not stand in for the clock.
-proc leaf_arrivals {mux} {
-  set leaves [dict create]
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-  lassign [clock_walk [get_pins $mux/X]] sinks
-  foreach sink $sinks {
-    set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction==output"]
-    dict lappend leaves [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] [get_property $sink arrival_max_rise]
-  }
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  return $leaves
-}
-
 set ::eco_clock_pads 0
 
 # Speed up stray late leaves, then pad the early ones
@@ -28,8 +13,11 @@ set ::eco_clock_pads 0
 # clkbuf_16. Then every leaf whose first sink comes more than the window before
 # the domain's latest takes a clkbuf_2 beside it, ahead of its input, in up to
 # three rounds. New nets have no parasitics until routed, and a pad beside its
-# leaf has almost no wire, so each round is timed as it stands.
+# leaf has almost no wire, so each round is timed as it stands. Arrivals are
+# the slow corner's, with functional case analysis, so that the selects' input
+# delays do not stand in for the clock.
 proc balance_leaves {mux window} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   set block [ord::get_db_block]
   set pads 0
   set upsized 0
@@ -91,5 +79,6 @@ proc balance_leaves {mux window} {
   set all [concat {*}[dict values [leaf_arrivals $mux]]]
   puts [format "eco_clock: %s %d pads, %d leaves upsized, sinks from %.3f to %.3f ns" $mux $pads $upsized \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  unset_case_analysis [get_ports {test_mode scan_en}]
   return [list $pads $upsized]
 }

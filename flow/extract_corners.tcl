@@ -2,10 +2,10 @@
 # Environment: EXTRACT_DB (the database), EXTRACT_PREFIX (written as
 # PREFIX_slow.spef and PREFIX_fast.spef).
 # The platform's extraction rules and wire estimates are nominal, while ss
-# belongs with the kit's maximum rules and ff with its minimum ones. On the
-# fourth full pass's final database the nominal extraction read +0.26 ns of
-# setup and 0.816 ns of slew where the maximum rules gave -0.10 ns and 0.888 ns
-# (runs/eco-extraction.rst). The kit's rules hold no via resistance. This runs
+# belongs with the kit's maximum rules and ff with its minimum ones; the nominal
+# extraction reads setup and slew too kindly for the change to repair what
+# sign-off finds (runs/eco-extraction.rst). The kit's rules hold no via
+# resistance. This runs
 # in a session of its own, which saves nothing: extracted in the engineering
 # change's own session, the database came to the detailed router with
 # non-orthogonal wires (DRT-1010) on nets that the change had not touched.

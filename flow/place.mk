@@ -11,8 +11,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export HOLD_SLACK_MARGIN = 0.15
 # Repair setup with a margin for the extraction
 # The flow's parasitics are the platform's nominal ones, while sign-off extracts
-# with the kit's maximum rules at ss. On the fourth full pass the worst path read
-# -0.009 ns at global routing and -0.104 ns at sign-off (runs/fourth-full-pass.rst).
+# with the kit's maximum rules at ss, which read the worst paths about 0.1 ns
+# slower (runs/fourth-full-pass.rst).
 export SETUP_SLACK_MARGIN = 0.1
 
 # Stitch the scan chains by location before repair

@@ -37,6 +37,32 @@ proc farthest_first {items x0 y0} {
   }} $x0 $y0] $items]
 }
 
+# Move clock pins to the nearest of a list of leaf buffers
+# Distance is measured between instance origins; of equal distances the first
+# leaf in the list wins. Returns the number of pins moved, none for an empty
+# list.
+proc move_to_nearest {iterms leaves} {
+  set moved 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm X] getNet]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Find the leaf buffers below a clock net
 # A leaf buffer drives register clock pins and no other buffer. The walk passes
 # buffers and inverters only, so a leaf behind a clock gate is never found, and
@@ -320,25 +346,14 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell u_reg_clk_mux/u_cell
     if {!$buffered || ![llength $registers]} {
       continue
     }
-    set leaves [clock_leaves $net]
-    foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] x y
-      set best ""
-      foreach leaf $leaves {
-        lassign $leaf leaf_inst inverted
-        lassign [$leaf_inst getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {!$inverted && [[$leaf_inst findITerm X] getNet] ne $net && ($best eq "" || $distance < $best_distance)} {
-          set best $leaf_inst
-          set best_distance $distance
-        }
-      }
-      if {$best ne ""} {
-        $iterm disconnect
-        $iterm connect [[$best findITerm X] getNet]
-        incr moved
+    set candidates {}
+    foreach leaf [clock_leaves $net] {
+      lassign $leaf leaf_inst inverted
+      if {!$inverted && [[$leaf_inst findITerm X] getNet] ne $net} {
+        lappend candidates $leaf_inst
       }
     }
+    incr moved [move_to_nearest $registers $candidates]
   }
 }
 puts "post_cts: moved $moved registers from branch nets to leaves"
@@ -400,35 +415,21 @@ proc split_slow_leaves {first} {
       # and give it a slow edge.
       if {[llength $far] < 3} {
         lassign [leaf_root $inst] root parity
-        set moved_sinks 0
-        foreach iterm $far {
-          lassign [[$iterm getInst] getLocation] x y
-          set best ""
-          foreach leaf [clock_leaves $root] {
-            lassign $leaf leaf_inst inverted
-            if {$leaf_inst eq $inst || $inverted != $parity} {
-              continue
-            }
-            set feeds_sram 0
-            foreach load [[[$leaf_inst findITerm X] getNet] getITerms] {
-              incr feeds_sram [[[$load getInst] getMaster] isBlock]
-            }
-            if {$feeds_sram} {
-              continue
-            }
-            lassign [$leaf_inst getLocation] other_x other_y
-            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-              set best $leaf_inst
-              set best_distance $distance
-            }
+        set candidates {}
+        foreach leaf [clock_leaves $root] {
+          lassign $leaf leaf_inst inverted
+          if {$leaf_inst eq $inst || $inverted != $parity} {
+            continue
           }
-          if {$best ne ""} {
-            $iterm disconnect
-            $iterm connect [[$best findITerm X] getNet]
-            incr moved_sinks
+          set feeds_sram 0
+          foreach load [[[$leaf_inst findITerm X] getNet] getITerms] {
+            incr feeds_sram [[[$load getInst] getMaster] isBlock]
+          }
+          if {!$feeds_sram} {
+            lappend candidates $leaf_inst
           }
         }
+        set moved_sinks [move_to_nearest $far $candidates]
         puts [format "post_cts: %s hands %d of its %d sinks to nearer leaves (slew %.3f ns)" [$inst getName] \
           $moved_sinks [llength $sinks] $worst]
         incr split_round $moved_sinks
@@ -665,31 +666,10 @@ foreach {mux domain} {u_occ_core/u_mux/u_cell core u_occ_smp/u_mux/u_cell smp} {
 # sinks all come more than 0.30 ns before the domain's latest sink takes a
 # clkbuf_2 ahead of its input, at most two, which leaves insertion delay as it
 # is.
-proc leaf_arrivals {pin} {
-  set leaves [dict create]
-  set front [list $pin]
-  while {[llength $front]} {
-    set front [lassign $front driver]
-    set net [get_nets -quiet -of_objects $driver]
-    if {![llength $net]} {
-      continue
-    }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-      set cell [get_cells -of_objects $load]
-      set master [get_property $cell ref_name]
-      if {[regexp {__(clkbuf|clkinv|clkinvlp|bufinv|buf|inv|clkdlybuf4s\d+|sdlclkp)_\d+$} $master]} {
-        lappend front {*}[get_pins -of_objects $cell -filter "direction==output"]
-      } elseif {[get_property $load is_register_clock]} {
-        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [get_property $load arrival_max_rise]
-      }
-    }
-  }
-  return $leaves
-}
 set leaf_pads 0
 foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
   for {set round 0} {$round < 2} {incr round} {
-    set leaves [leaf_arrivals [get_pins $mux/X]]
+    set leaves [leaf_arrivals $mux]
     set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
     set padded 0
     dict for {leaf arrivals} $leaves {

@@ -41,10 +41,10 @@ opt
 setundef -zero
 
 # Map the arithmetic units for delay and the rest for area
-# The platform's delay script (abc_area.script) gave 78,800 cells for the whole
-# block, over the cell limit. Its area script (abc_speed.script) gave 50,100 but
-# missed core_clk by 2.6 ns in the rotation CORDICs and 1.3 ns in the
-# interpolator, so only those modules are mapped for delay. Each kept module is
+# The platform's delay script (abc_area.script) over the whole block goes over
+# the cell limit, and its area script (abc_speed.script) misses core_clk in the
+# rotation CORDICs and the interpolator (runs/synthesis-mapping.rst), so only
+# those modules are mapped for delay. Each kept module is
 # mapped on its own, and the second pass finds nothing left to map in the first
 # pass's modules.
 set constraints $::env(OBJECTS_DIR)/abc.constr
