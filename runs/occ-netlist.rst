@@ -359,3 +359,27 @@ The DR-7 edit also leaves the wire into the edited pin unannotated, which fails 
 netlist script by itself, but the bench's own verdict fails as well. The tt corner
 was not simulated, and the four-state reset bench, which shares none of these
 files, was not run again.
+
+Shared script of the RTL simulations
+------------------------------------
+
+The OCC pulse and four-state reset scripts shared all but their names, verdict
+words and bench; both now source ``scripts/rtl_cell_sim.sh``, which prepares the
+SRAM model, compiles the RTL with the kit's cell models at unit delay (now with
+``-I tests`` for both) and reads the verdict. Each was run with the scripts as
+committed with this section, on the RTL of the frozen commit, and once on a
+broken copy of one RTL file kept outside the repository:
+
+.. list-table:: RTL simulations with the shared script
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``scripts/occ_pulse_sim.sh``
+     - ``OCC PULSE PASS: 512 captures, two pulses each at the functional period``, 16 of 16 phase bins at both scan_en edges for core, smp and reg; exit 0
+   * - ``scripts/occ_pulse_sim.sh rtl/occ.sv COPY``, the pulse window holding the launch cycle alone
+     - ``core: 1 rising edges in capture 0/0`` and the same for smp; exit 1
+   * - ``scripts/reset_xcheck_sim.sh``
+     - ``RESET XCHECK PASS: no unknown control output after reset, 22720 samples, 9228 estimates``; exit 0
+   * - ``scripts/reset_xcheck_sim.sh rtl/derotator.sv COPY``, the derotator's ``trim`` without its reset value
+     - ``FAIL at 100.000 ns: trim unknown`` onwards, ``RESET XCHECK FAIL: 36378 errors``; exit 1
