@@ -88,11 +88,10 @@ puts "eco: [dict size $slow_nets] nets over the slew target: [lrange [dict keys 
 # slow net whose load pins lie more than 150 um from its driver pin takes a
 # repeater halfway along its route: a buf_8 on a signal net, a clkbuf_16 on a
 # clock net (a clock feed can run a millimetre from near the root to a far
-# SRAM). Pins are located by their
-# own shapes, since an SRAM's origin lies up to 420 um from its pins. The net's
-# antenna diodes, placed for the long wire, are removed, and the antenna repair
-# below places what the shorter nets need. A driver takes the
-# next stronger buffer (buf_8, buf_12, buf_16, or a clkbuf_16 on a clock net),
+# SRAM). Pins are located by their own shapes, since an SRAM's origin lies up
+# to 420 um from its pins. The net's antenna diodes stay with its loads, and
+# the antenna repair below places what the shorter nets still need. A driver
+# takes the next stronger buffer (buf_8, buf_12, buf_16, or a clkbuf_16 on a clock net),
 # and a logic gate of size 1 or 2 its size 4 where the library has one.
 set repeaters 0
 set upsized 0
@@ -167,14 +166,14 @@ proc repeater_location {macro_boxes from_x from_y to_x to_y} {
   return [list $x $y]
 }
 
-# Measure each slow net and take the diodes off the nets to be repeated
-# The diodes go before the incremental router starts: removed after it, they
-# stayed known to it, and its antenna repair stopped on one (signal 11 in
-# RepairAntennas::setDiodeLoc). Moved to the repeater's output with the loads
-# instead, they stopped the detailed router's guide processing (an assertion
-# in GuideProcessor::genGuides), runs/eco-extraction.rst.
+# Measure each slow net
+# Its antenna diodes stay, and move to the repeater's output with the loads
+# beside which they were placed. Removed, they had to be placed again, and
+# repair_antennas stopped with signal 11 (in RepairAntennas::setDiodeLoc) while
+# placing ten diodes for one ring SRAM pin, in this session and in a fresh one
+# alike (runs/sixth-full-pass.rst).
 set plans {}
-set diodes_removed 0
+set diodes_kept 0
 dict for {name nets} $slow_nets {
   lassign $nets net sta_net
   set driver [$net getFirstOutput]
@@ -209,14 +208,11 @@ dict for {name nets} $slow_nets {
   set centre_y [expr {$sum_y / $loads}]
   set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
   if {$distance > 150} {
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-      incr diodes_removed
-    }
+    incr diodes_kept [llength $diodes]
   }
   lappend plans [list $name $net $sta_net $driver $clock $loads [llength $diodes] $driver_x $driver_y $centre_x $centre_y $distance]
 }
-puts "eco: $diodes_removed antenna diodes removed from the nets to be repeated"
+puts "eco: $diodes_kept antenna diodes move with the loads of the nets to be repeated"
 
 # Repeat and strengthen
 global_route -start_incremental
