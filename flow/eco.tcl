@@ -43,6 +43,12 @@ proc electrical_misses {label} {
 # Routing resources and placement padding as in global routing
 source $::env(FLOW_DIR)/global_route.tcl
 
+# Keep the platform's excluded cells out of every repair
+# The fill stage, which runs this change, sets no dont_use of its own, and the
+# setup repair then sized a buffer up to a probe cell (probec_p_8), whose met5
+# supply pin no strap reaches (PSM-0069 in the final report).
+set_dont_use $::env(DONT_USE_CELLS)
+
 remove_fillers
 read_corner_parasitics $::env(RESULTS_DIR)/eco_before
 set before [net_pins $block]
