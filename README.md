@@ -95,7 +95,7 @@ installs the Debian and PyPI packages and checks for the rest.
 | `make ci` | the test command: bench, mutants, model checks, own simulations, flow through global placement, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, placement and repair, with a database after each stage under `build/flow` |
 | `make gds` | after `make place`: clock trees, global routing, detailed routing, fill and the GDS, with a database after each stage |
-| `make eco-gds` | after the base variant's routing: the engineering change on the routed database (`flow/eco.tcl`: repeaters and upsizing on the nets over the slew limit, clock balance and hold repair, all on the base variant's extraction, changed nets routed again, antennas repaired), then fill, extraction and the GDS of the eco variant, which sign-off reads |
+| `make eco-gds` | after the base variant's routing: the engineering change on the routed database (`flow/eco.tcl`): extraction at the kit's maximum and minimum rules in a session of its own, repeaters halfway along the route of signal and clock nets whose loads lie over 150 um from their driver, stronger drivers, clock balance on the extracted tree, setup repair by sizing and pin swaps, hold repair, the changed nets routed again (met5 allowed to the detailed router, restored after), antennas repaired; then fill, extraction at the kit's maximum rules and the GDS of the eco variant, which sign-off reads |
 | `make cases` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts (floorplan and scan targets, clock insertion and skew, scan shift, OCC pulses on the RTL and on the final netlist, four-state reset), each to its report under `build/signoff`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make sram-read` | each SRAM's worst read setup slack at the slow corner on the final database (estimates) |
@@ -116,7 +116,7 @@ its inputs changes.
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
-The whole run took 16 minutes on commit c8db8e9 in a clean clone with an empty HOME ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The next commit moved the OCC benches' clock generators into a shared file, and the OCC simulations were run again on it outside CI. The four-state reset
+The whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
 simulation takes about 4 minutes and the scan shift simulation about 2, so both
 run in `make signoff` rather than in CI.
 
