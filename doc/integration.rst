@@ -12,7 +12,10 @@ Galatia-SYNC plan.
 
 The block is not signed off yet. The figures in this guide come from the third full
 pass, which built the RTL of commit 4be33a2 with the flow of commit 0495617 and ran
-``make signoff`` on that commit (Third full pass run record). Each table names the run
+``make signoff`` on that commit (Third full pass run record). The tables have not been
+renewed from the later passes: the sixth full pass's sign-off figures, clock report and
+open items stand in the README and the Sixth full pass run record, and where the two
+differ those are the current ones. Each table names the run
 or report that made its figures, so that a later pass can renew them in place. ``make
 views`` writes the views of that pass into ``build/flow/handoff``: the GDS, a LEF
 abstract, func timing models at ss, tt and ff, the scan-inserted netlist with and without

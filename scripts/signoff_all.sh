@@ -14,6 +14,13 @@ final=$3
 build=$4
 chains=$5
 mkdir -p $out/own
+
+# The release run compares its figures with the record, so the two need runs
+# of their own
+if [ -n "${SIGNOFF_RECORD:-}" ] && [ -n "${SIGNOFF_RELEASE:-}" ]; then
+  echo "signoff_all: SIGNOFF_RECORD and SIGNOFF_RELEASE need runs of their own"
+  exit 1
+fi
 rm -f $out/own/summary.txt
 
 # Run one own check, logging it, and record its verdict
