@@ -286,3 +286,30 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 394,226
      - fourth-full-pass
+   * - Sixth full pass
+     - Clock tree
+     - +0.340
+     - 0
+     - +0.150
+     - not run
+     - not run
+     - see runs/signoff.csv
+     - sixth-full-pass
+   * - Sixth full pass
+     - Global routing
+     - +0.066
+     - 0
+     - +0.145
+     - 0
+     - not run
+     - see runs/signoff.csv
+     - sixth-full-pass
+   * - Sixth full pass, sign-off of the engineering change
+     - GDS (eco variant)
+     - -0.088
+     - -0.149
+     - +0.065
+     - 0
+     - 0
+     - 495,174 (sign-off's figure)
+     - sixth-full-pass

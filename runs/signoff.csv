@@ -1,16 +1,16 @@
 name,figure,value
 galatia_sync,bench_estimate_latency_cycles,29
 galatia_sync,bench_symbol_cycles,4124
-galatia_sync,cell_area_um2,494259
+galatia_sync,cell_area_um2,495174
 galatia_sync,core_area_um2,4.56228e+06
 galatia_sync,die_area_um2,4.65177e+06
-galatia_sync,excepted_endpoints,31684
+galatia_sync,excepted_endpoints,31690
 galatia_sync,exceptions,22
-galatia_sync,hold_slack_ns,0.061234
+galatia_sync,hold_slack_ns,0.064772
 galatia_sync,max_delays_ns,77.121
 galatia_sync,period_ns,12.121
-galatia_sync,power_mw,114.831
-galatia_sync,setup_slack_ns,-0.103879
+galatia_sync,power_mw,114.893
+galatia_sync,setup_slack_ns,-0.087947
 galatia_sync,synth_cells,54724
-galatia_sync,timed_endpoints,47171
-galatia_sync,wire_length_um,1.93416e+06
+galatia_sync,timed_endpoints,47174
+galatia_sync,wire_length_um,1.9322e+06

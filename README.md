@@ -17,14 +17,13 @@ cyan, slot synchronizer yellow, FIFO red, register port blue).
 
 ## Status
 
-The block is not signed off. The fourth full pass rebuilt it from synthesis with
-the closure changes (fixed outline, constraints that match sign-off's modes, the
-project's own synthesis script, SRAM tops on the routing grid, read capture cells
-beside the SRAM pins, repeated long nets, and an engineering change that balances
-the clock trees on the extracted wires). It ran as `SIGNOFF_RECORD=1 make signoff`
-in one build folder that began empty, from commit fb621ba to commit aed9a53,
-restarted between stages three times and with no stage input changed under it
-(`runs/fourth-full-pass.rst`). Sign-off reads the engineering change's database.
+The block is not signed off. The sixth full pass rebuilt it from synthesis in a
+build folder that began empty (`make eco-gds sram-read` from commit 32d5dbe, the
+engineering change run again at commits ef1e173 and 2f6d2cb after two faults that
+it met), and `signoff run signoff/galatia_sync.toml --record` read the change's
+database at commit bec6b1a; the project's own checks ran on the same database in
+`make signoff` (`runs/sixth-full-pass.rst`). Sign-off reads the engineering
+change's database.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 4be33a2. No pass has called
 for an RTL change. A later RTL change needs a reason from a report, a review or a
@@ -34,41 +33,41 @@ failing test.
 |---|---|---|---|
 | Symbol throughput, first bin to last estimate | at most 4,200 cycles | 4,124 | bench `workload` |
 | Estimate latency, every bin | exactly 29 cycles | 29 (shortest and longest) | bench `workload` |
-| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass; slack fails on a setup miss, clocks on a pending row that no longer covers a miss (the clock-pin slew passes); rtl and electrical stand in `signoff/pending` | fourth-full-pass |
-| Setup, all modes and corners | no negative slack | **-0.104 ns** (func and capture, ss), 2 endpoints in the pilot rotation's first stage | fourth-full-pass |
-| Hold and output hold, all modes and corners | no negative slack | +0.061 ns worst (shift, ff); func and capture +0.099 ns at ff | fourth-full-pass |
-| DRC, LVS, antennas, routing | clean | clean (0 DRC, LVS 10 of 10, antenna and routing pass) | fourth-full-pass |
-| Crossings, constrained, exceptions, SDC | clean in every mode, capture included | pass | fourth-full-pass |
-| Port skew | port registers within 3% of the period or 500 ps of the mean (with macros) | 0.321 ns worst, pass | fourth-full-pass |
-| Clock-pin slew at tt | at most 150 ps | 119.9 ps worst, pass | fourth-full-pass |
-| Slew at ss | at most 0.75 ns | **0.908 ns** on antenna diode pins, 83 pins over | fourth-full-pass |
-| SRAM output load | at most 27.56 fF | within the limit on every SRAM output, pass | fourth-full-pass |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.157% worst (2.82 mV), pass | fourth-full-pass |
-| Power on the workload | | 114.83 mW, 90.06 mW of it in the six SRAMs | fourth-full-pass |
-| Size | plan 37,000 cells, bar 74,000 | 54,724 cells synthesized at TAPS = 2 | fourth-full-pass |
-| Outline | die 4,605,000 to 4,652,000 um2, 1.4 tall to 1 wide | 1,825.74 x 2,547.88 um, 4,651,766 um2; 46.06% at the start | fourth-full-pass |
-| Scan chains | 8, each in one domain, within 10% | core 4 x 752-753, smp 3 x 814-815, reg 1 x 170; shift simulation of the final database passes | fourth-full-pass |
-| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 2.957 / 0.366 ns | fourth-full-pass |
-| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.161 / 0.442 ns | fourth-full-pass |
-| Clock targets at tt and ff | as above | met (core 1.671 / 0.264 at tt, 1.137 / 0.193 at ff) | fourth-full-pass |
-| Global routing | no overflow | 0, no congested route | fourth-full-pass |
-| Detailed routing | no violation | 0 in the base route and in the engineering change | fourth-full-pass |
-| SRAM read slack at ss | positive (estimate) | +4.621 ns worst (upper pilot store) | fourth-full-pass |
-| OCC pulses | two at the functional period, no runt | 512 captures pass on the RTL; on the final netlist 64 captures per corner pass at ss and ff | `scripts/occ_pulse_sim.sh`, occ-netlist |
-| Four-state reset | no unknown control output | 22,720 samples pass | `scripts/reset_xcheck_sim.sh` |
-| Coverage | 90% of lines and branches | passes | fourth-full-pass |
-| Mutants | 26 of 30 and 14 of 20 caught | passes | fourth-full-pass |
-| Register match to the RTL | every register | **928 of 5,888** differ, 75 RTL and 7 netlist registers without a partner | fourth-full-pass |
+| Sign-off verdict | SIGNOFF PASS | FAIL: 26 checks pass; routing (8 nets on met5), slack and electrical fail, and stand in `signoff/pending` | sixth-full-pass |
+| Setup, all modes and corners | no negative slack | **-0.088 ns** (func and capture, ss), 2 endpoints in the pilot rotation's first stage | sixth-full-pass |
+| Hold and output hold, all modes and corners | no negative slack | +0.065 ns worst, pass | sixth-full-pass |
+| DRC, LVS, antennas, routing | clean | DRC, LVS 10 of 10 and antenna pass; routing fails on 8 nets with 1,467 um of signal wire on met5 from the engineering change | sixth-full-pass |
+| Crossings, constrained, exceptions, SDC | clean in every mode, capture included | pass | sixth-full-pass |
+| Clock checks (port skew, clock-pin slew at tt) | within sign-off's bounds | pass, 27 of 27 items | sixth-full-pass |
+| Slew at ss | at most 0.75 ns | **1.381 ns** on the upper pilot store's write data, 113 pins over (2 at tt) | sixth-full-pass |
+| SRAM output load | at most 27.56 fF | within the limit | sixth-full-pass |
+| Static IR drop and power | 3% per rail, fed at the met5 strap ends | pass; 114.89 mW on the workload | sixth-full-pass |
+| Size | plan 37,000 cells, bar 74,000 | 54,724 cells synthesized, pass | sixth-full-pass |
+| Outline | die 4,605,000 to 4,652,000 um2, 1.4 tall to 1 wide | 1,825.74 x 2,547.88 um, 4,651,766 um2; 46.06% at the start | sixth-full-pass |
+| Scan chains | 8, each in one domain, within 10% | 8 chains of 5,623 flops; shift simulation of the final database passes, 7,417 bits | sixth-full-pass |
+| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.216 / **0.519 ns** | sixth-full-pass (own clock report) |
+| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.355 / 0.564 ns | sixth-full-pass (own clock report) |
+| Clock targets at tt and ff | as above | met (core 1.824 / 0.352 at tt, 1.240 / 0.249 at ff) | sixth-full-pass (own clock report) |
+| Global routing | no overflow | 0, no congested route | sixth-full-pass |
+| Detailed routing | no violation | 0 in the base route and in the engineering change | sixth-full-pass |
+| SRAM read slack at ss | positive (estimate) | +4.677 ns worst (upper pilot store) | sixth-full-pass (`make sram-read`) |
+| OCC pulses | two at the functional period, no runt | 512 captures pass on the RTL; on the final netlist 64 captures per corner pass at ss and ff | sixth-full-pass |
+| Four-state reset | no unknown control output | 22,720 samples pass | sixth-full-pass |
+| Coverage, bench | 90% of lines and branches | pass | sixth-full-pass |
+| Mutants | 26 of 30 and 14 of 20 caught | pass | sixth-full-pass |
+| Register match to the RTL | every register | pass (7 of 7 items; top-level repair buffers named into their module) | sixth-full-pass |
 
-Open, each with its figure and cause in `signoff/pending`: the setup miss of
-0.104 ns in the pilot rotation's first stage (the engineering change has no setup
-repair yet), 83 pins over the slew limit at ss on antenna-diode nets that the change
-does not repeat, and the register match, whose misses follow from one placement repair buffer named
-outside its module (a renamed copy of the final database proves every register; the
-renaming step is not yet in the flow).
-The clocks check failed only because its pending row outlived the miss, and the row
-is gone. The release run (`signoff run signoff/galatia_sync.toml --release`) has
-not been made.
+Open, each with its figure and cause in `signoff/pending`: the setup miss of 0.088 ns
+in the pilot rotation's first stage, the 8 nets that the engineering change routed on
+met5 (its detailed router's guide processing stopped on an assertion with met4 as the
+top layer), the 113 slew pins on the upper pilot store's write
+data, whose repeaters the change placed over 500 um from the pins, and the own clock
+report's core_clk skew of 0.519 ns at ss. Each of setup and slew has had three
+attempts (fourth pass engineering change, fifth pass corner-extraction trials, sixth
+pass engineering change), recorded in `runs/`. The release run
+(`signoff run signoff/galatia_sync.toml --release`) ended `SIGNOFF FAIL` (27 checks pass; routing, slack and electrical fail) on the same databases, so the block is not released. `make views`
+was not run on this database, and `doc/integration.rst` still gives the third pass's
+figures.
 
 ## Documents
 
