@@ -18,7 +18,6 @@ cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flo
 global_route_inputs = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/overflow_check.tcl
 route_inputs = flow/route.mk
 finish_inputs = flow/klayout_tech.tcl
-eco_inputs = flow/backend.mk flow/extract_corners.tcl flow/corner_parasitics.tcl flow/buffer_scope.tcl flow/eco_common.tcl flow/eco_slew.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stamp,cat $<,$(cts_inputs))
@@ -28,8 +27,6 @@ $(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
 	$(call stamp,cat $<,$(route_inputs))
 $(STAMPS)/finish.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,cat $<,$(finish_inputs))
-$(STAMPS)/eco.hash: $(STAMPS)/finish.hash FORCE
-	$(call stamp,cat $<,$(eco_inputs))
 
 # Clock tree, then repair with the port delays at the mean arrival
 cts: $(RESULTS)/4_cts.odb
@@ -69,41 +66,7 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(call stream_gds,$(BACKEND_ORFS),$(LOGS))
 
-# Engineering change on the routed database, in two rounds
-# The eco_slew variant starts from a copy of the base variant's routed database,
-# extracted at the kit's corner rules, repeats its slow nets along their routes
-# and routes them (flow/eco_slew.tcl, in the fill stage's session with metal fill
-# off, writing eco_slew.odb). The eco variant starts from that result and its
-# own extraction, and balances the clocks and repairs setup and hold on it
-# (flow/eco.tcl) before metal fill; the finishing steps then run as in the base
-# variant, with the final extraction at the kit's maximum rules, the slow
-# corner's, which the reports below read. The fill stage keeps every setting
-# (KEEP_VARS), since the change places filler cells again.
-# Sign-off and the reports below read the eco variant.
-SLEW_RESULTS = $(FLOW_BUILD)/results/sky130hd/galatia_sync/eco_slew
-SLEW_LOGS = $(FLOW_BUILD)/logs/sky130hd/galatia_sync/eco_slew
-SLEW_ORFS = $(ROUTE_ORFS) FLOW_VARIANT=eco_slew KEEP_VARS=1 USE_FILL=0
-ECO_RESULTS = $(FLOW_BUILD)/results/sky130hd/galatia_sync/eco
-FINAL = $(ECO_RESULTS)
-ECO_LOGS = $(FLOW_BUILD)/logs/sky130hd/galatia_sync/eco
-ECO_ORFS = $(ROUTE_ORFS) FLOW_VARIANT=eco KEEP_VARS=1 RCX_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-define extract_eco
-	EXTRACT_DB=$(1)/5_route.odb EXTRACT_PREFIX=$(1)/eco_before \
-	  openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/extract_corners.tcl
-endef
-eco: $(ECO_RESULTS)/6_final.odb
-$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.hash | $(RESULTS)/6_final.odb
-	rm -rf $(SLEW_RESULTS) $(SLEW_LOGS) $(ECO_RESULTS) $(ECO_LOGS)
-	mkdir -p $(SLEW_RESULTS) $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SLEW_RESULTS)/
-	$(call extract_eco,$(SLEW_RESULTS))
-	$(SLEW_ORFS) PRE_DENSITY_FILL_TCL=$(abspath flow/eco_slew.tcl) do-6_1_fill
-	test -s $(SLEW_RESULTS)/eco_slew.odb
-	cp $(SLEW_RESULTS)/eco_slew.odb $(ECO_RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(call extract_eco,$(ECO_RESULTS))
-	$(ECO_ORFS) PRE_DENSITY_FILL_TCL=$(abspath flow/eco.tcl) \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+include flow/eco.mk
 
 eco-gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
