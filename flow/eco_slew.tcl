@@ -256,8 +256,11 @@ dict for {name nets} $slow_nets {
 # A net whose route runs over 150 um takes repeaters at equal steps along it: a
 # buf_8 for each 500 um begun past the first on a signal net, a clkbuf_16 for
 # each 600 um on a clock net, whose every stage adds insertion delay. They are
-# inserted from the loads' end back to the driver, so that each drives the next
-# stretch of the route.
+# inserted from the driver's end: insert_buffer keeps the net on the loads'
+# side, so each new repeater takes over the loads and is driven by the one
+# before. Inserted from the loads' end, the chain ran backwards, driver to the
+# farthest repeater and back, and the upper pilot store's clock came 1.4 ns
+# late (runs/eco-slew.rst).
 set repeat_length 150
 set repeaters 0
 set upsized 0
@@ -279,7 +282,7 @@ foreach plan $plans {
     set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
     set places {}
     lassign $core_box cx0 cy0 cx1 cy1
-    for {set i $count} {$i >= 1} {incr i -1} {
+    for {set i 1} {$i <= $count} {incr i} {
       set point [point_along $path [expr {$i * [path_length $path] / ($count + 1)}]]
       if {!$clear} {
         set point [halo_exit $macro_boxes $point]
@@ -292,7 +295,7 @@ foreach plan $plans {
       incr repeaters
       lappend places [format "(%.0f, %.0f)" $x $y]
     }
-    set action ", $count repeaters at [join [lreverse $places] {, }]"
+    set action ", $count repeaters at [join $places {, }]"
   }
   set action [format ", %s %.0f um%s" [expr {$clear ? "route" : "no clear route, straight L"}] $length $action]
   puts [format "eco: %s%s, %d loads and %d diodes, driver %s%s%s" $name [expr {$clock ? " (clock)" : ""}] \
