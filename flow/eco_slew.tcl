@@ -254,8 +254,11 @@ dict for {name nets} $slow_nets {
 
 # Repeat and strengthen
 # A net whose route runs over 150 um takes repeaters at equal steps along it: a
-# buf_8 for each 500 um begun past the first on a signal net, a clkbuf_16 for
-# each 600 um on a clock net, whose every stage adds insertion delay. They are
+# buf_8 for each 500 um begun past the first on a signal net, and one clkbuf_16
+# in the middle of a clock net's route. Each clock stage adds about 0.3 ns of
+# insertion at ss: with a clkbuf_16 for each 600 um, three on its 2.4 mm route,
+# the upper pilot store's clock came at 3.85 ns, against 3.2 ns with one, and
+# the clock balance then padded 750 leaves (runs/eco-slew.rst). They are
 # inserted from the driver's end: insert_buffer keeps the net on the loads'
 # side, so each new repeater takes over the loads and is driven by the one
 # before. Inserted from the loads' end, the chain ran backwards, driver to the
@@ -277,8 +280,7 @@ foreach plan $plans {
   set action ""
   set length [expr {[path_length $path] / $dbu}]
   if {$length > $repeat_length} {
-    set step [expr {$clock ? 600.0 : 500.0}]
-    set count [expr {max(1, int(ceil($length / $step)) - 1)}]
+    set count [expr {$clock ? 1 : max(1, int(ceil($length / 500.0)) - 1)}]
     set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
     set places {}
     lassign $core_box cx0 cy0 cx1 cy1
