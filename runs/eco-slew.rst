@@ -1,0 +1,119 @@
+Engineering change in two rounds, repeaters along the route
+===========================================================
+
+The sixth full pass ended with 113 pins over the 0.75 ns slew limit at ss, 8 nets
+with signal wire on met5, -0.088 ns of setup and a core_clk skew of 0.519 ns in
+the own clock report. This record gives the causes found on that pass's
+databases, the change to the engineering change (ECO) stage, and its runs on the
+sixth pass's routed database (base variant, unchanged).
+
+Causes
+------
+
+Slew. In one OpenROAD session on sign-off's final database of the sixth pass,
+with sign-off's ss extraction and ``constraints/func.sdc``, the worst pin
+``u_pilot_estimator/u_store0/u_sram/din0[20]`` sits on
+``u_pilot_estimator/u_store0/net13626``::
+
+   Net u_pilot_estimator/u_store0/net13626
+    Wire capacitance: 0.237-0.237
+    Total capacitance: 0.290-0.293
+    Number of loads: 50
+    Driver pins
+     u_pilot_estimator/u_store0/eco_repeater_1413823/X output (sky130_fd_sc_hd__buf_8) (1463, 2063)
+     ...
+     u_pilot_estimator/u_store0/u_sram/din0[20] input (sky130_sram_2kbyte_1rw1r_32x512_8) 0.007 (1584, 2490)
+
+     50    0.293    0.673    0.425    6.353 ^ u_pilot_estimator/u_store0/eco_repeater_1413823/X (sky130_fd_sc_hd__buf_8)
+                    1.381    0.427    6.779 ^ u_pilot_estimator/u_store0/u_sram/din0[20] (sky130_sram_2kbyte_1rw1r_32x512_8)
+
+The upper pilot store stands rotated by 180 degrees in the north-east corner
+(x 1,132.52 to 1,815.62, y 2,074.36 to 2,490.90), flush with the core's east
+edge, so its write port (``din0``, ``wmask0``, ``addr0[1:0]`` on the macro's
+bottom edge) faces the 47 um channel between the macro and the core's north
+edge. Its write data leave their drivers below the macro; the only way to the
+pins runs west to the macro's west side, 430 um north and back east along the
+channel: about 1.1 to 1.2 mm of wire (0.237 pF here) where the straight
+distance is 0.5 mm. The ECO had placed its repeater halfway along the straight
+line, which fell on the macro, and its fallback then put it beside the driver,
+so the buf_8 drove the whole route.
+
+Met5. The ECO's detailed route took met5 as its top layer, because with met4 the
+router's guide processing had stopped on an assertion on the fifth pass. The
+router patches guides from a net's guides up to the layer of each pin's access
+point (``fillGuidesUpToZ`` in the detailed router's guide processor), and
+``sky130_fd_sc_hd__probec_p_8``, which the fifth pass's setup repair had used
+before the platform's excluded cells were set dont_use, has its output pin on
+met4 and met5 only. On the sixth pass's ``eco_placed.odb``, which holds no probe
+cell, ``detailed_route`` with met1 to met4 passed guide processing (pin access
+6 min 11 s on 8 threads, then 422,937 guides read and post-processed; the run was
+stopped in track assignment). The met5 setting is gone; the ECO routes on met1 to
+met4.
+
+Setup. The ECO sized for setup against the extraction taken before its own
+changes, on which its new repeaters' nets had no wires and looked fast; the route
+then gave them wires (+0.082 ns before, -0.088 ns at sign-off).
+
+Change
+------
+
+The ECO now runs in two rounds, each in a session of its own with its own stamp
+(``flow/eco.mk``):
+
+1. ``flow/eco_slew.tcl`` (variant eco_slew, metal fill off) extracts the base
+   variant's routed database at the kit's corner rules, finds the nets over the
+   0.70 ns target, plans each one's route round the SRAM halos (an L clear of
+   every halo, or an L to a halo corner, along that side to the next corner and
+   an L on, corners inside the core), places repeaters along it from the
+   driver's end, upsizes weak drivers, legalizes the new and resized cells,
+   routes the changed nets on met1 to met4 and repairs antennas, and writes
+   ``eco_slew.odb``.
+2. ``flow/eco.tcl`` (variant eco) extracts that result, balances the clock trees,
+   sizes for setup with a 0.10 ns margin and repairs hold on it, routes the
+   changed nets, repairs antennas, places fillers and finishes as before.
+
+Runs
+----
+
+All three ran ``make eco-gds sram-read`` on 12 threads, on the sixth pass's base
+variant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First round
+     - Second round
+     - Outcome
+   * - 1 (d9df4da)
+     - 169 pins over the 0.70 ns target on 41 nets; 58 repeaters, 27 drivers
+       upsized, 129 nets routed again (two DRT-1231 reroutes, as on the sixth
+       pass), antennas 17 nets to 0 in one round; 15 pins over the target
+       after the round
+     - upper pilot store's clock at 4.622 ns; 750 leaf pads, sinks 3.018 to
+       4.653 ns
+     - stopped in the second round's route. The repeaters were inserted from
+       the loads' end, and ``insert_buffer -net`` keeps the named net on the
+       loads' side, so each chain ran from the driver to the repeater farthest
+       from it and back. Fix: insert from the driver's end (checked on the base
+       database: driver, repeater at y 1,415, repeater at y 2,007, loads).
+   * - 2 (the fix)
+     - the same 58 repeaters in order; antennas 7, 2, 1 and 1 nets in three
+       rounds; **4 pins over the target** after the round
+     - upper pilot store's clock at 3.848 ns, three clkbuf_16 on its 2.4 mm
+       route; 750 pads, sinks 3.024 to 3.879 ns; setup sizing +0.105 ns on the
+       extraction (26 cells sized up, 2 pin swaps), 2 hold buffers
+     - stopped in the second round's route: insertion over 3.5 ns. Fix: a
+       clock net takes one repeater in the middle of its route.
+   * - 3 (09969ad)
+     - 169 pins over the target on 41 nets; 56 repeaters (one on the clock
+       net ``sram_clock_0``, whose route the plan put at 2,371 um), 27 drivers
+       upsized, 127 nets routed again (the same two DRT-1231 reroutes),
+       antennas 6, 1 and 0 nets; **2 pins over the target** after the round;
+       no wire on met5; 31 min 49 s
+     - upper pilot store's clock at 3.429 ns; 609 leaf pads, sinks 3.020 to
+       3.459 ns; setup -0.180 ns before sizing, +0.048 ns after (9 cells
+       sized up, one pin swap; 8 endpoints under the 0.10 ns margin); no hold
+       miss; 779 nets routed again (one DRT-1231 reroute,
+       ``u_pilot_estimator/head_seq[0]``), antennas 2 and 0 nets; 27 min 32 s
+     - the run signed off below

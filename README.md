@@ -94,7 +94,7 @@ installs the Debian and PyPI packages and checks for the rest.
 | `make ci` | the test command: bench, mutants, model checks, own simulations, flow through global placement, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, placement and repair, with a database after each stage under `build/flow` |
 | `make gds` | after `make place`: clock trees, global routing, detailed routing, fill and the GDS, with a database after each stage |
-| `make eco-gds` | after the base variant's routing: the engineering change on the routed database (`flow/eco.tcl`): extraction at the kit's maximum and minimum rules in a session of its own, repeaters halfway along the route of signal and clock nets whose loads lie over 150 um from their driver, stronger drivers, clock balance on the extracted tree, setup repair by sizing and pin swaps, hold repair, the changed nets routed again (met5 allowed to the detailed router, restored after), antennas repaired; then fill, extraction at the kit's maximum rules and the GDS of the eco variant, which sign-off reads |
+| `make eco-gds` | after the base variant's routing: the engineering change on the routed database, in two rounds with a stamp each (`flow/eco.mk`). First round (`flow/eco_slew.tcl`): extraction at the kit's maximum and minimum rules in a session of its own, repeaters along the route round the SRAM halos of each net over the slew target (a buf_8 per 500 um, one clkbuf_16 in the middle of a clock net), stronger drivers, the changed nets routed again on met1 to met4, antennas repaired. Second round (`flow/eco.tcl`): extraction of that result, clock balance, setup repair by sizing and pin swaps, hold repair, the changed nets routed again, antennas repaired; then fill, extraction at the kit's maximum rules and the GDS of the eco variant, which sign-off reads |
 | `make cases` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts (floorplan and scan targets, clock insertion and skew, scan shift, OCC pulses on the RTL and on the final netlist, four-state reset), each to its report under `build/signoff`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make sram-read` | each SRAM's worst read setup slack at the slow corner on the final database (estimates) |
