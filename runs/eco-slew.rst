@@ -117,3 +117,63 @@ variant.
        miss; 779 nets routed again (one DRT-1231 reroute,
        ``u_pilot_estimator/head_seq[0]``), antennas 2 and 0 nets; 27 min 32 s
      - the run signed off below
+
+Seventh pass: sign-off of run 3
+-------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` at commit dd41459 (run 3's flow, with
+``signoff/pending`` emptied so that every miss counts as failed) found every stage
+current and ran the own checks and the sign-off command (12 jobs) on run 3's
+database::
+
+   FAIL  electrical   25 of 28 items passed, 512 s
+           fail slew/func/ss_100C_1v60: 2 pins over; worst u_pilot_estimator/u_rotate/_26042_/A 0.7887 ns (at most 0.75), u_pilot_estimator/u_rotate/_26066_/A2 0.7886 ns (at most 0.75)
+   FAIL  slack        65 of 66 items passed, 516 s
+           fail hold/shift/ff_n40C_1v95: -0.003143 ns (at least 0), u_reg_port/core_req$_DFF_P_/Q to u_core_bridge/u_req_sync/stage1$_DFF_PN1_/D; 1 of 11536 endpoints miss, by 0.003143 ns in all
+   PASS  routing      6 of 6 items passed, 1246 s
+   SIGNOFF FAIL galatia_sync (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: DRC, LVS, antenna, rtl, equiv, crossings, clocks
+(port skew 0.223 ns, clock-pin slew 123.8 ps), IR (0.157%), power, gatesim,
+coverage, mutants and goals. The own checks all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth pass
+     - Seventh pass
+   * - Setup, worst (ns)
+     - -0.088 (func and capture, ss)
+     - **+0.071** (func and capture, ss)
+   * - Hold, worst (ns)
+     - +0.065
+     - **-0.003** (shift, ff; +0.035 at tt)
+   * - Pins over 0.75 ns at ss
+     - 113, worst 1.381 ns
+     - **2**, 0.789 ns, both on ``u_rotate/net12873``
+   * - Signal wire on met5 (um)
+     - 1,467 on 8 nets
+     - **0**
+   * - core_clk insertion / skew at ss (own clock report, ns)
+     - 3.216 / 0.519
+     - 3.325 / **0.376**
+   * - smp_clk insertion / skew at ss (ns)
+     - 3.355 / 0.564
+     - 3.355 / 0.563
+   * - Power on the workload (mW)
+     - 114.89
+     - 115.76
+   * - Wire length (um)
+     - 1,932,200
+     - 1,940,960
+   * - Cell area (um2)
+     - 495,174
+     - 497,391
+
+``u_rotate/net12873`` runs from ``wire12874`` (buf_6) below the lower pilot store
+to two loads in the channel between the stores, round the store's west side; it
+was under the target before the change and over it after the first round's
+route, beside the repeaters that the round placed at that side. The hold miss is
+a shift-mode path into a leaf that the second round padded: the repair saw at
+least 0.03 ns of slack with the pads unrouted.
