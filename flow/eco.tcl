@@ -17,6 +17,49 @@ set cells_before [cell_masters $block]
 electrical_misses "after the first round"
 global_route -start_incremental
 
+# Strengthen the drivers of nets still over the slew target
+# The first round's routes can push a net that it did not touch over the
+# target (seventh pass: u_rotate/net12873, 0.789 ns at sign-off, beside the
+# first round's repeaters). Its driver takes the strongest buffer of its kind,
+# or a logic gate its size 4; a repeater here would be timed without its wire.
+set_max_transition 0.70 [current_design]
+set report ""
+with_output_to_variable report {
+  report_check_types -max_slew -violators -digits 3
+}
+set strengthened {}
+foreach line [split $report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew] || $slew <= 0.70} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {![llength $net]} {
+    continue
+  }
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] in $strengthened} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set strongest ""
+  if {[regexp {__clkbuf_\d+$} $master] && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    set strongest sky130_fd_sc_hd__clkbuf_16
+  } elseif {[regexp {__(?:clk)?buf_\d+$} $master]} {
+    set strongest sky130_fd_sc_hd__buf_16
+  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i)\w*)_[12]$} $master -> base]
+      && [[ord::get_db] findMaster ${base}_4] ne "NULL"} {
+    set strongest ${base}_4
+  }
+  if {$strongest ne "" && $strongest ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $strongest]
+    lappend strengthened [$inst getName]
+    puts "eco: [get_full_name $net] at $slew ns on $pin_name, driver [$inst getName] $master now $strongest"
+  }
+}
+set_max_transition 0.75 [current_design]
+puts "eco: [llength $strengthened] drivers strengthened"
+
 # Balance the clock trees on the extracted wires
 # Insertion stays within the domain's latest sink, so the window is the skew
 # limit less 0.1 ns for the wires that the pads and moved pins add.
@@ -32,8 +75,12 @@ balance_leaves u_occ_smp/u_mux/u_cell 0.70
 repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.10 -verbose
 
 # Repair hold at both corners
-# The pads delay the capture clock of every path into their leaves.
-repair_timing -hold -hold_margin 0.03 -verbose
+# The pads delay the capture clock of every path into their leaves, and they are
+# timed before their nets are routed. With a margin of 0.03 ns the seventh pass
+# still missed hold by 0.003 ns in shift mode at ff (u_reg_port/core_req into
+# u_core_bridge's synchronizer), so the routed pads took at least 0.033 ns more
+# than the repair saw; the margin is 0.08 ns.
+repair_timing -hold -hold_margin 0.08 -verbose
 
 legalize_changed $block $cells_before
 set rerouted [unroute_changed $block $before]
