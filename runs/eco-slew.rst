@@ -118,6 +118,18 @@ variant.
        ``u_pilot_estimator/head_seq[0]``), antennas 2 and 0 nets; 27 min 32 s
      - the run signed off below
 
+Run 4 (4b744aa) then repeated the second round alone, from run 3's first-round
+result, in a copy of the build folder, while the seventh pass's sign-off below
+ran: the second round now strengthens the driver of every net still over the
+0.70 ns target (three nets in ``u_rotate``: ``net12873`` at 0.779 ns, ``net12914``
+at 0.724 ns and ``net10634`` at 0.702 ns on its extraction, their buf_6, clkbuf_8
+and buf_6 drivers now buf_16), and repairs hold with a 0.08 ns margin (3
+endpoints, 3 buffers, +0.086 ns after). The clock balance and setup sizing came
+out as in run 3 (609 pads; +0.048 ns after sizing); 791 nets were routed again
+(one DRT-1231 reroute), antennas 2 and 0 nets; 27 min 34 s. ``make sram-read``:
+upper pilot store +4.704 ns, lower +4.692 ns, ring banks +9.921 to +10.246 ns
+(estimates).
+
 Seventh pass: sign-off of run 3
 -------------------------------
 
