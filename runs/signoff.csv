@@ -1,16 +1,16 @@
 name,figure,value
 galatia_sync,bench_estimate_latency_cycles,29
 galatia_sync,bench_symbol_cycles,4124
-galatia_sync,cell_area_um2,497391
+galatia_sync,cell_area_um2,497465
 galatia_sync,core_area_um2,4.56228e+06
 galatia_sync,die_area_um2,4.65177e+06
 galatia_sync,excepted_endpoints,31690
 galatia_sync,exceptions,22
-galatia_sync,hold_slack_ns,-0.003143
+galatia_sync,hold_slack_ns,0.057808
 galatia_sync,max_delays_ns,77.121
 galatia_sync,period_ns,12.121
-galatia_sync,power_mw,115.76
-galatia_sync,setup_slack_ns,0.071345
+galatia_sync,power_mw,115.746
+galatia_sync,setup_slack_ns,0.007614
 galatia_sync,synth_cells,54724
 galatia_sync,timed_endpoints,47174
-galatia_sync,wire_length_um,1.94096e+06
+galatia_sync,wire_length_um,1.94123e+06
