@@ -10,17 +10,23 @@ pins are on the south edge. What you see at the ports and registers is specified
 Galatia-SYNC interface document, and the floorplan, clocks and budgets are derived in the
 Galatia-SYNC plan.
 
-The block is not signed off yet. The figures in this guide come from the third full
-pass, which built the RTL of commit 4be33a2 with the flow of commit 0495617 and ran
-``make signoff`` on that commit (Third full pass run record). The tables have not been
-renewed from the later passes: the sixth full pass's sign-off figures, clock report and
-open items stand in the README and the Sixth full pass run record, and where the two
-differ those are the current ones. Each table names the run
-or report that made its figures, so that a later pass can renew them in place. ``make
-views`` writes the views of that pass into ``build/flow/handoff``: the GDS, a LEF
-abstract, func timing models at ss, tt and ff, the scan-inserted netlist with and without
-supply pins, SPEF at the three corners and flat constraints of the three modes (Hand-off
-views run record).
+The block passed sign-off in its eighth full pass. The database of that pass is the
+result of run 4 of the two-round engineering change, made with the flow of commit
+4b744aa (Engineering change in two rounds, repeaters along the route, section Runs).
+``SIGNOFF_RECORD=1 make signoff`` on that database ended ``SIGNOFF PASS`` with 29 checks
+passed and none failed, and every own check passed. The run was recorded, and it was
+not a release run. The tables whose caption names the eighth pass give the figures of
+that sign-off, its own clock report and ``make sram-read`` on the same database. The
+tables of the outline, SRAM placement, pin map, feed points, resets, test and port
+budgets were not renewed and still give the third full pass, which built the RTL of
+commit 4be33a2 with the flow of commit 0495617 (Third full pass run record). Each table
+names the run or report that made its figures, so that a later pass can renew them in
+place. ``make views`` writes the views of a pass into ``build/flow/handoff``: the GDS, a
+LEF abstract, func timing models at ss, tt and ff, the scan-inserted netlist with and
+without supply pins, SPEF at the three corners and flat constraints of the three modes
+(Hand-off views run record). The views there were written from the eighth pass's
+database, and the views check found the 242 signal pins and both supplies in agreement
+across them.
 
 Outline
 -------
@@ -257,27 +263,28 @@ met4. The power grid uses the met1 cell rails, met4 and met5. Met5 carries suppl
 straps only, and they run the full width of the die. The project has made no abstract
 that offers tracks over the block, so route nothing of the chip across the die area.
 
-.. list-table:: Layers (final layout and sign-off of the third full pass, flow 0495617)
+.. list-table:: Layers (final layout and sign-off of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Layer
      - Use in the block
      - Extent
    * - met1
-     - signals (665,793 um of wire), cell rails 0.48 um wide
+     - signals (667,067 um of wire), cell rails 0.48 um wide
      - core
    * - met2
-     - signals (855,039 um), south pins
+     - signals (889,582 um), south pins
      - core, and pin wires to the south die edge
    * - met3
-     - signals (213,467 um), west and east pins, SRAM supply rings
+     - signals (228,580 um), west and east pins, SRAM supply rings
      - core, and pin wires to the west and east die edges
    * - met4
-     - signals (154,843 um), vertical straps 1.6 um wide on a 27.14 um pitch, SRAM supply
+     - signals (156,002 um), vertical straps 1.6 um wide on a 27.14 um pitch, SRAM supply
        rings
      - straps from y 10.64 to 2,538.00
    * - met5
-     - horizontal straps 1.6 um wide, VDD and VSS alternating 13.6 um apart, no signals
+     - horizontal straps 1.6 um wide, VDD and VSS alternating 13.6 um apart, no signal
+       wire (0 um in sign-off)
      - full die width, x 0 to 1,825.74
 
 The margin between core and die holds no cells. It carries the pin wires and the met5
@@ -318,7 +325,7 @@ which ``flow/power_sources.tcl`` writes from the floorplan and ``make power-sour
 compares with the floorplan database. It holds them ideal and computes the static drop
 inside the block.
 
-.. list-table:: Static IR drop (sign-off of the third full pass, flow 0495617)
+.. list-table:: Static IR drop (sign-off of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Rail
@@ -327,23 +334,23 @@ inside the block.
      - Where
      - Limit
    * - VDD
-     - 2.81 mV
-     - 0.156%
-     - ``u_pilot_estimator/u_store0/u_sram`` (1,474.07, 2,283.43)
+     - 2.82 mV
+     - 0.157%
+     - ``u_pilot_estimator/u_store0/u_sram`` (1,474.07, 2,282.63)
      - 3% (54 mV)
    * - VSS
-     - 2.26 mV
-     - 0.126%
-     - ``u_sample_ring/u_bank2/u_sram`` (351.67, 1,317.43)
+     - 2.32 mV
+     - 0.129%
+     - ``u_sample_ring/u_bank2/u_sram`` (355.35, 1,316.63)
      - 3% (54 mV)
 
-The power in that analysis is the workload's, 114.88 mW at the typical corner, with
+The power in that analysis is the workload's, 115.75 mW at the typical corner, with
 90.06 mW in the six SRAMs. The specification takes 8 mW for each ring SRAM and 12 mW for
 each pilot SRAM (Galatia-SYNC requirements, section Targets). Sign-off takes one figure
 per macro type and counts all six at 12 mW, so the drop is an upper bound.
 
 The specification allows 3% static drop per rail, and the drops of the block and the
-chip add. The block takes 0.156% on VDD and 0.126% on VSS. If you hold the whole path
+chip add. The block takes 0.157% on VDD and 0.129% on VSS. If you hold the whole path
 from the chip's supply to the block's cells to 3%, the chip's grid may drop up to
 51.2 mV (2.84%) on VDD and 51.7 mV (2.87%) on VSS at the feed points. Those two
 allowances are arithmetic on the sign-off figures, not a chip-level analysis. A feed at
@@ -356,15 +363,15 @@ core_clk (82.5 MHz) enters on the east edge and smp_clk (40 MHz) on the west edg
 passes an on-chip clock controller (OCC) at the root of its tree, ``u_occ_core`` and
 ``u_occ_smp``, placed about 25 um from its clock pin. An OCC consists of a clock gate
 (sdlclkp_4) and a clock multiplexer (mux2_8), and its delay is part of the insertion
-delay. In the sign-off path reports at the slow corner the pin to the OCC output takes
-0.745 ns of core_clk's insertion and 0.704 ns of smp_clk's. reg_clk (27 MHz) enters on
-the south edge through a test clock multiplexer, ``u_reg_clk_mux``. scan_clk (25 MHz)
-enters on the south edge and reaches the three domains through the two OCCs and that
-multiplexer. With ``test_mode`` low the OCCs and the multiplexer pass the functional
-clocks. The three functional clocks are asynchronous to each other, and you need no
-phase relation between them.
+delay. In the sign-off path reports of the eighth pass at the slow corner the pin to the
+OCC output takes 0.768 ns of core_clk's insertion and 0.705 ns of smp_clk's. reg_clk
+(27 MHz) enters on the south edge through a test clock multiplexer, ``u_reg_clk_mux``.
+scan_clk (25 MHz) enters on the south edge and reaches the three domains through the two
+OCCs and that multiplexer. With ``test_mode`` low the OCCs and the multiplexer pass the
+functional clocks. The three functional clocks are asynchronous to each other, and you
+need no phase relation between them.
 
-.. list-table:: Clock trees (clock report of the third full pass, flow 0495617,
+.. list-table:: Clock trees (clock report of the eighth pass, flow 4b744aa,
    routed database with its extraction, rising edges at the sinks, no derate)
    :header-rows: 1
 
@@ -378,87 +385,87 @@ phase relation between them.
      - Target
    * - ss
      - core_clk
-     - 3.007
-     - **0.610**
-     - 2.397
-     - 2.619
+     - 3.344
+     - 0.395
+     - 2.949
+     - 3.076
      - 3,030
-     - 3.5 / 0.5, skew missed
+     - 3.5 / 0.5, met
    * - ss
      - smp_clk
-     - 3.331
-     - 0.565
-     - 2.766
-     - 2.986
+     - 3.355
+     - 0.563
+     - 2.792
+     - 3.038
      - 2,469
      - 3.5 / 0.8, met
    * - ss
      - reg_clk
-     - 2.537
-     - 0.021
-     - 2.516
-     - 2.526
-     - 182
-     - none
-   * - tt
-     - core_clk
-     - 1.757
-     - 0.435
-     - 1.321
-     - 1.460
-     - 3,030
-     - met
-   * - tt
-     - smp_clk
-     - 1.961
-     - 0.347
-     - 1.614
-     - 1.741
-     - 2,469
-     - met
-   * - tt
-     - reg_clk
-     - 1.438
-     - 0.018
-     - 1.420
-     - 1.429
-     - 182
-     - none
-   * - ff
-     - core_clk
-     - 1.239
-     - 0.346
-     - 0.893
-     - 0.992
-     - 3,030
-     - met
-   * - ff
-     - smp_clk
-     - 1.381
-     - 0.252
-     - 1.129
-     - 1.219
-     - 2,469
-     - met
-   * - ff
-     - reg_clk
-     - 0.975
+     - 2.584
      - 0.015
-     - 0.960
-     - 0.967
+     - 2.570
+     - 2.578
+     - 182
+     - none
+   * - tt
+     - core_clk
+     - 1.903
+     - 0.298
+     - 1.605
+     - 1.709
+     - 3,030
+     - met
+   * - tt
+     - smp_clk
+     - 2.002
+     - 0.407
+     - 1.595
+     - 1.736
+     - 2,469
+     - met
+   * - tt
+     - reg_clk
+     - 1.462
+     - 0.011
+     - 1.451
+     - 1.457
+     - 182
+     - none
+   * - ff
+     - core_clk
+     - 1.327
+     - 0.250
+     - 1.077
+     - 1.158
+     - 3,030
+     - met
+   * - ff
+     - smp_clk
+     - 1.413
+     - 0.316
+     - 1.097
+     - 1.195
+     - 2,469
+     - met
+   * - ff
+     - reg_clk
+     - 0.992
+     - 0.010
+     - 0.982
+     - 0.987
      - 182
      - none
 
-Insertion is the latest sink arrival measured from the clock pin. The core_clk skew at
-the slow corner misses its 0.5 ns target, and the cause is given in the Third full pass
-run record (section Routed clock trees).
+Insertion is the latest sink arrival measured from the clock pin. Every tree meets its
+insertion and skew targets at all three corners. At the slow corner the clocks reach the
+SRAM clock pins at 3.085 to 3.344 ns on core_clk and 2.993 to 3.355 ns on smp_clk.
 
 Port delays count from the mean clock arrival at the block's registers, which sign-off
 measures at each corner with the 5% derates in place. They differ slightly from the
 means of the clock report above, which is measured without derates.
 
-.. list-table:: Mean arrival that the port delays count from (sign-off of the third full
-   pass, flow 0495617)
+.. list-table:: Mean arrival that the port delays count from (sign-off of the eighth
+   pass, flow 4b744aa)
    :header-rows: 1
 
    * - Clock
@@ -468,24 +475,24 @@ means of the clock report above, which is measured without derates.
      - ff (ns)
    * - core_clk
      - func and capture
-     - 2.678
-     - 1.468
-     - 0.976
+     - 3.071
+     - 1.672
+     - 1.109
    * - smp_clk
      - func and capture
-     - 3.175
-     - 1.766
-     - 1.171
+     - 3.033
+     - 1.685
+     - 1.121
    * - reg_clk
      - func
-     - 2.580
-     - 1.440
-     - 0.957
+     - 2.576
+     - 1.434
+     - 0.952
    * - scan_clk
      - shift
-     - 4.159
-     - 2.314
-     - 1.535
+     - 4.293
+     - 2.382
+     - 1.578
 
 The FFT/equalizer clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,21 +509,22 @@ is pessimistic (Galatia-SYNC plan, section Budgets). The estimate outputs stay c
 from the mean, which is pessimistic for hold by the same amount, because the neighbour
 samples them later than that reference.
 
-.. list-table:: Bin lag taken by the constraints (mean arrivals of the third full pass)
+.. list-table:: Bin lag taken by the constraints (mean arrivals of the sign-off of the
+   eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Corner
      - Block mean core_clk arrival (ns)
      - Lag added to the bins' setup delay (ns)
    * - ss
-     - 2.678
-     - 0.822
+     - 3.071
+     - 0.429
    * - tt
-     - 1.468
-     - 2.032
+     - 1.672
+     - 1.828
    * - ff
-     - 0.976
-     - 2.524
+     - 1.109
+     - 2.391
 
 If your chip's tree clocks the FFT/equalizer earlier than 3.5 ns, the bins gain that
 difference. Keep the neighbour's latency at 3.5 ns or less at every corner, and keep
@@ -780,17 +788,20 @@ of its row.
      -
      - 0.343
 
-In shift mode all ports are timed against scan_clk with the same delays. The one miss
-is the hold of ``fe_valid`` in shift mode at the fast corner, which stands open. Capture
-mode times the sample and core ports as the functional mode does and the register port
-against scan_clk, where the register inputs have their least hold slack, 0.073 ns at
-the fast corner. For the register inputs, sign-off lists the worst path into each
-register, and the figure is the least of those paths that start at one of these ports.
+In shift mode all ports are timed against scan_clk with the same delays. Capture mode
+times the sample and core ports as the functional mode does and the register port
+against scan_clk, where in the third pass the register inputs had their least hold
+slack, 0.073 ns at the fast corner. For the register inputs, sign-off lists the worst
+path into each register, and the figure is the least of those paths that start at one
+of these ports. The one miss of the third pass, the hold of ``fe_valid`` in shift mode at
+the fast corner, is gone in the eighth pass. Its sign-off found no setup or hold miss in
+any mode, and the least hold slack in the block was 0.058 ns, in shift mode at the fast
+corner.
 
 Sign-off also holds the port registers of each clock close to its mean arrival, within
-the larger of 3% of the period and 500 ps. The worst was core_clk at 0.137 ns at the
-slow corner in func and capture, and scan_clk at 0.413 ns in shift (sign-off of the
-third full pass).
+the larger of 3% of the period and 500 ps. The worst was core_clk at 0.116 ns at the
+slow corner in func and capture, and scan_clk at 0.226 ns in shift (sign-off of the
+eighth pass, flow 4b744aa).
 
 SRAM timing estimates
 ---------------------
@@ -803,72 +814,41 @@ SRAMs by 10% early and late. All figures that involve an SRAM are therefore
 estimates, as sign-off notes in its timing and power checks. The pilot stores are read
 in half a core_clk cycle (Galatia-SYNC plan, section Budgets).
 
-.. list-table:: SRAM read paths at ss, func mode, extracted (``make sram-read`` in the
-   third full pass, flow 0495617, estimates)
+.. list-table:: SRAM read paths at ss, func mode, extracted (``make sram-read`` on the
+   database of the eighth pass, flow 4b744aa, estimates)
    :header-rows: 1
 
    * - SRAM
      - Worst read setup slack (ns)
-     - Endpoint
-   * - ``u_pilot_estimator/u_store0/u_sram``
-     - 4.633
-     - ``store0_captured[31]``
-   * - ``u_pilot_estimator/u_store1/u_sram``
-     - 3.091
-     - ``store1_captured[19]``
-   * - ``u_sample_ring/u_bank0/u_sram``
-     - 7.381
-     - ``captured[0][11]``
-   * - ``u_sample_ring/u_bank1/u_sram``
-     - 9.794
-     - ``captured[1][22]``
-   * - ``u_sample_ring/u_bank2/u_sram``
-     - 9.446
-     - ``captured[2][17]``
-   * - ``u_sample_ring/u_bank3/u_sram``
-     - 9.619
-     - ``captured[3][0]``
+   * - ``u_pilot_estimator/u_store0/u_sram`` (upper pilot store)
+     - 4.704
+   * - ``u_pilot_estimator/u_store1/u_sram`` (lower pilot store)
+     - 4.692
+   * - ``u_sample_ring/u_bank0/u_sram`` to ``u_bank3/u_sram``
+     - 9.921 to 10.246
 
-At the SRAM clock pins sign-off found 4.864 ns of pulse-width slack and 10.165 ns of
-period slack at the slow corner, on the same typical view. The load on the upper pilot
-store's ``dout1[29]`` is 29.06 fF at ss, over the SRAM output's 27.56 fF limit, and
-stands open.
+At the SRAM clock pins sign-off found 4.865 ns of pulse-width slack and 10.165 ns of
+period slack at the slow corner, on the same typical view (sign-off of the eighth pass).
+It found no pin over its load limit at any corner. At tt and ff the pin nearest its
+limit is the upper pilot store's ``dout1[28]``, with 7.076 fF at tt against 27.56 fF.
 
 What is open
 ------------
 
-The sign-off run of the third full pass ended ``SIGNOFF FAIL``, with 25 checks passed,
-slack and electrical failed and rtl and clocks open. The misses below stand in
-``signoff/pending``, and the next pass will renew this table.
+The sign-off run of the eighth pass ended ``SIGNOFF PASS``, with 29 checks passed, none
+failed and five not applicable. The own checks (check_floorplan, clock_report,
+scan_shift, occ_pulse, occ_netlist and reset_xcheck) passed as well. The least setup
+slack is 0.008 ns, in func and capture mode at ss inside the pilot rotation
+(``u_pilot_estimator/u_rotate``), and the least hold slack is 0.058 ns, in shift mode
+at ff. No check fails, and the items below are those that sign-off leaves to you or
+does not cover.
 
-.. list-table:: Open items (third full pass, flow 0495617)
+.. list-table:: Open items (eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Item
      - Figure
      - What it means for you
-   * - hold in shift mode
-     - -0.011 ns, ``fe_valid`` at ff, 1 of 11,536 endpoints
-     - one input port path in shift mode
-   * - signal slew at ss
-     - 98 pins over 0.75 ns, worst 1.099 ns on antenna diode pins
-     - long nets inside the block, an SRAM clock feed among them
-   * - SRAM output load
-     - 29.06 fF on ``u_store1`` ``dout1[29]`` (limit 27.56 fF)
-     - inside the block
-   * - clock-pin slew at tt
-     - 369.7 ps, 4 of 5,679 pins over 150 ps
-     - inside the block
-   * - core_clk skew at ss
-     - 0.610 ns (target 0.5 ns), insertion 3.007 ns
-     - the insertion cap of 3.5 ns that the east-edge balance relies on is met
-   * - register match to the RTL
-     - 928 of 5,888 registers open in sign-off's rtl check (fourth full pass)
-     - gate simulation of the final netlist and equivalence pass
-   * - setup at ss
-     - -0.104 ns on two endpoints of the pilot rotation's first stage (fourth full
-       pass)
-     - every other setup path and every hold path passes
    * - neighbour latency
      - the bins' setup delay carries the 3.5 ns less the block's mean arrival at each
        corner
@@ -884,6 +864,14 @@ slack and electrical failed and rtl and clocks open. The misses below stand in
    * - DRC and LVS scope
      - density was not checked, and the SRAMs are black boxes (the kit's)
      - chip-level density and SRAM checks are yours
+   * - SRAM timing and power
+     - typical Liberty view only, copied to the slow and fast corners
+     - every path and power figure that involves an SRAM is an estimate
+   * - match to the RTL
+     - 4 of 17,871 compare points rest on 64 random runs of 20,000 cycles, not on a
+       proof, and the comparison holds ``scan_en`` at 0
+     - with ``scan_en`` at 0 the final netlist is proved equal to the synthesized
+       netlist, and gate simulation of it passes
    * - test patterns
      - none generated, fault coverage unknown
      - the chains and the OCC capture are in place for them

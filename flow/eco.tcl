@@ -19,9 +19,9 @@ global_route -start_incremental
 
 # Strengthen the drivers of nets still over the slew target
 # The first round's routes can push a net that it did not touch over the
-# target (seventh pass: u_rotate/net12873, 0.789 ns at sign-off, beside the
-# first round's repeaters). Its driver takes the strongest buffer of its kind,
-# or a logic gate its size 4; a repeater here would be timed without its wire.
+# target, beside its repeaters. Its driver takes the strongest buffer of its
+# kind, or a logic gate its size 4; a repeater here would be timed without its
+# wire (runs/eco-slew.rst).
 set_max_transition 0.70 [current_design]
 set report ""
 with_output_to_variable report {
@@ -76,10 +76,8 @@ repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.10 -verbose
 
 # Repair hold at both corners
 # The pads delay the capture clock of every path into their leaves, and they are
-# timed before their nets are routed. With a margin of 0.03 ns the seventh pass
-# still missed hold by 0.003 ns in shift mode at ff (u_reg_port/core_req into
-# u_core_bridge's synchronizer), so the routed pads took at least 0.033 ns more
-# than the repair saw; the margin is 0.08 ns.
+# timed before their nets are routed, which costs hold once they are; the
+# margin covers that (runs/eco-slew.rst).
 repair_timing -hold -hold_margin 0.08 -verbose
 
 legalize_changed $block $cells_before

@@ -74,14 +74,13 @@ proc stronger_master {master_name clock} {
 
 # The route that a net takes round the macros
 # Each macro is kept out with a 10 um halo. A net whose loads lie on the far
-# side of an SRAM runs round it: the upper pilot store's write data leave their
-# drivers below the macro and reach its pins on the top edge, about 1.2 mm of
-# wire where the straight distance is 0.5 mm (runs/eco-slew.rst). The route is
-# the shortest of: an L clear of every halo; or an L to a corner of one halo,
-# along that halo's side to the next corner, and an L on to the loads, with
-# every corner inside the core and every leg clear. With none of these, the
-# route is taken as the straight L, and a repeater that falls in a halo moves
-# to its nearest edge, as the log says.
+# side of an SRAM runs round it, as the upper pilot store's write data do to
+# its pins on the north channel (runs/eco-slew.rst). The route is the shortest
+# of: an L clear of every halo; or an L to a corner of one halo, along that
+# halo's side to the next corner, and an L on to the loads, with every corner
+# inside the core and every leg clear. With none of these, the route is taken
+# as the straight L, and a repeater that falls in a halo moves to its nearest
+# edge, as the log says.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -255,15 +254,11 @@ dict for {name nets} $slow_nets {
 # Repeat and strengthen
 # A net whose route runs over 150 um takes repeaters at equal steps along it: a
 # buf_8 for each 500 um begun past the first on a signal net, and one clkbuf_16
-# in the middle of a clock net's route. Each clock stage adds about 0.3 ns of
-# insertion at ss: with a clkbuf_16 for each 600 um, three on its 2.4 mm route,
-# the upper pilot store's clock came at 3.85 ns, against 3.2 ns with one, and
-# the clock balance then padded 750 leaves (runs/eco-slew.rst). They are
-# inserted from the driver's end: insert_buffer keeps the net on the loads'
-# side, so each new repeater takes over the loads and is driven by the one
-# before. Inserted from the loads' end, the chain ran backwards, driver to the
-# farthest repeater and back, and the upper pilot store's clock came 1.4 ns
-# late (runs/eco-slew.rst).
+# in the middle of a clock net's route, since each clock stage adds insertion
+# delay that the clock balance must then pad everywhere else. Repeaters are
+# inserted from the driver's end, because insert_buffer keeps the net on the
+# loads' side and each new repeater must take over the loads from the one
+# before (runs/eco-slew.rst).
 set repeat_length 150
 set repeaters 0
 set upsized 0
