@@ -189,3 +189,77 @@ was under the target before the change and over it after the first round's
 route, beside the repeaters that the round placed at that side. The hold miss is
 a shift-mode path into a leaf that the second round padded: the repair saw at
 least 0.03 ns of slack with the pads unrouted.
+
+Eighth pass: sign-off of run 4
+------------------------------
+
+The build folder's ``build`` link was then pointed at the copy that holds run 4,
+whose stamps matched commit 4b744aa (no stage ran again), and
+``SIGNOFF_RECORD=1 make signoff`` ran at that commit with ``signoff/pending``
+empty::
+
+   PASS  electrical   28 of 28 items passed, 507 s
+   PASS  slack        66 of 66 items passed, 510 s
+   PASS  routing      6 of 6 items passed, 1112 s
+   PASS  drc          3 of 3 items passed, 2221 s
+   SIGNOFF PASS galatia_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Own checks (``scripts/signoff_all.sh``, same database): check_floorplan,
+clock_report, scan_shift (8 chains, 5,623 flops, 7,417 bits), occ_pulse (512
+captures), occ_netlist (ss and ff, 64 captures each, 28 controller cells
+annotated) and reset_xcheck (22,720 samples) all passed. ``make views`` on the
+same database passed its pin check (242 signal pins and both supplies agree in
+the LEF, two netlists, three timing models, three SPEF and the GDS labels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh pass (run 3)
+     - Eighth pass (run 4)
+   * - Setup, worst (ns)
+     - +0.071
+     - +0.008 (func and capture, ss, ``u_rotate``)
+   * - Hold, worst (ns)
+     - -0.003 (shift, ff)
+     - +0.058 (shift, ff)
+   * - Pins over 0.75 ns at ss
+     - 2
+     - 0 (worst 0.682 ns, a ring SRAM address pin)
+   * - Signal wire on met5 (um)
+     - 0
+     - 0
+   * - core_clk insertion / skew at ss (own clock report, ns)
+     - 3.325 / 0.376
+     - 3.344 / 0.395
+   * - Port skew / clock-pin slew at tt
+     - 0.223 ns / 123.8 ps
+     - 0.226 ns / 123.8 ps
+   * - IR drop, power on the workload
+     - 0.157%, 115.76 mW
+     - 0.157%, 115.75 mW
+   * - Wire length (um), cell area (um2)
+     - 1,940,960, 497,391
+     - 1,941,230, 497,465
+
+Setup fell by 0.064 ns from run 3: the three strengthened drivers in ``u_rotate``
+load their own drivers more, and the route moved again. The margin of 0.008 ns
+is thin; the second round's setup margin (0.10 ns over its extraction) did not
+hold through the route.
+
+Not run and weaknesses
+----------------------
+
+- Both passes reused the sixth pass's base variant. No ``make signoff`` from an
+  empty build folder has run on this flow; the base stages' inputs have not
+  changed since the sixth pass, which ran from an empty folder.
+- Run 4 ran in a copy of the build folder, at the same thread count.
+- Commit 63c9e34 changed the comments of ``flow/eco.tcl`` and
+  ``flow/eco_slew.tcl`` only; their stamps now differ, so the next ``make`` runs
+  both rounds again.
+- The first round's 2,371 um route for the upper pilot store's clock feed is the
+  plan's estimate; the feed still runs from a tree tap below the lower store.
+  Clock-tree work on that feed (a tap in the north-east) was not tried.
+- The second round pads 609 core_clk leaves, timed before their nets are routed.
+- The slow-net search is written in both rounds, once for repeaters and once
+  for driver sizing.
