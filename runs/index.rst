@@ -313,3 +313,21 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 495,174 (sign-off's figure)
      - sixth-full-pass
+   * - Seventh pass, two-round change run 3 on the sixth pass's base
+     - GDS (eco variant)
+     - +0.071
+     - 0
+     - -0.003 (shift, ff)
+     - 0
+     - 0
+     - 497,391 (sign-off's figure)
+     - eco-slew
+   * - Eighth pass, two-round change run 4 (second round again)
+     - GDS (eco variant)
+     - +0.008
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 497,465 (sign-off's figure)
+     - eco-slew
