@@ -14,8 +14,9 @@ The block passed sign-off in its eighth full pass. The database of that pass is 
 result of run 4 of the two-round engineering change, made with the flow of commit
 4b744aa (Engineering change in two rounds, repeaters along the route, section Runs).
 ``SIGNOFF_RECORD=1 make signoff`` on that database ended ``SIGNOFF PASS`` with 29 checks
-passed and none failed, and every own check passed. The run was recorded, and it was
-not a release run. The tables whose caption names the eighth pass give the figures of
+passed and none failed, and every own check passed. The run was recorded, and a
+release run (``signoff run --release``) on the same databases also ended ``SIGNOFF
+PASS``. The tables whose caption names the eighth pass give the figures of
 that sign-off, its own clock report and ``make sram-read`` on the same database. The
 tables of the outline, SRAM placement, pin map, feed points, resets, test and port
 budgets were not renewed and still give the third full pass, which built the RTL of

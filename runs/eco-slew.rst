@@ -247,6 +247,16 @@ load their own drivers more, and the route moved again. The margin of 0.008 ns
 is thin; the second round's setup margin (0.10 ns over its extraction) did not
 hold through the route.
 
+The release run, ``signoff run signoff/galatia_sync.toml -D results=... -D
+final=... -j 12 --release --out build/signoff/release`` at commit 9af5c36 on the same
+databases, ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS galatia_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` passed on commit 63c9e34 in a fresh clone with an empty HOME (2 passed,
+0 failed; the test step 1,354 s, beside the release run).
+
 Not run and weaknesses
 ----------------------
 

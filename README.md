@@ -17,13 +17,13 @@ cyan, slot synchronizer yellow, FIFO red, register port blue).
 
 ## Status
 
-The block is not signed off. The sixth full pass rebuilt it from synthesis in a
-build folder that began empty (`make eco-gds sram-read` from commit 32d5dbe, the
-engineering change run again at commits ef1e173 and 2f6d2cb after two faults that
-it met), and `signoff run signoff/galatia_sync.toml --record` read the change's
-database at commit bec6b1a; the project's own checks ran on the same database in
-`make signoff` (`runs/sixth-full-pass.rst`). Sign-off reads the engineering
-change's database.
+Sign-off passes on the eighth pass. Its database is the sixth full pass's routed
+base variant (built from an empty build folder at commit 32d5dbe) taken through the
+two-round engineering change of commit 4b744aa (`make eco-gds sram-read`, run 4 of
+`runs/eco-slew.rst`). `SIGNOFF_RECORD=1 make signoff` at that commit ended
+`SIGNOFF PASS galatia_sync: 29 passed`, with `signoff/pending` empty, and every own
+check passed on the same database (`runs/eco-slew.rst`, section Eighth pass). Sign-off
+reads the engineering change's database.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 4be33a2. No pass has called
 for an RTL change. A later RTL change needs a reason from a report, a review or a
@@ -33,41 +33,48 @@ failing test.
 |---|---|---|---|
 | Symbol throughput, first bin to last estimate | at most 4,200 cycles | 4,124 | bench `workload` |
 | Estimate latency, every bin | exactly 29 cycles | 29 (shortest and longest) | bench `workload` |
-| Sign-off verdict | SIGNOFF PASS | FAIL: 26 checks pass; routing (8 nets on met5), slack and electrical fail, and stand in `signoff/pending` | sixth-full-pass |
-| Setup, all modes and corners | no negative slack | **-0.088 ns** (func and capture, ss), 2 endpoints in the pilot rotation's first stage | sixth-full-pass |
-| Hold and output hold, all modes and corners | no negative slack | +0.065 ns worst, pass | sixth-full-pass |
-| DRC, LVS, antennas, routing | clean | DRC, LVS 10 of 10 and antenna pass; routing fails on 8 nets with 1,467 um of signal wire on met5 from the engineering change | sixth-full-pass |
-| Crossings, constrained, exceptions, SDC | clean in every mode, capture included | pass | sixth-full-pass |
-| Clock checks (port skew, clock-pin slew at tt) | within sign-off's bounds | pass, 27 of 27 items | sixth-full-pass |
-| Slew at ss | at most 0.75 ns | **1.381 ns** on the upper pilot store's write data, 113 pins over (2 at tt) | sixth-full-pass |
-| SRAM output load | at most 27.56 fF | within the limit | sixth-full-pass |
-| Static IR drop and power | 3% per rail, fed at the met5 strap ends | pass; 114.89 mW on the workload | sixth-full-pass |
-| Size | plan 37,000 cells, bar 74,000 | 54,724 cells synthesized, pass | sixth-full-pass |
-| Outline | die 4,605,000 to 4,652,000 um2, 1.4 tall to 1 wide | 1,825.74 x 2,547.88 um, 4,651,766 um2; 46.06% at the start | sixth-full-pass |
-| Scan chains | 8, each in one domain, within 10% | 8 chains of 5,623 flops; shift simulation of the final database passes, 7,417 bits | sixth-full-pass |
-| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.216 / **0.519 ns** | sixth-full-pass (own clock report) |
-| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.355 / 0.564 ns | sixth-full-pass (own clock report) |
-| Clock targets at tt and ff | as above | met (core 1.824 / 0.352 at tt, 1.240 / 0.249 at ff) | sixth-full-pass (own clock report) |
-| Global routing | no overflow | 0, no congested route | sixth-full-pass |
-| Detailed routing | no violation | 0 in the base route and in the engineering change | sixth-full-pass |
-| SRAM read slack at ss | positive (estimate) | +4.677 ns worst (upper pilot store) | sixth-full-pass (`make sram-read`) |
-| OCC pulses | two at the functional period, no runt | 512 captures pass on the RTL; on the final netlist 64 captures per corner pass at ss and ff | sixth-full-pass |
-| Four-state reset | no unknown control output | 22,720 samples pass | sixth-full-pass |
-| Coverage, bench | 90% of lines and branches | pass | sixth-full-pass |
-| Mutants | 26 of 30 and 14 of 20 caught | pass | sixth-full-pass |
-| Register match to the RTL | every register | pass (7 of 7 items; top-level repair buffers named into their module) | sixth-full-pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | eighth pass |
+| Setup, all modes and corners | no negative slack | +0.008 ns worst (func and capture, ss, pilot rotation) | eighth pass |
+| Hold and output hold, all modes and corners | no negative slack | +0.058 ns worst (shift, ff) | eighth pass |
+| DRC, LVS, antennas, routing | clean | pass; no signal wire above met4 | eighth pass |
+| Crossings, constrained, exceptions, SDC | clean in every mode, capture included | pass | eighth pass |
+| Clock checks (port skew, clock-pin slew at tt) | within sign-off's bounds | pass; port skew 0.226 ns, clock-pin slew 123.8 ps | eighth pass |
+| Slew at ss | at most 0.75 ns | 0 pins over, worst 0.682 ns | eighth pass |
+| SRAM output load | at most 27.56 fF | within the limit | eighth pass |
+| Static IR drop and power | 3% per rail, fed at the met5 strap ends | 0.157%; 115.75 mW on the workload | eighth pass |
+| Size | plan 37,000 cells, bar 74,000 | 54,724 cells synthesized, pass | eighth pass |
+| Outline | die 4,605,000 to 4,652,000 um2, 1.4 tall to 1 wide | 1,825.74 x 2,547.88 um, 4,651,766 um2; 46.06% at the start | eighth pass |
+| Scan chains | 8, each in one domain, within 10% | 8 chains of 5,623 flops; shift simulation of the final database passes, 7,417 bits | eighth pass |
+| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.344 / 0.395 ns | eighth pass (own clock report) |
+| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.355 / 0.563 ns | eighth pass (own clock report) |
+| Clock targets at tt and ff | as above | met (core 1.903 / 0.298 at tt, 1.327 / 0.250 at ff) | eighth pass (own clock report) |
+| Global routing | no overflow | 0, no congested route | sixth full pass (base variant) |
+| Detailed routing | no violation | 0 in the base route and in both rounds of the change | sixth full pass, eighth pass |
+| SRAM read slack at ss | positive (estimate) | +4.692 ns worst (lower pilot store) | eighth pass (`make sram-read`) |
+| OCC pulses | two at the functional period, no runt | 512 captures pass on the RTL; on the final netlist 64 captures per corner pass at ss and ff | eighth pass |
+| Four-state reset | no unknown control output | 22,720 samples pass | eighth pass |
+| Coverage, bench | 90% of lines and branches | pass, 99.1% | eighth pass |
+| Mutants | 26 of 30 and 14 of 20 caught | pass, 30 of 30 and 18 of 20 | eighth pass |
+| Register match to the RTL | every register | pass (7 of 7 items) | eighth pass |
+| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlists, SPEF, SDC | `make views` on the eighth pass's database, pin check passes | eighth pass |
 
-Open, each with its figure and cause in `signoff/pending`: the setup miss of 0.088 ns
-in the pilot rotation's first stage, the 8 nets that the engineering change routed on
-met5 (its detailed router's guide processing stopped on an assertion with met4 as the
-top layer), the 113 slew pins on the upper pilot store's write
-data, whose repeaters the change placed over 500 um from the pins, and the own clock
-report's core_clk skew of 0.519 ns at ss. Each of setup and slew has had three
-attempts (fourth pass engineering change, fifth pass corner-extraction trials, sixth
-pass engineering change), recorded in `runs/`. The release run
-(`signoff run signoff/galatia_sync.toml --release`) ended `SIGNOFF FAIL` (27 checks pass; routing, slack and electrical fail) on the same databases, so the block is not released. `make views`
-was not run on this database, and `doc/integration.rst` still gives the third pass's
-figures.
+Open:
+
+- The setup margin is 0.008 ns. The second round sizes for 0.10 ns on its own
+  extraction, and the route after it took 0.064 ns of that back on the pilot
+  rotation (`runs/eco-slew.rst`).
+- No `make signoff` from a clean checkout with an empty build folder has run on
+  this flow. The eighth pass reused the sixth pass's base stages, whose inputs have
+  not changed since, and ran its second round in a copy of the build folder. The
+  block is therefore not released as 1.0.
+- The release run (`signoff run signoff/galatia_sync.toml --release`, 12 jobs, on
+  the eighth pass's databases at commit 9af5c36) ended `SIGNOFF PASS galatia_sync:
+  30 passed`, its record check included. It read the same databases as the
+  recorded run, not ones built from a clean checkout.
+- The OCC simulation of the final netlist was not run at tt.
+- `doc/integration.rst` gives the eighth pass's figures except for the outline,
+  SRAM placement, pin map, feed points, resets, test and port budget tables, which
+  still give the third pass (the guide says so).
 
 ## Documents
 
