@@ -18,8 +18,8 @@ passed and none failed, and every own check passed. The run was recorded, and a
 release run (``signoff run --release``) on the same databases also ended ``SIGNOFF
 PASS``. The tables whose caption names the eighth pass give the figures of
 that sign-off, its own clock report and ``make sram-read`` on the same database. The
-tables of the outline, SRAM placement, pin map, feed points, resets, test and port
-budgets were not renewed and still give the third full pass, which built the RTL of
+tables of the SRAM placement, pin map, feed points, resets, test and port budgets were
+not renewed and still give the third full pass, which built the RTL of
 commit 4be33a2 with the flow of commit 0495617 (Third full pass run record). Each table
 names the run or report that made its figures, so that a later pass can renew them in
 place. ``make views`` writes the views of a pass into ``build/flow/handoff``: the GDS, a
@@ -36,7 +36,7 @@ Coordinates in this guide are in microns from the lower left corner of the unrot
 block. The flow fixes the outline in its floorplan settings, and the final layout
 matches it.
 
-.. list-table:: Outline (final layout and sign-off of the third full pass, flow 0495617)
+.. list-table:: Outline (sign-off and floorplan check of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Item
@@ -48,9 +48,9 @@ matches it.
    * - Margin between core and die
      - 10.12 um on the west, east and north edges, 10.88 um on the south edge
    * - Utilization
-     - 46.01% at the start (synthesized cells and macros), 49.2% as placed
+     - 46.06% at the start (synthesized cells and macros), 49.36% as placed
    * - Cells
-     - 54,421 synthesized, 61,043 placed
+     - 54,724 synthesized, 62,083 placed
 
 The six SRAMs fill the west column and the upper part of the east column. Each is
 683.10 x 416.54 um.
