@@ -16,18 +16,15 @@ result of run 4 of the two-round engineering change, made with the flow of commi
 ``SIGNOFF_RECORD=1 make signoff`` on that database ended ``SIGNOFF PASS`` with 29 checks
 passed and none failed, and every own check passed. The run was recorded, and a
 release run (``signoff run --release``) on the same databases also ended ``SIGNOFF
-PASS``. The tables whose caption names the eighth pass give the figures of
-that sign-off, its own clock report and ``make sram-read`` on the same database. The
-tables of the SRAM placement, pin map, feed points, resets, test and port budgets were
-not renewed and still give the third full pass, which built the RTL of
-commit 4be33a2 with the flow of commit 0495617 (Third full pass run record). Each table
-names the run or report that made its figures, so that a later pass can renew them in
-place. ``make views`` writes the views of a pass into ``build/flow/handoff``: the GDS, a
-LEF abstract, func timing models at ss, tt and ff, the scan-inserted netlist with and
-without supply pins, SPEF at the three corners and flat constraints of the three modes
-(Hand-off views run record). The views there were written from the eighth pass's
-database, and the views check found the 242 signal pins and both supplies in agreement
-across them.
+PASS``. The figures in this guide come from that pass: its final layout and chain
+report, its sign-off and own checks, its own clock report and ``make sram-read`` on the
+same database. Each table names the run or report that made its figures, so that a
+later pass can renew them in place. ``make views`` writes the views of a pass into
+``build/flow/handoff``: the GDS, a LEF abstract, func timing models at ss, tt and ff,
+the scan-inserted netlist with and without supply pins, SPEF at the three corners and
+flat constraints of the three modes (Hand-off views run record). The views there were
+written from the eighth pass's database, and the views check found the 242 signal pins
+and both supplies in agreement across them.
 
 Outline
 -------
@@ -55,7 +52,7 @@ matches it.
 The six SRAMs fill the west column and the upper part of the east column. Each is
 683.10 x 416.54 um.
 
-.. list-table:: SRAM macros (final layout of the third full pass, flow 0495617)
+.. list-table:: SRAM macros (final layout of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Instance
@@ -64,27 +61,27 @@ The six SRAMs fill the west column and the upper part of the east column. Each i
      - Orientation
    * - ``u_sample_ring/u_bank0/u_sram``
      - sample ring, smp_clk
-     - 10.12, 2,075.16
+     - 13.80, 2,074.36
      - MY
    * - ``u_sample_ring/u_bank1/u_sram``
      - sample ring, smp_clk
-     - 10.12, 1,592.16
+     - 13.80, 1,591.36
      - MY
    * - ``u_sample_ring/u_bank2/u_sram``
      - sample ring, smp_clk
-     - 10.12, 1,109.16
+     - 13.80, 1,108.36
      - MY
    * - ``u_sample_ring/u_bank3/u_sram``
      - sample ring, smp_clk
-     - 10.12, 626.16
+     - 13.80, 625.36
      - MY
    * - ``u_pilot_estimator/u_store0/u_sram``
      - pilot store, core_clk
-     - 1,132.52, 2,075.16
+     - 1,132.52, 2,074.36
      - R180
    * - ``u_pilot_estimator/u_store1/u_sram``
      - pilot store, core_clk
-     - 1,132.52, 1,557.66
+     - 1,132.52, 1,556.86
      - MY
 
 Pins
@@ -97,7 +94,7 @@ and 2.0 um deep on a 4.6 um pitch. All pins touch the die edge. Buses run from t
 most significant bit, north to south on the west and east edges and west to east on
 the south edge. The table gives the centre of the first and the last pin of each group.
 
-.. list-table:: Pin map (final layout of the third full pass, flow 0495617)
+.. list-table:: Pin map (final layout of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Edge
@@ -109,97 +106,97 @@ the south edge. The table gives the centre of the first and the last pin of each
      - front-end samples
      - ``smp_clk``
      - in
-     - y 373.66
+     - y 372.98
    * -
      -
      - ``smp_rst_n``
      - in
-     - y 369.58
+     - y 368.90
    * -
      -
      - ``fe_valid``
      - in
-     - y 365.50
+     - y 364.82
    * -
      -
      - ``fe_i[11:0]``
      - in
-     - y 361.42 to 316.54
+     - y 360.74 to 315.86
    * -
      -
      - ``fe_q[11:0]``
      - in
-     - y 312.46 to 267.58
+     - y 311.78 to 266.90
    * - east
      - bins from the FFT
      - ``bin_valid``
      - in
-     - y 1,517.42
+     - y 1,516.74
    * -
      -
      - ``bin_index[11:0]``
      - in
-     - y 1,513.34 to 1,468.46
+     - y 1,512.66 to 1,467.78
    * -
      -
      - ``bin_i[15:0]``
      - in
-     - y 1,464.38 to 1,403.18
+     - y 1,463.70 to 1,402.50
    * -
      -
      - ``bin_q[15:0]``
      - in
-     - y 1,399.10 to 1,337.90
+     - y 1,398.42 to 1,337.22
    * - east
      - core clock and reset
      - ``core_clk``
      - in
-     - y 1,303.90
+     - y 1,303.22
    * -
      -
      - ``core_rst_n``
      - in
-     - y 1,299.82
+     - y 1,299.14
    * - east
      - channel estimates
      - ``est_valid``
      - out
-     - y 1,265.82
+     - y 1,265.14
    * -
      -
      - ``est_index[11:0]``
      - out
-     - y 1,261.74 to 1,216.86
+     - y 1,261.06 to 1,216.18
    * -
      -
      - ``est_i[15:0]``
      - out
-     - y 1,212.78 to 1,151.58
+     - y 1,212.10 to 1,150.90
    * -
      -
      - ``est_q[15:0]``
      - out
-     - y 1,147.50 to 1,086.30
+     - y 1,146.82 to 1,085.62
    * - east
      - time samples to the FFT
      - ``fft_valid``
      - out
-     - y 1,052.30
+     - y 1,051.62
    * -
      -
      - ``fft_start``
      - out
-     - y 1,048.22
+     - y 1,047.54
    * -
      -
      - ``fft_i[11:0]``
      - out
-     - y 1,044.14 to 999.26
+     - y 1,043.46 to 998.58
    * -
      -
      - ``fft_q[11:0]``
      - out
-     - y 995.18 to 950.30
+     - y 994.50 to 949.62
    * - south
      - register port
      - ``reg_clk``
@@ -299,10 +296,10 @@ Supplies
 The block has one supply pair, VDD and VSS, at 1.8 V. It is fed only at both ends of
 each met5 strap, on the west and east die edges, and the chip's grid must meet it
 there. Each strap end is a met5 supply pin 10 um long from the die edge and as wide as
-the strap. The grid generator also writes a 1.6 um square pin at each strap end, at the
-same places. No supply pin lies on the north or south edge or inside the block.
+the strap. The grid generator also writes a 1.6 um square pin at each strap end, centred at
+x 0.8 and 1,824.94, within the strap end. No supply pin lies on the north or south edge or inside the block.
 
-.. list-table:: Feed points (final layout of the third full pass, flow 0495617)
+.. list-table:: Feed points (final layout and sign-off of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Net
@@ -362,11 +359,12 @@ Clocks
 
 core_clk (82.5 MHz) enters on the east edge and smp_clk (40 MHz) on the west edge. Each
 passes an on-chip clock controller (OCC) at the root of its tree, ``u_occ_core`` and
-``u_occ_smp``, placed about 25 um from its clock pin. An OCC consists of a clock gate
-(sdlclkp_4) and a clock multiplexer (mux2_8), and its delay is part of the insertion
-delay. In the sign-off path reports of the eighth pass at the slow corner the pin to the
-OCC output takes 0.768 ns of core_clk's insertion and 0.705 ns of smp_clk's. reg_clk
-(27 MHz) enters on the south edge through a test clock multiplexer, ``u_reg_clk_mux``.
+``u_occ_smp``, placed about 15 um and 29 um from their clock pins in the final layout of
+the eighth pass. An OCC consists of a clock gate (sdlclkp_4) and a clock multiplexer
+(mux2_8), and its delay is part of the insertion delay. In the sign-off path reports
+of the eighth pass at the slow corner the pin to the OCC output takes 0.768 ns of
+core_clk's insertion and 0.705 ns of smp_clk's. reg_clk (27 MHz) enters on the south
+edge through a test clock multiplexer, ``u_reg_clk_mux``.
 scan_clk (25 MHz) enters on the south edge and reaches the three domains through the two
 OCCs and that multiplexer. With ``test_mode`` low the OCCs and the multiplexer pass the
 functional clocks. The three functional clocks are asynchronous to each other, and you
@@ -547,8 +545,8 @@ rising edge after that (Galatia-SYNC interface, section Clocks and resets). You 
 therefore assert and release each reset at any time and in any order, and a pulse of any
 length is seen. The constraints bound each reset pin to 12.121 ns with clock latency
 ignored and check no hold or removal at the pin. At the slow corner the reset pins have
-at least 11.099 ns of slack against that bound in func mode, and 7.946 ns in shift and
-capture, where they reach the flops directly (sign-off of the third full pass).
+at least 10.626 ns of slack against that bound in func mode, and 6.918 ns in shift and
+capture, where they reach the flops directly (sign-off of the eighth pass).
 
 .. list-table:: A reset of one domain alone (Galatia-SYNC interface, section Clocks and
    resets)
@@ -578,7 +576,7 @@ core_clk or 4 smp_clk cycles. While a domain is in reset its outputs hold zero a
 inputs are ignored. In test mode each reset pin drives the resets of its domain
 directly, without the synchronizer.
 
-.. list-table:: Reset runs (third full pass, flow 0495617)
+.. list-table:: Reset runs (sign-off of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Run
@@ -655,13 +653,13 @@ in place of a full load, and checks the clocks at the OCC outputs.
 ``scan_en`` may change only while ``scan_clk`` is low (Galatia-SYNC interface, section
 Test mode). In capture mode the paths from ``scan_en`` to the scan-enable and clock-gate
 test pins and to the OCC synchronizers are bounded to one scan_clk period (40 ns), and
-they have 8.837 ns of slack at the slow corner (sign-off of the third full pass).
+they have 8.973 ns of slack at the slow corner (sign-off of the eighth pass).
 
 There are eight chains, each in one clock domain. The flow swaps the flops to scan flops
 after the floorplan and stitches them by location. The 56 synchronizer, ``reset_sync``
 and OCC flops are left off the chains.
 
-.. list-table:: Scan chains (chain report of the third full pass placement, confirmed on
+.. list-table:: Scan chains (chain report of the eighth pass, flow 4b744aa, confirmed on
    the final netlist by the scan check in its sign-off run)
    :header-rows: 1
 
@@ -705,7 +703,7 @@ and OCC flops are left off the chains.
 The flop order of each chain is in the chain report that the flow writes beside its
 results (``scan_chains.rpt``).
 
-.. list-table:: Test runs (third full pass, flow 0495617)
+.. list-table:: Test runs (sign-off of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Run
@@ -731,7 +729,7 @@ input with a sky130_fd_sc_hd__buf_4 and loads each output with 10 fF, so a longe
 chip-level connection than that uses up slack. Each figure is the worst over the ports
 of its row.
 
-.. list-table:: Port budgets as signed off (sign-off of the third full pass, flow 0495617)
+.. list-table:: Port budgets as signed off (sign-off of the eighth pass, flow 4b744aa)
    :header-rows: 1
 
    * - Ports
@@ -743,61 +741,60 @@ of its row.
    * - ``fe_*`` inputs
      - smp_clk
      - 11.2
-     - 10.967
-     - 0.136
-     - **-0.011**
+     - 9.742
+     - 0.320
+     - 0.283
    * - ``bin_*`` inputs
      - core_clk
      - 7.9
-     - 1.242
-     - 0.327
-     - 0.362
+     - 0.312
+     - 0.165
+     - 0.109
    * - ``est_*`` outputs
      - core_clk
      - 7.9
-     - 2.619
-     - 0.209
-     - 0.127
+     - 1.480
+     - 0.222
+     - 0.230
    * - ``fft_*`` outputs
      - core_clk
      - 5.5
-     - 3.492
-     - 0.306
-     - 0.223
+     - 4.493
+     - 0.304
+     - 0.312
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 14.815 (40%)
-     - 15.981
-     - 0.129
-     - 0.094
+     - 14.533
+     - 0.235
+     - 0.266
    * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
      - reg_clk
      - 14.815 (40%)
-     - 19.563
-     - 0.221
-     - 0.200
+     - 19.920
+     - 0.217
+     - 0.132
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - scan_clk
      - 16.0 (40%)
-     - 19.904 (shift)
+     - 19.554 (shift)
      -
-     - 0.218
+     - 0.076
    * - ``scan_out``
      - scan_clk
      - 16.0 (40%)
-     - 20.603 (shift)
+     - 19.985 (shift)
      -
-     - 0.343
+     - 0.248
 
-In shift mode all ports are timed against scan_clk with the same delays. Capture mode
-times the sample and core ports as the functional mode does and the register port
-against scan_clk, where in the third pass the register inputs had their least hold
-slack, 0.073 ns at the fast corner. For the register inputs, sign-off lists the worst
-path into each register, and the figure is the least of those paths that start at one
-of these ports. The one miss of the third pass, the hold of ``fe_valid`` in shift mode at
-the fast corner, is gone in the eighth pass. Its sign-off found no setup or hold miss in
-any mode, and the least hold slack in the block was 0.058 ns, in shift mode at the fast
-corner.
+In shift mode all ports are timed against scan_clk with the same delays, except the
+register port, which takes 40% of the scan_clk period (16.0 ns) there and in capture
+mode. Capture mode times the sample and core ports as the functional mode does and the
+register port against scan_clk, where the register inputs have their least hold slack,
+0.182 ns at the fast corner. For the register inputs, sign-off lists the worst path into
+each register, and the figure is the least of those paths that start at one of these
+ports. Sign-off found no setup or hold miss in any mode, and the least hold slack in
+the block was 0.058 ns, in shift mode at the fast corner.
 
 Sign-off also holds the port registers of each clock close to its mean arrival, within
 the larger of 3% of the period and 500 ps. The worst was core_clk at 0.116 ns at the
