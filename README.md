@@ -72,9 +72,7 @@ Open:
   30 passed`, its record check included. It read the same databases as the
   recorded run, not ones built from a clean checkout.
 - The OCC simulation of the final netlist was not run at tt.
-- `doc/integration.rst` gives the eighth pass's figures except for the outline,
-  SRAM placement, pin map, feed points, resets, test and port budget tables, which
-  still give the third pass (the guide says so).
+- `doc/integration.rst` gives the eighth pass's figures in every table.
 
 ## Documents
 
