@@ -26,6 +26,13 @@ flat constraints of the three modes (Hand-off views run record). The views there
 written from the eighth pass's database, and the views check found the 242 signal pins
 and both supplies in agreement across them.
 
+Release 1.0 is the same database, built again. ``make signoff`` in a clean checkout of
+commit a2de82e with an empty build folder rebuilt every stage, and each database came
+out byte for byte that of the eighth pass. Its sign-off ended ``SIGNOFF PASS``, every
+own check passed, and ``make views`` wrote the same abstract, netlists, timing models
+and constraints (Release 1.0 run record). The figures in this guide are therefore
+those of release 1.0 as well.
+
 Outline
 -------
 

@@ -331,3 +331,12 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 497,465 (sign-off's figure)
      - eco-slew
+   * - Release 1.0, ``make signoff`` from a clean checkout of a2de82e
+     - GDS (eco variant)
+     - +0.008
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 497,465 (sign-off's figure)
+     - release-1.0

@@ -17,13 +17,16 @@ cyan, slot synchronizer yellow, FIFO red, register port blue).
 
 ## Status
 
-Sign-off passes on the eighth pass. Its database is the sixth full pass's routed
-base variant (built from an empty build folder at commit 32d5dbe) taken through the
-two-round engineering change of commit 4b744aa (`make eco-gds sram-read`, run 4 of
-`runs/eco-slew.rst`). `SIGNOFF_RECORD=1 make signoff` at that commit ended
-`SIGNOFF PASS galatia_sync: 29 passed`, with `signoff/pending` empty, and every own
-check passed on the same database (`runs/eco-slew.rst`, section Eighth pass). Sign-off
-reads the engineering change's database.
+Release 1.0 is signed off. `SIGNOFF_RECORD=1 make signoff` ran in a fresh clone of
+commit a2de82e with an empty build folder. It built every stage from synthesis
+through both rounds of the engineering change in 3 h 18 min, and ended
+`SIGNOFF PASS galatia_sync: 28 passed` (the clone has no locked limits beside it, so
+its lock check was not applicable). Every own check passed on the same database.
+The release run (`--release`) on that build folder then compared the lock too and
+ended `SIGNOFF PASS galatia_sync: 30 passed`, its lock and record checks included. Every database of the clean build is byte for byte that of
+the eighth pass (`runs/eco-slew.rst`), so the figures below are that pass's and this
+run's alike (`runs/release-1.0.rst`). Sign-off reads the engineering change's
+database, and `signoff/pending` is empty.
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 4be33a2. No pass has called
 for an RTL change. A later RTL change needs a reason from a report, a review or a
@@ -33,46 +36,85 @@ failing test.
 |---|---|---|---|
 | Symbol throughput, first bin to last estimate | at most 4,200 cycles | 4,124 | bench `workload` |
 | Estimate latency, every bin | exactly 29 cycles | 29 (shortest and longest) | bench `workload` |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | eighth pass |
-| Setup, all modes and corners | no negative slack | +0.008 ns worst (func and capture, ss, pilot rotation) | eighth pass |
-| Hold and output hold, all modes and corners | no negative slack | +0.058 ns worst (shift, ff) | eighth pass |
-| DRC, LVS, antennas, routing | clean | pass; no signal wire above met4 | eighth pass |
-| Crossings, constrained, exceptions, SDC | clean in every mode, capture included | pass | eighth pass |
-| Clock checks (port skew, clock-pin slew at tt) | within sign-off's bounds | pass; port skew 0.226 ns, clock-pin slew 123.8 ps | eighth pass |
-| Slew at ss | at most 0.75 ns | 0 pins over, worst 0.682 ns | eighth pass |
-| SRAM output load | at most 27.56 fF | within the limit | eighth pass |
-| Static IR drop and power | 3% per rail, fed at the met5 strap ends | 0.157%; 115.75 mW on the workload | eighth pass |
-| Size | plan 37,000 cells, bar 74,000 | 54,724 cells synthesized, pass | eighth pass |
-| Outline | die 4,605,000 to 4,652,000 um2, 1.4 tall to 1 wide | 1,825.74 x 2,547.88 um, 4,651,766 um2; 46.06% at the start | eighth pass |
-| Scan chains | 8, each in one domain, within 10% | 8 chains of 5,623 flops; shift simulation of the final database passes, 7,417 bits | eighth pass |
-| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.344 / 0.395 ns | eighth pass (own clock report) |
-| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.355 / 0.563 ns | eighth pass (own clock report) |
-| Clock targets at tt and ff | as above | met (core 1.903 / 0.298 at tt, 1.327 / 0.250 at ff) | eighth pass (own clock report) |
-| Global routing | no overflow | 0, no congested route | sixth full pass (base variant) |
-| Detailed routing | no violation | 0 in the base route and in both rounds of the change | sixth full pass, eighth pass |
-| SRAM read slack at ss | positive (estimate) | +4.692 ns worst (lower pilot store) | eighth pass (`make sram-read`) |
-| OCC pulses | two at the functional period, no runt | 512 captures pass on the RTL; on the final netlist 64 captures per corner pass at ss and ff | eighth pass |
-| Four-state reset | no unknown control output | 22,720 samples pass | eighth pass |
-| Coverage, bench | 90% of lines and branches | pass, 99.1% | eighth pass |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 30 of 30 and 18 of 20 | eighth pass |
-| Register match to the RTL | every register | pass (7 of 7 items) | eighth pass |
-| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlists, SPEF, SDC | `make views` on the eighth pass's database, pin check passes | eighth pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone); release run PASS, 30 checks | release 1.0 |
+| Setup, all modes and corners | no negative slack | +0.008 ns worst (func and capture, ss, pilot rotation) | release 1.0 |
+| Hold and output hold, all modes and corners | no negative slack | +0.058 ns worst (shift, ff) | release 1.0 |
+| DRC, LVS, antennas, routing | clean | pass; no signal wire above met4 | release 1.0 |
+| Crossings, constrained, exceptions, SDC | clean in every mode, capture included | pass | release 1.0 |
+| Clock checks (port skew, clock-pin slew at tt) | within sign-off's bounds | pass; port skew 0.226 ns, clock-pin slew 123.8 ps | release 1.0 |
+| Slew at ss | at most 0.75 ns | 0 pins over, worst 0.682 ns | release 1.0 |
+| SRAM output load | at most 27.56 fF | within the limit | release 1.0 |
+| Static IR drop and power | 3% per rail, fed at the met5 strap ends | 0.157%; 115.75 mW on the workload | release 1.0 |
+| Size | plan 37,000 cells, bar 74,000 | 54,724 cells synthesized, pass | release 1.0 |
+| Outline | die 4,605,000 to 4,652,000 um2, 1.4 tall to 1 wide | 1,825.74 x 2,547.88 um, 4,651,766 um2; 46.06% at the start | release 1.0 |
+| Scan chains | 8, each in one domain, within 10% | 8 chains of 5,623 flops; shift simulation of the final database passes, 7,417 bits | release 1.0 |
+| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.344 / 0.395 ns | release 1.0 (own clock report) |
+| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.355 / 0.563 ns | release 1.0 (own clock report) |
+| Clock targets at tt and ff | as above | met (core 1.903 / 0.298 at tt, 1.327 / 0.250 at ff) | release 1.0 (own clock report) |
+| Global routing | no overflow | 0, no congested route | release 1.0 |
+| Detailed routing | no violation | 0 in the base route and in both rounds of the change | release 1.0 |
+| SRAM read slack at ss | positive (estimate) | +4.692 ns worst (lower pilot store) | release 1.0 (`make sram-read`) |
+| OCC pulses | two at the functional period, no runt | 512 captures pass on the RTL; on the final netlist 64 captures per corner pass at ss and ff | release 1.0 |
+| Four-state reset | no unknown control output | 22,720 samples pass | release 1.0 |
+| Coverage, bench | 90% of lines and branches | pass, 99.1% | release 1.0 |
+| Mutants | 26 of 30 and 14 of 20 caught | pass, 30 of 30 and 18 of 20 | release 1.0 |
+| Register match to the RTL | every register | pass (7 of 7 items) | release 1.0 |
+| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlists, SPEF, SDC | `make views` on the release build, pin check passes | release 1.0 |
+
+## Release 1.0
+
+Release 1.0 is the database that `make signoff` builds from commit a2de82e. The
+commits after it change documents and run records only.
+
+Closed in this release:
+
+- SIGNOFF PASS at ss, tt and ff in the func, shift and capture modes, with no
+  pending item, from a clean checkout with an empty build folder.
+- The own checks: floorplan and scan targets, clock insertion and skew at every
+  corner, scan shift of the final netlist, OCC pulses on the RTL and on the final
+  netlist at ss and ff, and the four-state reset check.
+- The outline goal (4,651,766 um2, 1.4 tall to 1 wide), 0 global-route overflow and
+  0 detailed-route violations, no signal wire above met4.
+- Hand-off views with a pin check across them, and the integration guide
+  (`doc/integration.rst`).
 
 Open:
 
-- The setup margin is 0.008 ns. The second round sizes for 0.10 ns on its own
-  extraction, and the route after it took 0.064 ns of that back on the pilot
-  rotation (`runs/eco-slew.rst`).
-- No `make signoff` from a clean checkout with an empty build folder has run on
-  this flow. The eighth pass reused the sixth pass's base stages, whose inputs have
-  not changed since, and ran its second round in a copy of the build folder. The
-  block is therefore not released as 1.0.
-- The release run (`signoff run signoff/galatia_sync.toml --release`, 12 jobs, on
-  the eighth pass's databases at commit 9af5c36) ended `SIGNOFF PASS galatia_sync:
-  30 passed`, its record check included. It read the same databases as the
-  recorded run, not ones built from a clean checkout.
-- The OCC simulation of the final netlist was not run at tt.
-- `doc/integration.rst` gives the eighth pass's figures in every table.
+- The setup margin is 0.008 ns, in func and capture mode at ss inside the pilot
+  rotation. The second round of the change sizes for 0.10 ns on its own extraction,
+  and the route after it gives 0.064 ns of that back (`runs/eco-slew.rst`).
+- The upper pilot store's clock feed runs 2,371 um from a tree tap below the lower
+  store, with one clkbuf_16 in its middle. The second round pads 609 core_clk leaves,
+  timed before their nets are routed.
+- The OCC simulation of the final netlist runs at ss and ff, not at tt.
+- Every SRAM timing and power figure rests on the kit's typical Liberty view, so it
+  is an estimate. The abstract and timing models have not been read at a chip top.
+- The bench takes about 63 s in sign-off's count, over its advice of 40 s (section
+  Continuous integration).
+- Three pairs of repeated code remain in the flow: the slow-net search in both rounds
+  of the change, the leaf walk and the register move in `flow/post_cts.tcl`, and the
+  chain sharing in `flow/scan.tcl` and `flow/scan_stitch.tcl`.
+
+Hand-off views (`make views`, after `make signoff`, into `build/flow/handoff`):
+
+| View | File |
+|---|---|
+| GDS | `galatia_sync.gds` |
+| LEF abstract, pins, met1 to met4 obstructions, met5 supply pins | `galatia_sync.lef` |
+| Liberty timing models, func mode, SRAM figures estimated | `galatia_sync_ss_100C_1v60.lib`, `galatia_sync_tt_025C_1v80.lib`, `galatia_sync_ff_n40C_1v95.lib` |
+| Scan-inserted netlist, without and with supply pins | `galatia_sync.v`, `galatia_sync_pg.v` |
+| SPEF per corner | `galatia_sync_ss_100C_1v60.spef`, `galatia_sync_tt_025C_1v80.spef`, `galatia_sync_ff_n40C_1v95.spef` |
+| Flat constraints per mode, as sign-off reads them | `galatia_sync_func.sdc`, `galatia_sync_shift.sdc`, `galatia_sync_capture.sdc` |
+| Pin check across the views | `check_views.txt` |
+
+To rebuild the release from a clean checkout:
+
+```
+SIGNOFF_RECORD=1 make signoff
+make views
+signoff run signoff/galatia_sync.toml -D results=build/flow/results/sky130hd/galatia_sync/base \
+  -D final=build/flow/results/sky130hd/galatia_sync/eco -j 12 --release --out build/signoff/release
+```
 
 ## Documents
 
