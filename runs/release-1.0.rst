@@ -14,7 +14,8 @@ Stages
 
 Each stage ran at the flow's pinned thread counts (4 through placement, 8 for the
 clock tree and global routing, 12 for detailed routing and both rounds of the
-change), with nothing else on the machine but ``.ci/run`` during placement. The
+change). ``.ci/run`` ran beside placement and the clock tree, and two short
+single-thread database reads beside them; nothing else ran on the machine. The
 times are those of the stage's last database in the build folder.
 
 .. list-table::
