@@ -175,6 +175,8 @@ Continuous integration
 
 ``.ci/run`` passed on commit a2de82e in a fresh clone with an empty HOME (2 passed,
 0 failed, the test step 1,029 s), beside the placement of this build.
+It passed again on commit cddc7b7, which carries this record, after the release run
+(2 passed, 0 failed, the test step 830 s).
 
 Not run and weaknesses
 ----------------------
