@@ -102,15 +102,21 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # Project test command, run by CI
-# Function checks, model checks and the OCC pulse simulation, then the flow
-# through global placement with its checks and the early sign-off run.
+# Function checks of the current release (1.1: the patched copy of the sources)
+# and release 1.0's design and bench, model checks and the OCC pulse
+# simulation, then the flow through global placement with its checks and the
+# early sign-off run. The layout of either release is judged by make signoff
+# alone.
 CI_DIR = build/ci
 CI_RESULTS = build/flow_ci/results/sky130hd/galatia_sync/base
-.PHONY: ci ci-function ci-model ci-occ ci-early
-ci: ci-function ci-model ci-occ ci-early
+.PHONY: ci ci-function ci-function-1.0 ci-model ci-occ ci-early
+ci: ci-function ci-function-1.0 ci-model ci-occ ci-early
 
-ci-function:
-	signoff run signoff/galatia_sync.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+ci-function: irq-src
+	signoff run signoff/galatia_sync_error_irq.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+
+ci-function-1.0:
+	signoff run signoff/galatia_sync.toml --only lock,design,bench -j 8 --out $(CI_DIR)/function-1.0
 
 ci-model:
 	python3 model/test_model.py
@@ -136,6 +142,7 @@ scan-shift: $(RESULTS)/3_place.odb
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/error_irq.mk
 
 # Small layout picture for the README
 readme-image: runs/placed.png

@@ -174,3 +174,78 @@ Second review
      - The near end's request and handshake state survive the reg reset, so a new
        request rises only after the far end has seen the old one fall.
      - bench ``registers`` (stopped far clock across a reg reset, both bridges)
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, the datapath error interrupts made as a change on release
+1.0's final database, was reviewed against the requirements before the change was
+written. Sign-off runs named here are those of the release 1.1 configuration,
+``galatia_sync-error_irq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-20
+     - A new flop joined to the nearest clock leaf can sit behind a unit clock gate,
+       which is shut for about 33,800 of each symbol's 38,016 core_clk cycles. The core
+       summary then keeps its 1 after a W1C write clears ``CORE_ERROR`` between
+       symbols. A flop on the raw clock ahead of an OCC gets no scan_clk in shift.
+     - serious
+     - Each summary flop takes the clock net of the error register beside it, and the
+       change script stops unless that net is driven through buffers alone from the
+       domain's OCC clock mux.
+     - bench ``error_irq`` (``CORE_ERROR`` cleared between symbols, ``STATUS[5]`` and
+       ``reg_irq`` low within one reg_clk cycle of ``reg_ack``), on the RTL and in
+       sign-off's gate simulation of the final netlist; the change script's clock
+       check; own check ``scan_shift`` through the lengthened chains
+   * - DR-21
+     - A full resynthesis of the changed modules maps the register port afresh, with
+       new gate names and structure, so a comparison with the final database marks
+       the whole port as changed, and the patch would move or replace locked cells
+       and restitch the reg chain.
+     - serious
+     - The change is written as explicit netlist edits on nets found by query; no
+       release 1.0 cell is removed. The resynthesized patched RTL serves only as the
+       reference of the equivalence and RTL checks.
+     - sign-off ``frozen`` (placement and clock tree kept), ``equiv`` against the
+       patched RTL's synthesis and ``rtl`` against the patched RTL, and the goals on
+       the size of the change
+   * - DR-22
+     - With one summary interrupt, ``CORE_ERROR.bin_gap`` set and core_clk then
+       stopped, the W1C write to ``CORE_ERROR`` times out and the interrupt stays high
+       for as long as the clock is off. With core_clk stopped and samples still
+       arriving, the full FIFO sets fifo_overflow every 100 ns, so the interrupt comes
+       straight back after each clear.
+     - serious
+     - One sticky W1C ``IRQ_STATUS`` bit and one enable for each far domain, set on a
+       rise of that domain's synchronized summary, with the live summaries read-only
+       in ``STATUS[5:4]``.
+     - bench ``error_irq``: both cases, in which the ``IRQ_STATUS`` bit clears,
+       ``reg_irq`` falls and the other domain's interrupt still works
+   * - DR-23
+     - The reg domain accepts its first request at the third reg_clk edge after the
+       pin rises, and synchronizers on the reg reset deliver the far value only at
+       the fourth, so a read of the summary in the first access after a reg reset
+       returns 0 while a far error is set.
+     - minor
+     - The two new synchronizers stay out of the reg reset, as the flag and answer
+       synchronizers do.
+     - bench ``error_irq``: a reg reset alone with ``SMP_ERROR`` and ``CORE_ERROR``
+       set, and reads of ``STATUS`` and ``IRQ_STATUS`` in the first cycle after the
+       release
+   * - DR-24
+     - With the 25.0 ns smp crossing bound, the first stage can see the summary just
+       after a reg_clk edge, so ``reg_irq`` rises up to 136 ns (3.7 reg_clk cycles)
+       after the far edge, against a stated three cycles.
+     - minor
+     - The specification states the ``STATUS`` bit within three reg_clk cycles and
+       ``IRQ_STATUS`` and ``reg_irq`` within four (section Register port, Error
+       interrupts).
+     - bench ``error_irq``: both bounds for each of the six error sources

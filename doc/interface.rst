@@ -533,8 +533,8 @@ registers.
    * - 0x00
      - ``ID``
      - RO
-     - 0x47530100
-     - block identity
+     - 0x47530101
+     - block identity and release (0x47530100 in release 1.0)
    * - 0x01
      - ``ERROR``
      - W1C
@@ -544,17 +544,21 @@ registers.
      - ``STATUS``
      - RO
      - 0
-     - [0] smp in reset, [1] core in reset, [2] smp bridge busy, [3] core bridge busy
+     - [0] smp in reset, [1] core in reset, [2] smp bridge busy, [3] core bridge busy,
+       [4] smp_error (a bit of ``SMP_ERROR`` is set), [5] core_error (a bit of
+       ``CORE_ERROR`` is set)
    * - 0x03
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [0] acquired, [1] error
+     - [0] acquired, [1] error, [2] smp_error, [3] core_error
    * - 0x04
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] acquired (a declaration), [1] error (a bit of ``ERROR`` was set)
+     - [0] acquired (a declaration), [1] error (a bit of ``ERROR`` was set),
+       [2] smp_error (``STATUS.smp_error`` rose), [3] core_error (``STATUS.core_error``
+       rose)
    * - 0x05
      - ``SCRATCH``
      - RW
@@ -630,7 +634,82 @@ registers.
 The reset values are those read once the domain has left reset. ``SYNC_STATUS`` then
 reads 0x2, since a search starts at release.
 
-``reg_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both.
+``reg_irq`` is high while any of bits 3 to 0 is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. It is a register output, so it follows a change of either register at
+the same reg_clk edge.
+
+Error interrupts
+~~~~~~~~~~~~~~~~
+
+``STATUS.smp_error`` and ``STATUS.core_error`` are high while any bit of
+``SMP_ERROR`` or ``CORE_ERROR`` is set, as seen through a two-flop synchronizer in
+reg_clk. Each far domain keeps a summary flip-flop that loads the OR of its error
+register's next value, so the summary changes at the same far clock edge as the error
+bits. The summary's clock is the far domain's ungated clock, so it follows the error
+register while the datapath units' clock gates are shut between symbols. A rise of a
+``STATUS`` error bit sets the matching ``IRQ_STATUS`` bit. A fall sets nothing.
+
+A handler for these interrupts does the following:
+
+#. Read ``IRQ_STATUS`` and, for bit 2 or 3, read ``SMP_ERROR`` or ``CORE_ERROR``.
+#. Clear the bits read in the far register with a W1C write.
+#. Clear the ``IRQ_STATUS`` bit with a W1C write.
+#. Read ``STATUS``. If the error bit is still high, a new error has been set, or the
+   far domain's clock has stopped and the write in step 2 timed out
+   (``ERROR.timeout``). Handle it again, or clear its ``IRQ_ENABLE`` bit.
+
+An ``IRQ_STATUS`` bit can always be cleared, whatever the far domain does, so a far
+clock that stops with an error set never holds ``reg_irq`` high. The bit is set again
+only by a new rise of its ``STATUS`` bit.
+
+.. list-table:: Latency of the error interrupts
+   :header-rows: 1
+
+   * - From
+     - To
+     - smp domain
+     - core domain
+   * - far clock edge that sets an error bit
+     - ``STATUS`` bit high
+     - within 99.1 ns
+     - within 86.2 ns
+   * - far clock edge that sets an error bit
+     - ``IRQ_STATUS`` bit and ``reg_irq`` high
+     - within 136.1 ns
+     - within 123.2 ns
+   * - ``reg_ack`` of the W1C write that clears the last error bit
+     - ``STATUS`` bit low
+     - within one reg_clk cycle
+     - within one reg_clk cycle
+
+The summary reaches the synchronizer within the crossing bound of its domain (25.0 ns
+from smp_clk, 12.121 ns from core_clk). The ``STATUS`` bit then follows at the second
+reg_clk edge, and ``IRQ_STATUS`` and ``reg_irq`` at the third. The figures above are
+these bounds with the 37.037 ns reg_clk period, so the ``STATUS`` bit follows within
+three reg_clk cycles and ``reg_irq`` within four. A W1C write to a far error register
+is answered at the far clock edge that clears the bits, and the answer crosses through
+a synchronizer of the same depth. The ``STATUS`` bit has therefore fallen before the
+next access can start.
+
+.. list-table:: A reset of one domain alone, for the error interrupts
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``smp_rst_n`` or ``core_rst_n``
+     - the domain's error register and summary clear, so its ``STATUS`` bit falls within
+       three reg_clk cycles and nothing is set; ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
+       their bits
+   * - ``reg_rst_n``
+     - ``IRQ_ENABLE`` and ``IRQ_STATUS`` clear. The synchronizers are outside the reg
+       reset, so the first access after the release reads the far error state in
+       ``STATUS``. An error bit that is high at the release sets its ``IRQ_STATUS`` bit
+       at the first reg_clk edge after the release. A read of ``IRQ_STATUS`` accepted
+       at that edge still returns 0, and the next read returns 1.
+
+In release 1.0, ``ID`` reads 0x47530100, and ``STATUS[5:4]``, ``IRQ_ENABLE[3:2]`` and
+``IRQ_STATUS[3:2]`` read 0 and ignore writes. Read ``ID`` to tell the two releases
+apart.
 
 Where requests meet
 -------------------
@@ -642,6 +721,18 @@ Where requests meet
      - Outcome
    * - A W1C write and a hardware set of the same bit in one cycle
      - the bit stays set
+   * - A W1C write to ``IRQ_STATUS`` and a rise of its ``STATUS`` error bit in one
+       cycle
+     - the bit stays set
+   * - A far error register cleared while the other domain's error bit is set
+     - only the cleared domain's ``STATUS`` bit falls; the other domain's ``STATUS`` and
+       ``IRQ_STATUS`` bits, and ``reg_irq`` if that bit is enabled, stay high
+   * - A far clock stopped with an error bit set
+     - the ``STATUS`` bit stays high and the W1C write to the far register times out;
+       the ``IRQ_STATUS`` bit clears and ``reg_irq`` falls, and the other domain's
+       interrupt still works
+   * - A write to ``STATUS``
+     - ignored, as for every read-only register
    * - ``CTRL.acquire`` during a search
      - the search restarts with M_max = 0
    * - ``SYNC_THRESHOLD`` written during a search

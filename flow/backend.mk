@@ -97,16 +97,21 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_OUT=$(FLOW_BUILD)/power_sources.toml \
 	  openroad -no_init -no_splash -exit -threads 1 flow/power_sources.tcl
 	@grep -v '^#' $(FLOW_BUILD)/power_sources.toml | while IFS= read -r line; do \
-	  grep -Fxq -- "$$line" signoff/galatia_sync.toml || { echo "power-sources: the sign-off configuration lacks: $$line"; exit 1; }; \
+	  grep -Fxq -- "$$line" signoff/galatia_sync.common.toml || { echo "power-sources: the sign-off configuration lacks: $$line"; exit 1; }; \
 	done
-	@grep -F '["met5",' signoff/galatia_sync.toml | while IFS= read -r line; do \
+	@grep -F '["met5",' signoff/galatia_sync.common.toml | while IFS= read -r line; do \
 	  grep -Fxq -- "$$line" $(FLOW_BUILD)/power_sources.toml || { echo "power-sources: no strap end at: $$line"; exit 1; }; \
 	done
 
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, then the sign-off command and the
-# project's own checks run, each to its own report under build/signoff.
+# project's own checks run, each to its own report under build/signoff. Release
+# 1.0 is signed off first, then release 1.1, which is built on its database
+# (flow/error_irq.mk).
 SIGNOFF_DIR = build/signoff
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.rpt
-signoff: $(FINAL)/6_final.gds power-sources sram-read
+.PHONY: signoff-1.0
+signoff: signoff-1.0
+	$(MAKE) --no-print-directory signoff-error-irq
+signoff-1.0: $(FINAL)/6_final.gds power-sources sram-read
 	scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(FINAL) $(FLOW_BUILD) $(SCAN_CHAINS)

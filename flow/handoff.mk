@@ -1,12 +1,14 @@
 # Hand-off views
 
 # Take the variant that sign-off reads as final
-# Sign-off names it in the [vars] of its configuration, so the views follow an
-# engineering change once it is signed off in place of the base variant.
-HANDOFF_VARIANT ?= $(notdir $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/galatia_sync.toml', 'rb'))['vars']['final'])"))
+# Sign-off names it in the [vars] of each release's configuration. The views are
+# those of the current release, 1.1; release 1.0's are built with
+# HANDOFF_CONFIG=signoff/galatia_sync.toml, in a folder of their own.
+HANDOFF_CONFIG ?= signoff/galatia_sync_error_irq.toml
+HANDOFF_VARIANT ?= $(notdir $(shell python3 -c "import tomllib; print(tomllib.load(open('$(HANDOFF_CONFIG)', 'rb'))['vars']['final'])"))
 HANDOFF_RESULTS ?= $(FLOW_BUILD)/results/sky130hd/galatia_sync/$(HANDOFF_VARIANT)
 HANDOFF_VIEWS ?= $(FLOW_BUILD)/views
-HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_THREADS ?= 1
 HANDOFF_TIMEOUT ?= 3600
 PYTHON_EXE ?= python3

@@ -1,0 +1,74 @@
+# Galatia-SYNC sign-off configuration, release 1.1
+# Release 1.1 adds the datapath error interrupts to release 1.0 as a functional
+# change on its final database (eco/error_irq). The design is the patched copy of
+# the sources that make writes under the build folder.
+
+include = ["signoff/galatia_sync.limits.toml", "signoff/galatia_sync.common.toml"]
+name = "galatia_sync-error_irq"
+design = "build/error_irq/src/design.json"
+
+# The patched copy's netlist, synthesized by release 1.0's script, and the final
+# layout after the change
+[vars]
+results = "build/error_irq/flow/results/sky130hd/galatia_sync/base"
+final = "build/flow/results/sky130hd/galatia_sync/error_irq"
+start = "build/flow/results/sky130hd/galatia_sync/eco/6_final.odb"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
+
+# Synchronized error summaries
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_regs*error_any", "u_core_regs*error_any"]
+gated_by = ["scan_en"]
+reason = "Each far domain's error summary is a flop in that domain, loaded from the OR of the next value of its error register, and is taken into the reg domain through a two-flop sync_bit."
+
+# What the change keeps from release 1.0
+# Release 1.0's final database is the start. Ports, pins, their order, the
+# outline, every release 1.0 cell's place and the clock tree's cells and places
+# stay as they are. The new flops are the clock trees' only new sinks.
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_smp_regs/error_any$_DFF_PN0_",
+  "u_core_regs/error_any$_DFF_PN0_",
+  "u_reg_port/u_smp_error_sync/stage1$_DFF_PN0_",
+  "u_reg_port/u_smp_error_sync/q$_DFF_PN0_",
+  "u_reg_port/u_core_error_sync/stage1$_DFF_PN0_",
+  "u_reg_port/u_core_error_sync/q$_DFF_PN0_",
+  "u_reg_port/far_error_last[0]$_DFF_PN0_",
+  "u_reg_port/far_error_last[1]$_DFF_PN0_",
+  "u_reg_port/irq_enable[2]$_DFF_PN0_",
+  "u_reg_port/irq_enable[3]$_DFF_PN0_",
+  "u_reg_port/irq_status[2]$_DFF_PN0_",
+  "u_reg_port/irq_status[3]$_DFF_PN0_",
+]
+reason = "The twelve flops of the change are new sinks of the clock trees: the error summary of each far domain, on the leaf of the error register beside it, and the two synchronizers, two delayed copies and four register bits of the register port, on the leaf of IRQ_STATUS[1]. No release 1.0 cell is removed."
+
+# Size of the change, from its derivation
+# Twelve flops, two three-input ORs and 25 gates of the register port (decode,
+# next values, reg_irq and five read data bits) make 39 cells. They bring 39 new
+# nets, and 38 release 1.0 nets gain or lose a pin: six error next values, two
+# of each far domain's clock, reset and scan enable nets, the reg leaf, reset
+# and scan enable, twelve port and flop outputs that the decode and the new
+# bits read, six next values that lose their flop's data pin, and three scan
+# links. Each is routed again, 77 in all.
+[[goal]]
+figure = "cells_added"
+max = 39
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 77
