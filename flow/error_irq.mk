@@ -12,6 +12,8 @@ IRQ_PATCH = eco/error_irq/error_irq.patch
 IRQ_FLOW = $(IRQ_DIR)/flow
 IRQ_SYNTH = $(IRQ_FLOW)/results/sky130hd/galatia_sync/base
 IRQ_RTL = $(addprefix $(IRQ_SRC)/,$(RTL_FILES))
+# The bench runs that the patch adds
+IRQ_BENCH_RUNS = +test=error_irq
 
 irq_src_inputs = $(IRQ_PATCH) scripts/patched_design.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv))
 
@@ -28,7 +30,7 @@ $(IRQ_SRC)/design.json: $(IRQ_STAMPS)/src.hash
 	mkdir -p $(IRQ_SRC)
 	cp -r rtl tb $(IRQ_SRC)/
 	patch -p1 -s -d $(IRQ_SRC) < $(IRQ_PATCH)
-	python3 scripts/patched_design.py design.json $(IRQ_SRC) $@
+	python3 scripts/patched_design.py design.json $(IRQ_SRC) $@ $(IRQ_BENCH_RUNS)
 
 # Synthesis of the patched copy, by release 1.0's script and settings
 # The sub-make's own stamps decide whether it reruns.

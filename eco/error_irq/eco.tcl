@@ -46,6 +46,18 @@ set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
+# Each net's wiring, to find the release 1.0 nets that the router disturbs
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set signatures [$net getName] "[$wire length] [$wire count]"
+    }
+  }
+  return $signatures
+}
+set wires_before [wire_signatures $block]
 global_route -start_incremental
 
 # Queries on release 1.0
@@ -114,7 +126,12 @@ proc new_cell {master name pins} {
       error "eco: $master has no pin $pin"
     }
     if {[string is list $net] && [llength $net] == 2 && [lindex $net 0] eq "new"} {
-      set net [new_net [lindex $net 1]]
+      # A net named as its cell would clash with it in the written netlist
+      set net_name [lindex $net 1]
+      if {$net_name eq $name} {
+        append net_name _out
+      }
+      set net [new_net $net_name]
     }
     $iterm connect $net
   }
@@ -208,8 +225,13 @@ set core_any [error_summary u_core_regs u_occ_core/u_mux/u_cell]
 # Register port: inputs
 set port u_reg_port
 set status_1 [cell "$port/irq_status\\\[1\\\]\$_DFF_PN0_"]
-set reg_clock [pin_net $status_1 CLK]
-check_clock_leaf $reg_clock u_reg_clk_mux/u_cell
+# Each new reg-domain flop takes the clock leaf of the release 1.0 flop that it
+# sits beside, so that no one leaf takes all the new load.
+proc reg_leaf {name} {
+  set net [pin_net [cell $name] CLK]
+  check_clock_leaf $net u_reg_clk_mux/u_cell
+  return $net
+}
 set reg_reset [pin_net $status_1 RESET_B]
 set reg_scan_enable [pin_net $status_1 SCE]
 foreach bit {0 1 2 3 4 5 6 7} {
@@ -235,9 +257,11 @@ foreach bit {0 2 3 4 5} {
 # synchronizers.
 set synced {}
 foreach far {smp core} any [list $smp_any $core_any] index {0 1} {
-  set stage1 [new_cell dfxtp_1 "$port/u_${far}_error_sync/stage1\$_DFF_PN0_" [list D [out $any] CLK $reg_clock \
+  set stage1 [new_cell dfxtp_1 "$port/u_${far}_error_sync/stage1\$_DFF_PN0_" [list D [out $any] \
+    CLK [reg_leaf "$port/u_${far}_flag_sync/stage1\$_DFF_PN0_"] \
     Q [list new $port/u_${far}_error_sync/stage1]]]
-  set q [new_cell dfxtp_1 "$port/u_${far}_error_sync/q\$_DFF_PN0_" [list D [out $stage1] CLK $reg_clock \
+  set q [new_cell dfxtp_1 "$port/u_${far}_error_sync/q\$_DFF_PN0_" [list D [out $stage1] \
+    CLK [reg_leaf "$port/u_${far}_flag_sync/q\$_DFF_PN0_"] \
     Q [list new "$port/far_error_sync\\\[$index\\\]"]]]
   lappend synced [out $q]
 }
@@ -267,7 +291,8 @@ set status_next {}
 foreach bit {2 3} wdata [list $wdata2 $wdata3] index {0 1} {
   set next [out [new_cell mux2_1 "$port/error_irq_enable_next$bit" [list A1 $wdata S $write_enable_reg \
     X [list new "$port/irq_enable_next\\\[$bit\\\]"]]]]
-  set flop [new_cell sdfrtp_1 "$port/irq_enable\\\[$bit\\\]\$_DFF_PN0_" [list D $next CLK $reg_clock RESET_B $reg_reset \
+  set flop [new_cell sdfrtp_1 "$port/irq_enable\\\[$bit\\\]\$_DFF_PN0_" [list D $next \
+    CLK [reg_leaf "$port/irq_enable\\\[1\\\]\$_DFF_PN0_"] RESET_B $reg_reset \
     SCE $reg_scan_enable Q [list new "$port/irq_enable\\\[$bit\\\]"]]]
   [[lindex $new_cells end-1] findITerm A0] connect [out $flop]
   lappend reg_flops $flop
@@ -275,7 +300,8 @@ foreach bit {2 3} wdata [list $wdata2 $wdata3] index {0 1} {
   lappend enable_next $next
 
   set synced_bit [lindex $synced $index]
-  set last [new_cell sdfrtp_1 "$port/far_error_last\\\[$index\\\]\$_DFF_PN0_" [list D $synced_bit CLK $reg_clock \
+  set last [new_cell sdfrtp_1 "$port/far_error_last\\\[$index\\\]\$_DFF_PN0_" [list D $synced_bit \
+    CLK [reg_leaf "$port/[lindex {declared_last declared_seen} $index]\$_DFF_PN0_"] \
     RESET_B $reg_reset SCE $reg_scan_enable Q [list new "$port/far_error_last\\\[$index\\\]"]]]
   lappend reg_flops $last
   set rise [out [new_cell and2b_1 "$port/error_irq_rise$bit" [list A_N [out $last] B $synced_bit \
@@ -284,7 +310,8 @@ foreach bit {2 3} wdata [list $wdata2 $wdata3] index {0 1} {
     Y [list new "$port/error_irq_keep$bit"]]]]
   set next [new_cell a21o_1 "$port/error_irq_status_next$bit" [list A2 $keep B1 $rise \
     X [list new "$port/irq_status_next\\\[$bit\\\]"]]]
-  set flop [new_cell sdfrtp_1 "$port/irq_status\\\[$bit\\\]\$_DFF_PN0_" [list D [out $next] CLK $reg_clock \
+  set flop [new_cell sdfrtp_1 "$port/irq_status\\\[$bit\\\]\$_DFF_PN0_" [list D [out $next] \
+    CLK [reg_leaf "$port/irq_status\\\[1\\\]\$_DFF_PN0_"] \
     RESET_B $reg_reset SCE $reg_scan_enable Q [list new "$port/irq_status\\\[$bit\\\]"]]]
   [$next findITerm A1] connect [out $flop]
   lappend reg_flops $flop
@@ -321,15 +348,21 @@ puts "eco: [llength $new_cells] cells and [llength $new_nets] nets added"
 
 # Place the new cells beside their logic
 # Each goes to the mean place of the cells it shares a net with, clock, reset
-# and scan enable nets aside. A new flop also counts, twice, the release 1.0
-# flop that it sits beside: the error register for a summary, the flag
+# and scan enable nets aside. A new flop also counts, four times, the release 1.0
+# flop that it sits beside and whose clock leaf it takes: the error register
+# for a summary, the flag
 # synchronizer for an error synchronizer, and the register bit below it for the
 # register port's new bits. New cells count once they have a place, and six
 # passes let them settle; the legalizer then moves only them, with every other
 # cell locked.
-set skip [list $reg_clock $reg_reset $reg_scan_enable]
-foreach flop [list $smp_any $core_any] {
-  lappend skip [pin_net $flop CLK] [pin_net $flop RESET_B] [pin_net $flop SCE]
+set skip {}
+foreach flop $new_cells {
+  foreach pin {CLK RESET_B SCE} {
+    set iterm [$flop findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend skip [$iterm getNet]
+    }
+  }
 }
 set anchors [dict create]
 foreach {new old} [list \
@@ -354,7 +387,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set ys {}
     set others {}
     if {[dict exists $anchors $inst]} {
-      lappend others [dict get $anchors $inst] [dict get $anchors $inst]
+      lappend others {*}[lrepeat 4 [dict get $anchors $inst]]
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -484,10 +517,33 @@ foreach inst $new_cells {
 set rerouted [unroute_changed $block $before]
 route_changed $rerouted $::env(RESULTS_DIR)/eco_placed.odb $::env(REPORTS_DIR)/error_irq
 
+# List the release 1.0 nets whose wiring changed without being routed again
+set after [net_pins $block]
+set wires_after [wire_signatures $block]
+set disturbed {}
+dict for {name signature} $wires_before {
+  if {[dict exists $after $name] && [dict get $before $name] eq [dict get $after $name]
+      && (![dict exists $wires_after $name] || [dict get $wires_after $name] ne $signature)} {
+    lappend disturbed $name
+  }
+}
+set file [open $::env(REPORTS_DIR)/error_irq_disturbed.txt w]
+puts $file "# Release 1.0 nets whose pins did not change but whose wiring did, written by eco/error_irq/eco.tcl"
+foreach name $disturbed {
+  puts $file $name
+}
+close $file
+puts "eco: [llength $disturbed] release 1.0 nets with unchanged pins were routed differently by the router"
+
 # Write the chain report and check the chains and synchronizers
 source $::env(PROJECT_DIR)/eco/error_irq/chains.tcl
 
 # Put filler cells back
+# The new cells' padding, which kept them off their neighbours' edges while
+# they were legalized, is taken off first, since fillers may abut them.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 source $::env(FLOW_DIR)/supplies.tcl
