@@ -29,14 +29,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "extracted ($::env(CLOCK_SPEF))"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+
+# Read the corner's own extraction
+# A missing SPEF stops the report, so that no corner falls back to estimated wires.
+if {![info exists ::env(CLOCK_SPEF)] || ![file readable $::env(CLOCK_SPEF)]} {
+  error "clock_report: no extraction given for the $corner corner (CLOCK_SPEF)"
 }
-puts "clock_report: $corner corner, parasitics $parasitics"
+read_spef $::env(CLOCK_SPEF)
+puts "clock_report: $corner corner, cells [dict get $libraries $corner], parasitics extracted ($::env(CLOCK_SPEF))"
 
 set block [ord::get_db_block]
 set failures 0

@@ -4,7 +4,7 @@
 # Each corner has a session of its own, so that every delay is that corner's.
 set corner $::env(SDF_CORNER)
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set libraries {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95}
+set libraries {slow sky130_fd_sc_hd__ss_100C_1v60 typical sky130_fd_sc_hd__tt_025C_1v80 fast sky130_fd_sc_hd__ff_n40C_1v95}
 if {![dict exists $libraries $corner]} {
   error "write_sdf: unknown corner $corner"
 }
@@ -15,9 +15,15 @@ read_spef $::env(SDF_SPEF)
 
 # Write the delays before any constraint is read
 # Derates and case analysis stay out of the SDF, so its delays are the cells' and wires'
-# own at this corner.
+# own at this corner. The typical corner also fills the middle value of each triple
+# with the mean of the early and late delays, and the simulator selects it with -Ttyp.
+# The slow and fast SDFs leave it empty.
 set full_sdf $::env(SDF_OUT).full
-write_sdf -divider / -digits 4 -no_timestamp $full_sdf
+if {$corner eq "typical"} {
+  write_sdf -divider / -digits 4 -no_timestamp -include_typ $full_sdf
+} else {
+  write_sdf -divider / -digits 4 -no_timestamp $full_sdf
+}
 write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_*} $::env(SDF_NETLIST)
 puts "write_sdf: $corner corner, netlist $::env(SDF_NETLIST)"
 
@@ -128,6 +134,15 @@ while {[gets $input line] >= 0} {
     continue
   }
   if {![llength $block]} {
+    # Fill in the typical voltage and temperature
+    # write_sdf leaves them empty even with -include_typ, and Icarus rejects an
+    # empty chosen value under -Ttyp.
+    if {$corner eq "typical" && [regexp {^(\s*\((VOLTAGE|TEMPERATURE) )([-0-9.]+)::([-0-9.]+)\)$} $line -> head name low high]} {
+      if {$low != $high} {
+        error "write_sdf: $name spans $low to $high at the typical corner"
+      }
+      set line "$head$low:$low:$high)"
+    }
     puts $output $line
     continue
   }

@@ -2,10 +2,14 @@
 # Scan shift simulation of the stitched netlist
 # Usage: scripts/scan_shift_sim.sh [DATABASE_OR_NETLIST [CHAIN_REPORT]]
 # Without arguments it stitches a copy of the flow's global placement first.
+# SCAN_SYNTH names the folder of the synthesized netlist (1_2_yosys.v) whose
+# synchronizer list the check reads (default FLOW_RESULTS), such as the patched
+# synthesis of release 1.1, while the constraints come from FLOW_RESULTS.
 set -u
 
 out=${BUILD_DIR:-build/scan}
 results=${FLOW_RESULTS:-build/flow/results/sky130hd/galatia_sync/base}
+synth=${SCAN_SYNTH:-$results}
 views=${FLOW_VIEWS:-build/flow/views}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
 sram_name=sky130_sram_2kbyte_1rw1r_32x512_8
@@ -20,7 +24,7 @@ fail() {
   exit 1
 }
 
-for file in $results/1_2_yosys.v $results/2_floorplan.sdc $liberty $lefs; do
+for file in $results/1_2_yosys.v $synth/1_2_yosys.v $results/2_floorplan.sdc $liberty $lefs; do
   [ -f $file ] || fail "missing $file"
 done
 
@@ -68,9 +72,9 @@ write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $netlist" > $out/wr
 esac
 
 # Trace the chains and check the synchronizers on the netlist
-echo "scan_shift: checking chains and synchronizers in $netlist"
+echo "scan_shift: checking chains and synchronizers in $netlist against $synth/1_2_yosys.v"
 SCAN_NETLIST=$netlist SCAN_LEFS="$lefs" SCAN_LIBERTY="$liberty" SCAN_SDC=$results/2_floorplan.sdc \
-  SCAN_CHAINS=$report RESULTS_DIR=$results \
+  SCAN_CHAINS=$report RESULTS_DIR=$synth \
   openroad -threads $threads -no_init -no_splash -exit scripts/scan_check.tcl > $out/scan_check.log 2>&1
 grep "^SCAN CHECK\|^scan_check: chain\|^scan_check fault" $out/scan_check.log | head -40
 grep -q "^SCAN CHECK PASS" $out/scan_check.log && check=pass || check=fail

@@ -3,6 +3,10 @@
 # Usage: scripts/signoff_all.sh OUT_DIR RESULTS_DIR FINAL_DIR FLOW_BUILD SCAN_CHAINS
 # RESULTS_DIR holds the base variant's stages up to routing, FINAL_DIR the final
 # database after the engineering change.
+# Settings for a release other than 1.0, each defaulting to release 1.0's:
+#   SIGNOFF_CONFIG  sign-off configuration (signoff/galatia_sync.toml)
+#   SIGNOFF_DESIGN  design description of the RTL checks (design.json)
+#   SIGNOFF_SYNTH   folder of the reference synthesis, 1_2_yosys.v (RESULTS_DIR)
 # Each check writes its log under OUT_DIR/own. A failing own check whose name
 # stands in signoff/pending counts as open, as the sign-off command treats its
 # own rows.
@@ -13,7 +17,26 @@ results=$2
 final=$3
 build=$4
 chains=$5
+config=${SIGNOFF_CONFIG:-signoff/galatia_sync.toml}
+design=${SIGNOFF_DESIGN:-design.json}
+synth=${SIGNOFF_SYNTH:-$results}
 mkdir -p $out/own
+
+# Check the release's settings
+# The run line sets the configuration's results and final, so it must declare both.
+for file in $config $design $synth/1_2_yosys.v; do
+  if [ ! -f $file ]; then
+    echo "signoff_all: missing $file"
+    exit 1
+  fi
+done
+for var in results final; do
+  if ! sed -n '/^\[vars\]/,/^\[/p' $config | grep -q "^$var *="; then
+    echo "signoff_all: $config declares no $var under [vars]"
+    exit 1
+  fi
+done
+echo "signoff_all: configuration $config, design $design, synthesis $synth/1_2_yosys.v"
 
 # The release run compares its figures with the record, so the two need runs
 # of their own
@@ -49,19 +72,19 @@ run_check() {
 # SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
 # applies the release bars, under which an open item fails.
 flags="${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}"
-echo "signoff_all: signoff run signoff/galatia_sync.toml $flags --out $out/full"
-signoff run signoff/galatia_sync.toml -D results=$results -D final=$final -j 12 $flags --out $out/full > $out/full.log 2>&1 &
+echo "signoff_all: signoff run $config -D results=$synth -D final=$final $flags --out $out/full"
+signoff run $config -D results=$synth -D final=$final -j 12 $flags --out $out/full > $out/full.log 2>&1 &
 signoff_pid=$!
 
 # Run the project's own checks
 run_check check_floorplan make --no-print-directory -o $results/3_3_place_gp.odb check-floorplan FLOW_BUILD=$build
 run_check clock_report env CLOCK_OUT=$out/own/clock_report FLOW_VIEWS=$build/views \
-  scripts/clock_report.sh $final/6_final.odb $final/6_final.spef
-run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results FLOW_VIEWS=$build/views \
+  scripts/clock_report.sh $final/6_final.odb
+run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results SCAN_SYNTH=$synth FLOW_VIEWS=$build/views \
   scripts/scan_shift_sim.sh $final/6_final.odb $chains
-run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse scripts/occ_pulse_sim.sh
+run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse DESIGN_JSON=$design scripts/occ_pulse_sim.sh
 run_check occ_netlist env BUILD_DIR=$out/own/occ_netlist scripts/occ_netlist_sim.sh $final $build
-run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck scripts/reset_xcheck_sim.sh
+run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck DESIGN_JSON=$design scripts/reset_xcheck_sim.sh
 
 # Wait for the sign-off command
 wait $signoff_pid

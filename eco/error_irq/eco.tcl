@@ -350,8 +350,7 @@ puts "eco: [llength $new_cells] cells and [llength $new_nets] nets added"
 # Each goes to the mean place of the cells it shares a net with, clock, reset
 # and scan enable nets aside. A new flop also counts, four times, the release 1.0
 # flop that it sits beside and whose clock leaf it takes: the error register
-# for a summary, the flag
-# synchronizer for an error synchronizer, and the register bit below it for the
+# for a summary, the flag synchronizer for an error synchronizer, and the register bit below it for the
 # register port's new bits. New cells count once they have a place, and six
 # passes let them settle; the legalizer then moves only them, with every other
 # cell locked.
