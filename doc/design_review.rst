@@ -203,8 +203,11 @@ written. Sign-off runs named here are those of the release 1.1 configuration,
        domain's OCC clock mux.
      - bench ``error_irq`` (``CORE_ERROR`` cleared between symbols, ``STATUS[5]`` and
        ``reg_irq`` low within one reg_clk cycle of ``reg_ack``), on the RTL and in
-       sign-off's gate simulation of the final netlist; the change script's clock
-       check; own check ``scan_shift`` through the lengthened chains
+       sign-off's gate simulation of the final netlist; the RTL assertion in
+       ``smp_regs`` and ``core_regs`` that ``error_any`` equals the OR of the error
+       bits after every edge, in every RTL bench run; the change script's clock
+       check; own check ``scan_shift`` through the lengthened chains; own check
+       ``irq_mutants`` (mutant ``core_any_from_error``)
    * - DR-21
      - A full resynthesis of the changed modules maps the register port afresh, with
        new gate names and structure, so a comparison with the final database marks
@@ -248,4 +251,8 @@ written. Sign-off runs named here are those of the release 1.1 configuration,
      - The specification states the ``STATUS`` bit within three reg_clk cycles and
        ``IRQ_STATUS`` and ``reg_irq`` within four (section Register port, Error
        interrupts).
-     - bench ``error_irq``: both bounds for each of the six error sources
+     - bench ``error_irq`` (fe_overrun, fifo_overflow, bin_gap and orphan_bins) and
+       bench ``overflow`` (marker_overflow and cpe_late): both bounds for each of the
+       six error sources. The bench knows the cpe_late edge only to within the
+       757 ns between the marker sample's acceptance and its leaving on ``fft_*``,
+       and measures from the latest edge, so both bounds are loose for cpe_late

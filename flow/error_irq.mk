@@ -76,8 +76,12 @@ $(IRQ_RESULTS)/6_final.gds: $(IRQ_RESULTS)/6_final.odb
 # database; the own checks run on the changed database, its chain report and the
 # patched RTL.
 IRQ_SIGNOFF_DIR = build/signoff/error_irq
-.PHONY: signoff-error-irq
+.PHONY: signoff-error-irq irq-mutants
 signoff-error-irq: $(IRQ_RESULTS)/6_final.gds irq-src irq-synth
 	SIGNOFF_CONFIG=signoff/galatia_sync_error_irq.toml SIGNOFF_DESIGN=$(IRQ_SRC)/design.json \
-	  SIGNOFF_SYNTH=$(IRQ_SYNTH) \
+	  SIGNOFF_SYNTH=$(IRQ_SYNTH) OWN_IRQ_MUTANTS=1 \
 	  scripts/signoff_all.sh $(IRQ_SIGNOFF_DIR) $(RESULTS) $(IRQ_RESULTS) $(FLOW_BUILD) $(IRQ_CHAINS)
+
+# Targeted mutants of the new logic, also run by signoff-error-irq
+irq-mutants: irq-src
+	IRQ_MUTANT_JOBS=4 python3 scripts/irq_mutants.py tests/cases/error_irq_mutants.tsv build/irq_mutants

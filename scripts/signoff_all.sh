@@ -7,6 +7,7 @@
 #   SIGNOFF_CONFIG  sign-off configuration (signoff/galatia_sync.toml)
 #   SIGNOFF_DESIGN  design description of the RTL checks (design.json)
 #   SIGNOFF_SYNTH   folder of the reference synthesis, 1_2_yosys.v (RESULTS_DIR)
+#   OWN_IRQ_MUTANTS set for release 1.1: adds the error interrupt mutant probe
 # Each check writes its log under OUT_DIR/own. A failing own check whose name
 # stands in signoff/pending counts as open, as the sign-off command treats its
 # own rows.
@@ -85,6 +86,11 @@ run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results SCA
 run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse DESIGN_JSON=$design scripts/occ_pulse_sim.sh
 run_check occ_netlist env BUILD_DIR=$out/own/occ_netlist scripts/occ_netlist_sim.sh $final $build
 run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck DESIGN_JSON=$design scripts/reset_xcheck_sim.sh
+# Release 1.1 only: targeted mutants of the error interrupt logic, on two jobs
+if [ -n "${OWN_IRQ_MUTANTS:-}" ]; then
+  run_check irq_mutants env DESIGN_JSON=$design IRQ_MUTANT_JOBS=2 \
+    python3 scripts/irq_mutants.py tests/cases/error_irq_mutants.tsv $out/own/irq_mutants
+fi
 
 # Wait for the sign-off command
 wait $signoff_pid

@@ -51,15 +51,17 @@ reason = "The twelve flops of the change are new sinks of the clock trees: the e
 
 # Size of the change, from its derivation
 # Twelve flops, two three-input ORs and 25 gates of the register port (decode,
-# next values, reg_irq and five read data bits) make 39 cells. They bring 39 new
-# nets, and 38 release 1.0 nets gain or lose a pin: six error next values, two
-# of each far domain's clock, reset and scan enable nets, the reg leaf, reset
-# and scan enable, twelve port and flop outputs that the decode and the new
-# bits read, six next values that lose their flop's data pin, and three scan
-# links. Each is routed again, 77 in all.
+# next values, reg_irq and five read data bits) make 39 cells, and the antenna
+# repair of the routed change adds one diode: 40 cells. The 39 cells bring 39
+# new nets, and 38 release 1.0 nets gain or lose a pin: six error next values,
+# two of each far domain's clock, reset and scan enable nets, the reg leaf,
+# reset and scan enable, twelve port and flop outputs that the decode and the
+# new bits read, six next values that lose their flop's data pin, and three
+# scan links. The chain step and the antenna repair add three more nets to the
+# routing: 80 in all.
 [[goal]]
 figure = "cells_added"
-max = 39
+max = 40
 
 [[goal]]
 figure = "cells_removed"
@@ -71,4 +73,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 77
+max = 80

@@ -513,6 +513,19 @@ foreach inst $new_cells {
 }
 
 # Route the changed nets
+# The nets whose pins changed are written first, new nets apart from release
+# 1.0 nets, so that the size goal's count can be traced net by net.
+set changed_pins [net_pins $block]
+set file [open $::env(REPORTS_DIR)/error_irq_rerouted.txt w]
+puts $file "# Nets routed again by the change, written by eco/error_irq/eco.tcl: new or release 1.0, name"
+dict for {name pins} $changed_pins {
+  if {![dict exists $before $name]} {
+    puts $file "new $name"
+  } elseif {[dict get $before $name] ne $pins} {
+    puts $file "release_1.0 $name"
+  }
+}
+close $file
 set rerouted [unroute_changed $block $before]
 route_changed $rerouted $::env(RESULTS_DIR)/eco_placed.odb $::env(REPORTS_DIR)/error_irq
 
