@@ -37,10 +37,50 @@ targeted mutant run of the new logic has been made. The two survivors lie in rel
 1.0 logic (``reg_bridge`` start condition, ``pilot_sequence`` reset of
 ``continual``).
 
-The bench run ``+test=error_irq`` reports fe_overrun, orphan_bins, fifo_overflow
-and bin_gap raising their interrupts, with and without the enable; it does not raise
-cpe_late or marker_overflow. The issue asks for all six sources, so the bench is
-still short by two.
+The bench run ``+test=error_irq`` raises fe_overrun, orphan_bins, fifo_overflow and
+bin_gap, with and without the enable. marker_overflow and cpe_late are raised by the
+patched ``+test=overflow`` run, which checks the ``STATUS`` and ``reg_irq`` latency
+of each, the masked case and the handler. Its log of the 2026-12-22 run reads::
+
+   marker_overflow: error edge from 3029863.595 to 3029887.837 ns, STATUS read set at +135.386 ns, reg_irq rose at +98.348 ns (2.66 reg_clk cycles) after the latest edge
+   cpe_late: error edge from 3546012.500 to 3546769.919 ns, STATUS read set at +118.594 ns, reg_irq rose at +-362.900 ns (-9.80 reg_clk cycles) after the latest edge
+
+The bench knows the cpe_late edge only to within 757 ns (from the marker sample's
+acceptance to its leaving on ``fft_*``) and measures from the latest edge, so the
+latency bounds are loose for that source: a listed weakness.
+
+Mutants of the new logic
+------------------------
+
+``scripts/irq_mutants.py`` applies 17 hand-written mutants
+(``tests/cases/error_irq_mutants.tsv``) to the patched RTL, one at a time, builds
+the bench with Verilator and runs ``error_irq``, ``overflow``, ``registers`` and
+``resets``. First run, on commit 03f7ef6's patch::
+
+   irq_mutants: unmutated copy passes every run
+   KILLED    smp_any_only_overrun ... KILLED    top_swapped   (16 mutants)
+   SURVIVED  core_any_from_error: survived all runs
+   IRQ MUTANTS FAIL: 1 of 17 mutants not killed
+
+The survivor loads the summary flop from the error register's present value rather
+than its next value, one far clock edge late. That stays inside the stated latency
+bounds, but breaks the plan's rule that the summary follows the error bits at the
+same edge (DR-20). The patch now adds an RTL assertion in ``smp_regs`` and
+``core_regs`` that ``error_any`` equals the OR of the error bits after every edge;
+run again on that mutant alone::
+
+   KILLED    core_any_from_error: killed by error_irq: [9970000] %Error: core_regs.sv:75: Assertion failed in galatia_sync_tb.dut.u_core_regs: error_any differs from the OR of the error bits
+   IRQ MUTANTS PASS: 1 of 1 mutants killed
+
+The probe was seen to fail on its control input
+(``tests/cases/error_irq_mutants_control.tsv``, a change to a comment)::
+
+   SURVIVED  comment_only: survived all runs
+   IRQ MUTANTS FAIL: 1 of 1 mutants not killed
+
+The full list runs again as the own check ``irq_mutants`` of ``make signoff``. With
+the assertion, ``signoff run signoff/galatia_sync_error_irq.toml --only
+lock,design,bench`` passes (bench 17 of 17, 56 s).
 
 Own checks on the patched RTL
 -----------------------------
@@ -85,5 +125,3 @@ Open
 
 - The sign-off of ``galatia_sync-error_irq``, its own checks on the final database,
   the views, the GDS layer comparison, the release run and CI on the release commit.
-- Goals of the configuration to renew (40 cells added, 80 nets).
-- cpe_late and marker_overflow in the bench run, and mutants in the new logic.

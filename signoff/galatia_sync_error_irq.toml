@@ -53,12 +53,11 @@ reason = "The twelve flops of the change are new sinks of the clock trees: the e
 # Twelve flops, two three-input ORs and 25 gates of the register port (decode,
 # next values, reg_irq and five read data bits) make 39 cells, and the antenna
 # repair of the routed change adds one diode: 40 cells. The 39 cells bring 39
-# new nets, and 38 release 1.0 nets gain or lose a pin: six error next values,
-# two of each far domain's clock, reset and scan enable nets, the reg leaf,
-# reset and scan enable, twelve port and flop outputs that the decode and the
-# new bits read, six next values that lose their flop's data pin, and three
-# scan links. The chain step and the antenna repair add three more nets to the
-# routing: 80 in all.
+# new nets, and 41 release 1.0 nets gain or lose a pin: the six error next
+# values, the three scan links, the smp and core clock nets, four reg clock
+# leaves (each new reg flop takes the leaf of the flop beside it), and 26 port,
+# reset, scan enable and read nets that the new gates and flops read or drive.
+# The change script lists them in its report error_irq_rerouted.txt: 80 nets.
 [[goal]]
 figure = "cells_added"
 max = 40
