@@ -880,3 +880,71 @@ does not cover.
    * - test patterns
      - none generated, fault coverage unknown
      - the chains and the OCC capture are in place for them
+
+Release 1.1
+-----------
+
+Release 1.1 adds one interrupt source for each far domain's datapath errors. It is
+made as a change on release 1.0's final database (``eco/error_irq``): 39 new cells
+and the antenna diodes of their routes, in open rows beside the register port,
+``smp_regs`` and ``core_regs``, with every release 1.0 cell left in its place. The
+interface document gives the registers, the handler sequence and the latencies.
+
+Register change
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+   * - ``ID`` (0x00)
+     - reads 0x47530101 (0x47530100 in release 1.0): firmware tells the releases
+       apart by it
+   * - ``STATUS`` (0x02)
+     - bit 4 ``smp_error`` and bit 5 ``core_error``, read-only: high while a bit of
+       ``SMP_ERROR`` (``CORE_ERROR``) is set, as seen through the synchronizers
+   * - ``IRQ_ENABLE`` (0x03)
+     - bits 2 and 3 enable the two new sources, reset 0
+   * - ``IRQ_STATUS`` (0x04)
+     - bits 2 and 3, W1C, set when the matching ``STATUS`` bit rises
+
+With both new enables at 0 (their reset value), ``reg_irq`` behaves as in release
+1.0. The ``STATUS`` bit follows a far error within three reg_clk cycles, and the
+``IRQ_STATUS`` bit and ``reg_irq`` within four.
+
+Pins, abstract and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port, pin, pin order, outline or supply pin changed: sign-off's ``frozen`` check
+compares them with release 1.0's final database, together with every release 1.0
+cell's place and the clock tree. ``make views`` writes release 1.1's views into
+``build/flow/handoff/error_irq``; release 1.0's come from
+``HANDOFF_CONFIG=signoff/galatia_sync.toml make views`` (set in the environment)
+into ``build/flow/handoff/eco``. The two LEF abstracts were compared line by line
+(RELEASE11_LEF). The new flops are clocked from the leaves of
+the registers beside them, so the clock ports' loads and the port budgets of this
+guide stand.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight new functional flops join chains of their own domain: chain 3 (core_clk)
+is 754 flops long, chain 6 (smp_clk) 815 and chain 7 (reg_clk) 176. The four new
+synchronizer flops stay off the chains. The chain report of release 1.1 is
+``error_irq_chains.rpt`` beside the flow's results.
+
+Changed layers
+~~~~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so the change is not metal-only.
+``scripts/gds_compare.py`` on the two final GDS files (release 1.0's and release
+1.1's, from the same build) found 25 of 57 layers changed: the cell layers (nwell,
+diffusion, poly, implants, licon, li1 and mcon), met1 to met4 with via to via3, and
+fill layers of datatype 28. met5 and via4 did not change, so the supply straps
+and pins are those of release 1.0.
+
+Sign-off
+~~~~~~~~
+
+RELEASE11_SIGNOFF
