@@ -921,8 +921,8 @@ compares them with release 1.0's final database, together with every release 1.0
 cell's place and the clock tree. ``make views`` writes release 1.1's views into
 ``build/flow/handoff/error_irq``; release 1.0's come from
 ``HANDOFF_CONFIG=signoff/galatia_sync.toml make views`` (set in the environment)
-into ``build/flow/handoff/eco``. The two LEF abstracts were compared line by line
-(RELEASE11_LEF). The new flops are clocked from the leaves of
+into ``build/flow/handoff/eco``. The two LEF abstracts, both written by ``make views`` from one build, are byte
+for byte the same (Release 1.1 run record, section The change, second version). The new flops are clocked from the leaves of
 the registers beside them, so the clock ports' loads and the port budgets of this
 guide stand.
 
@@ -947,4 +947,14 @@ and pins are those of release 1.0.
 Sign-off
 ~~~~~~~~
 
-RELEASE11_SIGNOFF
+Release 1.1's sign-off (configuration ``galatia_sync-error_irq``) passes every check
+but one at ss, tt and ff in the func, shift and capture modes: worst setup
++0.008317 ns (release 1.0: +0.007614 ns), worst hold +0.056264 ns in shift mode at
+ff (release 1.0: +0.057808 ns), no DRC, LVS, antenna or routing fault, and every own
+check passes (Release 1.1 run record). The ``rtl`` check's register pairing fails on
+the changed final netlist, in the frame timer and derotator, while the same check
+proves the patched RTL equal to its synthesis and ``equiv`` proves the final netlist
+equal to that synthesis. That item stands open, so release 1.1 is not signed off;
+release 1.0 remains the signed-off database. Every other table of this guide gives
+release 1.0's figures; the clock figures of release 1.1 differ from them by 2 ps at
+most (core_clk 3.342 / 0.395 ns, smp_clk 3.354 / 0.562 ns at ss).

@@ -340,3 +340,21 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 497,465 (sign-off's figure)
      - release-1.0
+   * - Release 1.1 change, first version (ID decode nor4b_1), on release 1.0's final database
+     - GDS (error_irq variant)
+     - +0.008
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 4.9803e+05 (sign-off's figure, rounded)
+     - error-irq
+   * - Release 1.1 change, second version (nor4b_4), clean clone of c4c2d2a brought to fa65fe9
+     - GDS (error_irq variant)
+     - +0.008
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 498,045 (sign-off's figure)
+     - error-irq

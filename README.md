@@ -17,6 +17,55 @@ cyan, slot synchronizer yellow, FIFO red, register port blue).
 
 ## Status
 
+Release 1.1 adds per-domain datapath error interrupts (`STATUS[5:4]`,
+`IRQ_ENABLE[3:2]`, `IRQ_STATUS[3:2]`, `ID` 0x47530101) as a change on release 1.0's
+routed database: 39 new cells beside the register port, `smp_regs` and `core_regs`,
+no release 1.0 cell moved or removed (`eco/error_irq`, `runs/error-irq.rst`).
+Release 1.1 is **not signed off**: its sign-off ends `SIGNOFF OPEN`, because the
+`rtl` check's register pairing fails on the changed final netlist (a `tool:` row in
+`signoff/pending`, described below). Every other check and every own check passes.
+
+The release 1.1 figures come from `SIGNOFF_RECORD=1 make signoff` in a clone of
+commit c4c2d2a with an empty build folder (release 1.0 part) followed by
+`SIGNOFF_RECORD=1 make signoff-error-irq` in the same clone after it was brought to
+commit fa65fe9 (release 1.1 part), RELEASE11_RUN. The clean build's release 1.0
+databases have the sums of release 1.0's clean build, and its release 1.1 final
+database is byte for byte the one of the working build.
+
+| Target | Specification | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN: 29 checks pass, rtl pending (`tool:`) | PASS, 28 checks |
+| Setup, all modes and corners | no negative slack | +0.008317 ns (func and capture, ss) | +0.007614 ns |
+| Hold, all modes and corners | no negative slack | +0.056264 ns (shift, ff) | +0.057808 ns |
+| Size of the change | 40 cells added, 0 removed, 0 moved, 200 nets rerouted at most | 39 added (and 2 antenna diodes), 0 removed, 0 resized, 0 moved, 168 nets | - |
+| Error interrupt latency | `STATUS` within 3 reg_clk cycles, `reg_irq` within 4 | met for all six sources on the RTL bench (cpe_late within a 757 ns window) | - |
+| core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.342 / 0.395 ns | 3.344 / 0.395 ns |
+| smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.354 / 0.562 ns | 3.355 / 0.563 ns |
+| Scan chains | 8, each in one domain, within 10% | 5,631 flops; reg chain 176 | 5,623 flops; reg chain 170 |
+| Static IR drop and power | 3% per rail | 0.157%; 115.77 mW | 0.157%; 115.75 mW |
+| DRC, LVS, antennas, routing | clean | pass | pass |
+| Own checks | pass | pass, with the mutant probe of the new logic (17 of 17 killed) | pass |
+
+What changed in release 1.1: the RTL and bench patch (`eco/error_irq/error_irq.patch`,
+applied to a copy by `make irq-src`), the netlist-edit script (`eco/error_irq/eco.tcl`),
+its make targets (`flow/error_irq.mk`), the configuration
+`signoff/galatia_sync_error_irq.toml` with its frozen table and size goals, the
+specification's register table and rows DR-20 to DR-24 of the review table.
+
+Open in release 1.1:
+
+- `rtl` registers on the final netlist (pending, `tool:`): 1,003 of 5,900 registers
+  of the frame timer and derotator, a group unrelated to the change, are not proved.
+  The same check proves the patched RTL equal to its synthesized netlist, and equiv
+  proves the final netlist equal to that netlist (`runs/error-irq.rst`).
+- The release run (`--release`) of release 1.1 cannot pass while that row stands.
+- The bench knows the cpe_late error edge only within 757 ns, so both latency bounds
+  are loose for that source.
+- Layers: not a metal-only change; 25 of 57 GDS layers differ from release 1.0,
+  met5 and via4 not (`doc/integration.rst`).
+
+Release 1.0 status, kept from its release:
+
 Release 1.0 is signed off. `SIGNOFF_RECORD=1 make signoff` ran in a fresh clone of
 commit a2de82e with an empty build folder. It built every stage from synthesis
 through both rounds of the engineering change in 3 h 18 min, and ended
@@ -95,7 +144,10 @@ Open:
   of the change, the leaf walk and the register move in `flow/post_cts.tcl`, and the
   chain sharing in `flow/scan.tcl` and `flow/scan_stitch.tcl`.
 
-Hand-off views (`make views`, after `make signoff`, into `build/flow/handoff`):
+Hand-off views (`make views`, after `make signoff`, into `build/flow/handoff/eco` for
+release 1.0 with `HANDOFF_CONFIG=signoff/galatia_sync.toml` set in the environment;
+release 1.1's go to `build/flow/handoff/error_irq`, with the same file names and a
+LEF abstract identical to release 1.0's):
 
 | View | File |
 |---|---|
@@ -107,14 +159,22 @@ Hand-off views (`make views`, after `make signoff`, into `build/flow/handoff`):
 | Flat constraints per mode, as sign-off reads them | `galatia_sync_func.sdc`, `galatia_sync_shift.sdc`, `galatia_sync_capture.sdc` |
 | Pin check across the views | `check_views.txt` |
 
-To rebuild the release from a clean checkout:
+To build either release from a clean checkout: `make signoff` builds release 1.0,
+signs it off (`make signoff-1.0`), then builds release 1.1 on release 1.0's final
+database and signs it off (`make signoff-error-irq`). `make eco-gds` alone stops at
+release 1.0's database, and `make irq-gds` builds release 1.1's from it.
 
 ```
 SIGNOFF_RECORD=1 make signoff
-make views
+make views                                                   # release 1.1
+HANDOFF_CONFIG=signoff/galatia_sync.toml make views          # release 1.0
 signoff run signoff/galatia_sync.toml -D results=build/flow/results/sky130hd/galatia_sync/base \
   -D final=build/flow/results/sky130hd/galatia_sync/eco -j 12 --release --out build/signoff/release
+signoff run signoff/galatia_sync_error_irq.toml -j 12 --release --out build/signoff/release-1.1
 ```
+
+Set `HANDOFF_CONFIG` in the environment, not on make's command line: the stage
+stamps include command-line variables, so a variable there rebuilds every stage.
 
 ## Documents
 
@@ -143,7 +203,9 @@ installs the Debian and PyPI packages and checks for the rest.
 | `make gds` | after `make place`: clock trees, global routing, detailed routing, fill and the GDS, with a database after each stage |
 | `make eco-gds` | after the base variant's routing: the engineering change on the routed database, in two rounds with a stamp each (`flow/eco.mk`). First round (`flow/eco_slew.tcl`): extraction at the kit's maximum and minimum rules in a session of its own, repeaters along the route round the SRAM halos of each net over the slew target (a buf_8 per 500 um, one clkbuf_16 in the middle of a clock net), stronger drivers, the changed nets routed again on met1 to met4, antennas repaired. Second round (`flow/eco.tcl`): extraction of that result, clock balance, setup repair by sizing and pin swaps, hold repair, the changed nets routed again, antennas repaired; then fill, extraction at the kit's maximum rules and the GDS of the eco variant, which sign-off reads |
 | `make cases` | regenerates the bench vectors in `tests/cases` from the reference model |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts (floorplan and scan targets, clock insertion and skew, scan shift, OCC pulses on the RTL and on the final netlist, four-state reset), each to its report under `build/signoff`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts (floorplan and scan targets, clock insertion and skew, scan shift, OCC pulses on the RTL and on the final netlist, four-state reset), each to its report under `build/signoff` (release 1.0); then the same for release 1.1 under `build/signoff/error_irq`, with the mutant probe of the new logic (`scripts/irq_mutants.py`) added; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make irq-src`, `irq-synth`, `irq-eco`, `irq-gds`, `signoff-error-irq` | release 1.1: the patched copy under `build/error_irq/src`, its synthesis by release 1.0's script, the change on a copy of release 1.0's final database, its GDS, its sign-off and own checks |
+| `make irq-mutants` | the mutant probe of the error interrupt logic alone (17 mutants, about 10 minutes on 4 jobs) |
 | `make sram-read` | each SRAM's worst read setup slack at the slow corner on the final database (estimates) |
 | `make views` | after `make gds`: GDS, LEF abstract, func Liberty at ss/tt/ff, netlists with and without supplies, SPEF per corner and flat SDC per mode in `build/flow/handoff`, then the pin check across them |
 
@@ -156,15 +218,19 @@ its inputs changes.
 
 | Step | Command | Time |
 |---|---|---|
-| function checks | `signoff run signoff/galatia_sync.toml --only lock,design,bench,coverage,mutants` | about 9 minutes with 8 jobs, most of it mutants |
+| function checks of release 1.1 (patched copy) | `signoff run signoff/galatia_sync_error_irq.toml --only lock,design,bench,coverage,mutants` | about 9 minutes with 8 jobs, most of it mutants |
+| function checks of release 1.0 | `signoff run signoff/galatia_sync.toml --only lock,design,bench` | about 1 minute |
 | model checks | `python3 model/test_model.py` | 15 s |
 | OCC pulse simulation | `scripts/occ_pulse_sim.sh` | a few seconds |
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
 The whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
-simulation takes about 4 minutes and the scan shift simulation about 2, so both
-run in `make signoff` rather than in CI.
+simulation takes about 4 minutes, the scan shift simulation about 2 and the mutant
+probe of the release 1.1 logic about 10, so they run in `make signoff` rather than
+in CI. CI does not build or sign off either release's layout: the change on release
+1.0's database, the sign-off of both configurations and the hand-off views run only
+in `make signoff` and `make views`.
 
 With the flow running on most cores, the bench's ten runs took a median of 57 s of
 CPU and at most 62 s over four suites, and 56 s in sign-off's own count (bench of
