@@ -179,6 +179,9 @@ Every other check passed, and so did every own check, the mutant probe included
        - fails as above
      * - the patched copy's synthesized database (``1_synth.odb`` of its synthesis)
        - ``PASS  rtl  7 of 7 items passed, 252 s``
+     * - the second version's final database with ``u_derotator/offset_word[13]``'s
+         scan input put back on ``u_smp_regs/error[2]``, as in release 1.0
+       - fails as above
 
   So the check proves the patched RTL equal to the patched copy's synthesis, and
   equiv proves the final netlist equal to that synthesis, while rtl on the final
@@ -209,10 +212,100 @@ GDS layers
 ----------
 
 ``$PYTHON_EXE scripts/gds_compare.py`` on release 1.0's and the first version's
-final GDS (656 s) found 25 of 57 layers changed: 64/16, 64/20 (nwell), 65/20
+final GDS (656 s) found 25 of 57 layers changed, and the same 25 on the second version's final GDS
+(440 s): 64/16, 64/20 (nwell), 65/20
 (diffusion), 66/20 (poly), 66/44 (licon), 67/16, 67/20 (li1), 67/44 (mcon), 68/16,
 68/20 (met1), 68/44 (via), 69/20 (met2), 69/44 (via2), 70/20 (met3), 70/44 (via3),
 71/20 (met4), 81/23, 93/44, 94/20, 95/20 (implants and npc), 122/16, 236/0, and
 34/28, 41/28, 51/28. met5 (72/20) and via4 (71/44) are unchanged, as are the
-SRAM layers. The second version differs from the first only by a cell size and
-its routes, on the same layers; the comparison was not run again on it.
+SRAM layers.
+
+Sign-off from a clean checkout
+------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` started at 17:18 in a fresh clone of commit c4c2d2a
+with an empty build folder. It built every release 1.0 stage (GDS of the eco
+variant at 18:44) and signed release 1.0 off::
+
+   SIGNOFF PASS galatia_sync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with every own check passing (check_floorplan, clock_report, scan_shift,
+occ_pulse, occ_netlist at ss, tt and ff, reset_xcheck). ``md5sum`` of the clean
+build gave e26e30905f13a8c1bf63f45c9d48bdbb for ``eco/6_final.odb`` and
+7513b01bcb11b8f9428941c538d28e81 for ``base/6_final.odb``, release 1.0's sums. The
+run then built the first version of the change, which the first sign-off above had
+already failed, and was stopped during its sign-off at 19:49. The clone was brought
+to commit a7d5ef9 (``git pull``), where ``make irq-eco irq-gds`` built the second
+version (19:55 to 20:08; its ``6_final.odb`` has md5
+30d88d45c58f5b98c92d5a7cb0744df7, the same as the working build's), and then to
+fa65fe9 (the pending row), where ``SIGNOFF_RECORD=1 make signoff-error-irq``
+ended::
+
+   OPEN  rtl          5 of 6 items passed
+   SIGNOFF OPEN galatia_sync-error_irq (not signed off): 28 passed; open: rtl; not applicable: lock, rebuilt, levels, faults, record
+
+Every other check passed, and the own checks passed: check_floorplan,
+clock_report, scan_shift (8 chains, 5,631 flops, 7,409 bits), occ_pulse,
+occ_netlist (ss, tt and ff), reset_xcheck and irq_mutants. The run wrote the
+release 1.1 rows of ``runs/signoff.csv``. So release 1.1 was not built and signed
+off by one ``make signoff`` from one commit: release 1.0 came from c4c2d2a, the
+change and its sign-off from later commits of the same clone, whose release 1.0
+files are unchanged.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.0's column is the clean build's release 1.0 sign-off, release 1.1's the
+release 1.1 sign-off above; clocks from each run's own clock report at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - cells added, removed, resized, moved
+     - -
+     - 39 (and 2 antenna diodes), 0, 0, 0
+   * - nets rerouted (sign-off's count)
+     - -
+     - 168: 80 of the change, 88 neighbours
+   * - placed cells, cell area
+     - 62,083; 497,465 um2
+     - 62,124; 498,045 um2
+   * - setup, func / shift / capture at ss
+     - +0.007614 / +6.918 / +0.007614 ns
+     - +0.008317 / +6.877 / +0.008317 ns
+   * - setup, func at tt / ff
+     - +0.497 / +0.478 ns
+     - +0.496 / +0.478 ns
+   * - hold, func / shift / capture at ff
+     - +0.102004 / +0.057808 / +0.102004 ns
+     - +0.101896 / +0.056264 / +0.101896 ns
+   * - hold, func / shift at ss
+     - +0.448 / +0.340 ns
+     - +0.459 / +0.342 ns
+   * - core_clk insertion / skew at ss
+     - 3.344 / 0.395 ns
+     - 3.342 / 0.395 ns
+   * - smp_clk insertion / skew at ss
+     - 3.355 / 0.563 ns
+     - 3.354 / 0.562 ns
+   * - reg_clk insertion / skew at ss, sinks
+     - 2.584 / 0.015 ns, 182
+     - 2.603 / 0.035 ns, 192
+   * - port skew, clock-pin slew at tt
+     - 0.226 ns, 123.8 ps
+     - 0.226 ns, 123.8 ps
+   * - chains (core, smp, reg)
+     - 753 752 752 753; 814 815 814; 170
+     - 753 752 752 754; 814 815 815; 176
+   * - IR drop, power
+     - 0.157%, 115.75 mW
+     - 0.157%, 115.77 mW
+   * - wire length, vias
+     - 1,941,231 um, 410,014
+     - 1,944,659 um, 410,653
+
+The worst setup path of release 1.0 (pilot rotation, core_clk) is not touched and
+gains 0.7 ps; the worst shift hold at ff loses 1.5 ps.

@@ -28,16 +28,18 @@ Release 1.1 is **not signed off**: its sign-off ends `SIGNOFF OPEN`, because the
 The release 1.1 figures come from `SIGNOFF_RECORD=1 make signoff` in a clone of
 commit c4c2d2a with an empty build folder (release 1.0 part) followed by
 `SIGNOFF_RECORD=1 make signoff-error-irq` in the same clone after it was brought to
-commit fa65fe9 (release 1.1 part), RELEASE11_RUN. The clean build's release 1.0
+commit fa65fe9 (release 1.1 part), which ended `SIGNOFF OPEN galatia_sync-error_irq
+(not signed off): 28 passed; open: rtl` with every own check passing
+(`runs/error-irq.rst`, section Sign-off from a clean checkout). The clean build's release 1.0
 databases have the sums of release 1.0's clean build, and its release 1.1 final
 database is byte for byte the one of the working build.
 
 | Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN: 29 checks pass, rtl pending (`tool:`) | PASS, 28 checks |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 28 checks pass (lock not applicable in the clone), rtl pending (`tool:`) | PASS, 28 checks |
 | Setup, all modes and corners | no negative slack | +0.008317 ns (func and capture, ss) | +0.007614 ns |
 | Hold, all modes and corners | no negative slack | +0.056264 ns (shift, ff) | +0.057808 ns |
-| Size of the change | 40 cells added, 0 removed, 0 moved, 200 nets rerouted at most | 39 added (and 2 antenna diodes), 0 removed, 0 resized, 0 moved, 168 nets | - |
+| Size of the change | 40 cells added, 0 removed, 0 moved, 200 nets rerouted at most | 39 added (and 2 antenna diodes), 0 removed, 0 resized, 0 moved, 168 nets (80 of the change, 88 neighbours the router moved) | - |
 | Error interrupt latency | `STATUS` within 3 reg_clk cycles, `reg_irq` within 4 | met for all six sources on the RTL bench (cpe_late within a 757 ns window) | - |
 | core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.342 / 0.395 ns | 3.344 / 0.395 ns |
 | smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.354 / 0.562 ns | 3.355 / 0.563 ns |
