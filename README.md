@@ -65,6 +65,9 @@ Open in release 1.1:
   are loose for that source.
 - Layers: not a metal-only change; 25 of 57 GDS layers differ from release 1.0,
   met5 and via4 not (`doc/integration.rst`).
+- The chain report of `eco/error_irq/chains.tcl` repeats six lines of the report
+  writer in `flow/scan_stitch.tcl`; sharing them would change a release 1.0 stage
+  input, so both stay.
 
 Release 1.0 status, kept from its release:
 
@@ -227,7 +230,8 @@ its inputs changes.
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
-The whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
+The project's CI passed in 729 s (test step) on commit 03f7ef6, the first with the
+release 1.1 function checks. Earlier, the whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
 simulation takes about 4 minutes, the scan shift simulation about 2 and the mutant
 probe of the release 1.1 logic about 10, so they run in `make signoff` rather than
 in CI. CI does not build or sign off either release's layout: the change on release
