@@ -252,6 +252,30 @@ off by one ``make signoff`` from one commit: release 1.0 came from c4c2d2a, the
 change and its sign-off from later commits of the same clone, whose release 1.0
 files are unchanged.
 
+Release run
+-----------
+
+``signoff run signoff/galatia_sync_error_irq.toml --release`` from the project's
+workspace (so that the lock is compared), on the clean clone's databases (``-D
+results``, ``-D final`` and ``-D start`` naming them), on 12 jobs, 20:40 to 21:02::
+
+   PASS  lock         1 of 1 items passed
+   FAIL  rtl          5 of 6 items passed, 1288 s
+           fail registers: 1003 of 5900 registers' next states differ from the RTL: ... [open: tool: ...]
+   PASS  record
+   SIGNOFF FAIL galatia_sync-error_irq (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, levels, faults
+
+Under the release bars the open rtl item fails, so release 1.1 is not released.
+Every other check passed, the lock and the record comparison with the rows above
+included.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 5505e85 with an empty build folder and an
+empty HOME, while the release run used 12 threads beside it: ``test: PASS (644 s)``,
+``2 passed, 0 failed``.
+
 Release 1.1 against release 1.0
 -------------------------------
 

@@ -60,7 +60,10 @@ Open in release 1.1:
   of the frame timer and derotator, a group unrelated to the change, are not proved.
   The same check proves the patched RTL equal to its synthesized netlist, and equiv
   proves the final netlist equal to that netlist (`runs/error-irq.rst`).
-- The release run (`--release`) of release 1.1 cannot pass while that row stands.
+- The release run (`--release`) of release 1.1, from the project's workspace on the
+  clean clone's databases, ended `SIGNOFF FAIL galatia_sync-error_irq (not signed
+  off): 30 passed; failed: rtl` (lock and record passed): the open row fails under the
+  release bars.
 - The bench knows the cpe_late error edge only within 757 ns, so both latency bounds
   are loose for that source.
 - Layers: not a metal-only change; 25 of 57 GDS layers differ from release 1.0,
@@ -230,8 +233,8 @@ its inputs changes.
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
-The project's CI passed in 729 s (test step) on commit 03f7ef6, the first with the
-release 1.1 function checks. Earlier, the whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
+`.ci/run` passed in a fresh clone of commit 5505e85 with an empty HOME, test step
+644 s, beside a 12-thread sign-off run (`runs/error-irq.rst`). Earlier, the whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
 simulation takes about 4 minutes, the scan shift simulation about 2 and the mutant
 probe of the release 1.1 logic about 10, so they run in `make signoff` rather than
 in CI. CI does not build or sign off either release's layout: the change on release
