@@ -182,8 +182,12 @@ Every other check passed, and so did every own check, the mutant probe included
      * - the second version's final database with ``u_derotator/offset_word[13]``'s
          scan input put back on ``u_smp_regs/error[2]``, as in release 1.0
        - fails as above
+     * - the second version's final database with the two summary nets renamed
+         ``smp_error_any`` and ``core_error_any``, as synthesis names them
+       - fails as above
 
-  So the check proves the patched RTL equal to the patched copy's synthesis, and
+  The last two rows ran after the second version was built. So the check proves the
+  patched RTL equal to the patched copy's synthesis, and
   equiv proves the final netlist equal to that synthesis, while rtl on the final
   netlist fails on a group unrelated to the change. The cause inside the check was
   not found. The item stands in ``signoff/pending`` with a ``tool:`` reason; no own
@@ -333,3 +337,14 @@ release 1.1 sign-off above; clocks from each run's own clock report at ss.
 
 The worst setup path of release 1.0 (pilot rotation, core_clk) is not touched and
 gains 0.7 ps; the worst shift hold at ff loses 1.5 ps.
+
+Open
+----
+
+- ``rtl`` registers on the final netlist: open under a ``tool:`` row. Four probes
+  (diode removed, diode renamed, scan link put back, summary nets renamed) did not
+  find what in the changed netlist the check's pairing turns on. Release 1.1 is not
+  signed off and its release run fails on this item.
+- The bench knows the cpe_late edge only within 757 ns.
+- ``make signoff`` did not run from one commit: the clean clone was brought from
+  c4c2d2a to a7d5ef9 and fa65fe9 between its release 1.0 and release 1.1 parts.
