@@ -3,7 +3,7 @@ Release 1.1: error interrupt change
 
 Release 1.1 adds the datapath error interrupts to release 1.0 as a change on release
 1.0's final database (``eco/error_irq``). This record names the runs that decided
-something, failed ones included, from the first sessions of the change to the
+something, failed ones included, from the first builds of the change to the
 sign-off from a clean checkout.
 
 Release 1.0 rebuilt
@@ -121,8 +121,8 @@ script now names nets apart from cells and takes each new reg flop's clock from 
 neighbour's leaf.
 
 
-This session: release 1.0 rebuilt again
----------------------------------------
+Release 1.0 rebuilt on a new machine
+------------------------------------
 
 The machine had been replaced again. ``make eco-gds power-sources sram-read`` in an
 empty build folder on commit 03f7ef6 gave the same sums as above for
