@@ -212,6 +212,17 @@ CHECK PASS: 242 signal pins and VDD, VSS agree``), and its LEF abstract is byte 
 byte that of release 1.0's views (``HANDOFF_CONFIG=signoff/galatia_sync.toml make
 views``, which also passed).
 
+Layout picture
+--------------
+
+.. image:: error-irq.png
+
+The 39 new cells of the second version (green) among release 1.0's cells, in the box
+from (830, 20) to (1030, 370) um: the two summary flops and their ORs near the top,
+by ``smp_regs`` and ``core_regs``, and the register port's new cells at the bottom,
+by the south-edge register pins. ``make irq-image`` writes it (``flow/image_irq.tcl``
+and ``flow/image_irq_view.tcl``) from the final database of the change.
+
 GDS layers
 ----------
 
