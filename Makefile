@@ -148,3 +148,13 @@ include flow/error_irq.mk
 readme-image: runs/placed.png
 runs/placed.png: $(FLOW_BUILD)/place.png
 	convert $< -resize 360x -strip -colors 64 $@
+
+# Layout picture of the change: the new cells highlighted among release 1.0's
+# cells, in the area of smp_regs, core_regs and the register port
+.PHONY: irq-image
+irq-image: runs/error-irq.png
+$(FLOW_BUILD)/error_irq.png: $(FLOW_BUILD)/results/sky130hd/galatia_sync/error_irq/6_final.odb flow/image_irq.tcl flow/image_irq_view.tcl
+	FLOW_DIR=$(CURDIR)/flow IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_BOX="830 20 1030 370" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/image_irq.tcl
+runs/error-irq.png: $(FLOW_BUILD)/error_irq.png
+	convert $< -resize 400x -strip -colors 64 $@

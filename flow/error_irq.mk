@@ -85,13 +85,3 @@ signoff-error-irq: $(IRQ_RESULTS)/6_final.gds irq-src irq-synth
 # Targeted mutants of the new logic, also run by signoff-error-irq
 irq-mutants: irq-src
 	IRQ_MUTANT_JOBS=4 python3 scripts/irq_mutants.py tests/cases/error_irq_mutants.tsv build/irq_mutants
-
-# Layout picture of the change: the new cells highlighted among release 1.0's
-# cells, in the area of smp_regs, core_regs and the register port
-.PHONY: irq-image
-irq-image: runs/error-irq.png
-$(FLOW_BUILD)/error_irq.png: $(IRQ_RESULTS)/6_final.odb flow/image_irq.tcl flow/image_irq_view.tcl
-	FLOW_DIR=$(CURDIR)/flow IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_BOX="830 20 1030 370" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/image_irq.tcl
-runs/error-irq.png: $(FLOW_BUILD)/error_irq.png
-	convert $< -resize 400x -strip -colors 64 $@

@@ -221,7 +221,11 @@ The 39 new cells of the second version (green) among release 1.0's cells, in the
 from (830, 20) to (1030, 370) um: the two summary flops and their ORs near the top,
 by ``smp_regs`` and ``core_regs``, and the register port's new cells at the bottom,
 by the south-edge register pins. ``make irq-image`` writes it (``flow/image_irq.tcl``
-and ``flow/image_irq_view.tcl``) from the final database of the change.
+and ``flow/image_irq_view.tcl``) from the final database of the change. Its rule
+first stood in ``flow/error_irq.mk``, an input of the change's stage, so the stage
+ran again (7 minutes) and gave the same ``6_final.odb``, md5
+30d88d45c58f5b98c92d5a7cb0744df7; the rule now stands in the ``Makefile``, which no
+stage reads.
 
 GDS layers
 ----------
