@@ -295,6 +295,91 @@ CI
 empty HOME, while the release run used 12 threads beside it: ``test: PASS (644 s)``,
 ``2 passed, 0 failed``.
 
+rtl registers with signoff 1.6d
+------------------------------
+
+The machine's sign-off command is now version 1.6d. Its ``rtl`` check was run again
+(``signoff run signoff/galatia_sync_error_irq.toml --only rtl``, with ``-D final``
+naming each database below and ``-D results`` the patched copy's synthesis), first
+on the change's final database as built, then on copies edited by short OpenROAD
+scripts outside the project. Every edit keeps the function: ``equiv`` proves the two
+netlists marked (e) equal to the patched copy's synthesis (``PASS  equiv  6 of 6``,
+20 s each), and the others change only names, cell types or the shape of equal
+gates. "Escalated" means that the check's log folder holds a second, optimised read
+of the RTL (``rtl/read_slang-optimised``), which none of the passing runs has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database read as final
+     - Result
+   * - the change's final database, as built
+     - fails, 1,003 of 5,900 registers (490 s), escalated, as with the earlier
+       version of the command
+   * - the same, with the four error synchronizer flops made dfrtp_1 with RESET_B
+       held high by a conb_1 each, as synthesis maps them (the change script makes
+       them dfxtp_1)
+     - fails as above
+   * - the same, with the four and4bb_1 decode gates (a cell in no release 1.0 or
+       synthesized netlist) made nor4bb_1 with the same function
+     - fails as above
+   * - the same, with the names ``u_reg_port/complete_data[3..5]`` moved from
+       release 1.0's partial read data nets to the nets that now drive the read
+       data flops
+     - fails as above
+   * - the synchronizers and the names together, and with the nor4bb_1 gates too
+     - fail as above
+   * - the change script's netlist edits alone, without placement or routing, on
+       release 1.0's final database
+     - fails, 1,003 of 5,900
+   * - the same edits on release 1.0's synthesized database (no scan, no buffers)
+     - fails, 1,004 of 5,900
+   * - the same, with every name and the synchronizer cells as synthesis of the
+       patched copy gives them (summary nets ``smp_error_any`` and
+       ``core_error_any``, ``error_next`` nets, ``complete_data`` nets); and each
+       of four runs with one of these left out
+     - all five fail
+   * - the patched copy's synthesized database with the cells of ``u_smp_regs``
+       replaced by those of the edited release 1.0 synthesis above
+     - ``PASS  rtl  7 of 7`` (168 s)
+   * - the same for ``u_core_regs``
+     - PASS (225 s)
+   * - the same for ``u_reg_port``
+     - fails, 945 of 5,912
+   * - the patched copy's synthesized database with the change script's gates
+       for bits 2 and 3 of ``IRQ_ENABLE`` and ``IRQ_STATUS`` added ahead of their
+       flops (their inputs are the synthesized nets, so each adds an equal term)
+     - PASS (259 s)
+   * - the same for the ``reg_irq`` term
+     - PASS (255 s)
+   * - the same with the error synchronizers made dfxtp_1
+     - PASS (254 s)
+   * - the same for the read data terms of bits 0, 2, 3, 4 and 5 (e)
+     - fails, 945 of 5,912
+   * - the read data terms of bit 0, 2, 3, 4 or 5 alone; of bits 0 and 4; 2 and 3;
+       4 and 5; 0, 2, 3 and 4; 0, 2, 3 and 5; 2, 3, 4 and 5
+     - PASS, each of the eleven runs (179 to 336 s)
+   * - the read data terms of bits 0, 4 and 5 (e)
+     - fails, 945 of 5,912 (492 s)
+   * - the same database again; with a buffer put into one net of
+       ``u_channel_interp``; with an inverter that drives nothing added there
+     - each fails as above (529 to 532 s)
+   * - the change's final database with bit 0's term built from a nor3_1 and an
+       and2_1; with bits 4 and 5 built from an and2_1 and an or2_1; with bit 5
+       given a decode gate of its own; with bit 0 built from a nor3_1 and an a21o_1
+     - each fails as above (489 to 496 s)
+
+So the command fails the same way with the four earlier probes answered
+(synchronizer cells, a new cell type, names), and the failure follows the read data
+terms of ``reg_rdata`` bits 0, 4 and 5 taken together: on the synthesized netlist,
+where each term only repeats what the net already holds, any one or two of them
+pass, and the three together fail, whatever the cells or names of the terms, and
+the same on repeated runs and under an unrelated edit. The registers left unproved
+are not those bits but the frame-timer and derotator group of release 1.0's runs.
+These netlists are equal to the patched RTL by equiv's proofs, so the outcome turns
+on the form of equal logic in the check, not on the design. The item stays open
+under its ``tool:`` row; the scripts of these probes are not part of the project.
+
 Release 1.1 against release 1.0
 -------------------------------
 
