@@ -288,6 +288,50 @@ Under the release bars the open rtl item fails, so release 1.1 is not released.
 Every other check passed, the lock and the record comparison with the rows above
 included.
 
+Sign-off from one commit
+------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of commit 8fe7e9d with an empty
+build folder ran from 22:26 to 00:42 (2 h 16 min) on the 15-core machine, beside the
+rtl probes above (one thread each) and a CI run. It built every release 1.0 stage
+(release 1.0's GDS at 23:36) and signed release 1.0 off::
+
+   SIGNOFF PASS galatia_sync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with check_floorplan, clock_report, scan_shift, occ_pulse, occ_netlist and
+reset_xcheck passing. ``md5sum`` gave e26e30905f13a8c1bf63f45c9d48bdbb for
+``eco/6_final.odb`` and 7513b01bcb11b8f9428941c538d28e81 for ``base/6_final.odb``,
+release 1.0's sums. It then built the change on that database (GDS at 00:10;
+``error_irq/6_final.odb`` md5 30d88d45c58f5b98c92d5a7cb0744df7, the working build's)
+and signed it off::
+
+   OPEN  rtl          5 of 6 items passed, 1217 s
+           fail registers: 1003 of 5900 registers' next states differ from the RTL: u_derotator.cpe_late, ... [open: tool: ...]
+   SIGNOFF OPEN galatia_sync-error_irq (not signed off): 28 passed; open: rtl; not applicable: lock, rebuilt, levels, faults, record
+
+with every own check passing: check_floorplan, clock_report, scan_shift, occ_pulse,
+occ_netlist (ss, tt and ff), reset_xcheck and irq_mutants. The figures equal those of
+the earlier clean build (setup +0.008317 ns, hold +0.056264 ns, 39 cells added, 168
+nets rerouted, 498,045 um2), and the run left ``runs/signoff.csv`` unchanged. The
+clone ran with the pending row of 8fe7e9d, whose text predates the probes above.
+
+Release run of the one-commit build
+-----------------------------------
+
+``signoff run signoff/galatia_sync_error_irq.toml --release`` from the project's
+workspace at commit 2dfedea (so that the lock is compared, and with the pending row
+of the probes above), on that clone's databases (``-D results``, ``-D final`` and
+``-D start`` naming them), on 12 jobs, 00:42 to 01:03::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   FAIL  rtl          5 of 6 items passed, 1175 s
+           fail registers: 1003 of 5900 registers' next states differ from the RTL: ... [open: tool: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL galatia_sync-error_irq (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, levels, faults
+
+As before, the open rtl item fails under the release bars and every other check
+passes, so release 1.1 is not released.
+
 CI
 --
 
@@ -441,10 +485,9 @@ gains 0.7 ps; the worst shift hold at ff loses 1.5 ps.
 Open
 ----
 
-- ``rtl`` registers on the final netlist: open under a ``tool:`` row. Four probes
-  (diode removed, diode renamed, scan link put back, summary nets renamed) did not
-  find what in the changed netlist the check's pairing turns on. Release 1.1 is not
-  signed off and its release run fails on this item.
+- ``rtl`` registers on the final netlist: open under a ``tool:`` row. The probes of
+  section rtl registers with signoff 1.6d tie the failure to the read data terms of
+  bits 0, 4 and 5 taken together, on netlists that equiv proves equal; no form of the
+  change that the check passes was found. Release 1.1 is not signed off and its
+  release run fails on this item.
 - The bench knows the cpe_late edge only within 757 ns.
-- ``make signoff`` did not run from one commit: the clean clone was brought from
-  c4c2d2a to a7d5ef9 and fa65fe9 between its release 1.0 and release 1.1 parts.

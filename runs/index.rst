@@ -358,3 +358,12 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 498,045 (sign-off's figure)
      - error-irq
+   * - Release 1.1, one ``make signoff`` from a clean checkout of 8fe7e9d (release 1.0 rebuilt and signed off first)
+     - GDS (error_irq variant)
+     - +0.008
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 498,045 (sign-off's figure)
+     - error-irq

@@ -25,14 +25,16 @@ Release 1.1 is **not signed off**: its sign-off ends `SIGNOFF OPEN`, because the
 `rtl` check's register pairing fails on the changed final netlist (a `tool:` row in
 `signoff/pending`, described below). Every other check and every own check passes.
 
-The release 1.1 figures come from `SIGNOFF_RECORD=1 make signoff` in a clone of
-commit c4c2d2a with an empty build folder (release 1.0 part) followed by
-`SIGNOFF_RECORD=1 make signoff-error-irq` in the same clone after it was brought to
-commit fa65fe9 (release 1.1 part), which ended `SIGNOFF OPEN galatia_sync-error_irq
-(not signed off): 28 passed; open: rtl` with every own check passing
-(`runs/error-irq.rst`, section Sign-off from a clean checkout). The clean build's release 1.0
-databases have the sums of release 1.0's clean build, and its release 1.1 final
-database is byte for byte the one of the working build.
+The release 1.1 figures come from one `SIGNOFF_RECORD=1 make signoff` in a fresh
+clone of commit 8fe7e9d with an empty build folder (2 h 16 min). It rebuilt every
+release 1.0 stage, with the sums of release 1.0's clean build
+(e26e30905f13a8c1bf63f45c9d48bdbb for `eco/6_final.odb`,
+7513b01bcb11b8f9428941c538d28e81 for `base/6_final.odb`), and signed release 1.0
+off (`SIGNOFF PASS galatia_sync: 28 passed`); it then built the change on that
+database (`error_irq/6_final.odb` md5 30d88d45c58f5b98c92d5a7cb0744df7, byte for byte
+the working build's) and ended `SIGNOFF OPEN galatia_sync-error_irq (not signed
+off): 28 passed; open: rtl`, with every own check of both releases passing
+(`runs/error-irq.rst`, section Sign-off from one commit).
 
 | Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -57,11 +59,17 @@ specification's register table and rows DR-20 to DR-24 of the review table.
 Open in release 1.1:
 
 - `rtl` registers on the final netlist (pending, `tool:`): 1,003 of 5,900 registers
-  of the frame timer and derotator, a group unrelated to the change, are not proved.
-  The same check proves the patched RTL equal to its synthesized netlist, and equiv
-  proves the final netlist equal to that netlist (`runs/error-irq.rst`).
+  of the frame timer and derotator, a group unrelated to the change, are not proved,
+  with the sign-off command's version 1.6d as before. The same check proves the
+  patched RTL equal to its synthesized netlist, and equiv proves the final netlist
+  equal to that netlist. Probes on copies of the netlists (`runs/error-irq.rst`,
+  section rtl registers with signoff 1.6d) found that the check fails the same way
+  on the patched copy's synthesized netlist once the change's read data terms of
+  `reg_rdata` bits 0, 4 and 5 are added there, each of which only repeats what its
+  net already holds, while any one or two of them pass. No form of the change was
+  found that the check passes.
 - The release run (`--release`) of release 1.1, from the project's workspace on the
-  clean clone's databases, ended `SIGNOFF FAIL galatia_sync-error_irq (not signed
+  one-commit clone's databases, ended `SIGNOFF FAIL galatia_sync-error_irq (not signed
   off): 30 passed; failed: rtl` (lock and record passed): the open row fails under the
   release bars.
 - The bench knows the cpe_late error edge only within 757 ns, so both latency bounds
@@ -233,8 +241,9 @@ its inputs changes.
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
-`.ci/run` passed in a fresh clone of commit 5505e85 with an empty HOME, test step
-644 s, beside a 12-thread sign-off run (`runs/error-irq.rst`). Earlier, the whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
+`.ci/run` passed in a fresh clone of commit 2dfedea with an empty HOME, test step
+597 s, beside the 12-thread sign-off of a clean clone (`runs/error-irq.rst`); before
+that on 5505e85, 644 s. Earlier, the whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
 simulation takes about 4 minutes, the scan shift simulation about 2 and the mutant
 probe of the release 1.1 logic about 10, so they run in `make signoff` rather than
 in CI. CI does not build or sign off either release's layout: the change on release
