@@ -424,6 +424,54 @@ These netlists are equal to the patched RTL by equiv's proofs, so the outcome tu
 on the form of equal logic in the check, not on the design. The item stays open
 under its ``tool:`` row; the scripts of these probes are not part of the project.
 
+Pin order of the ID decode
+--------------------------
+
+The probes above changed gates and names, but each of their forms gives the check
+the same AND terms in the same order. The next probes (``signoff run
+signoff/galatia_sync_error_irq.toml --only rtl`` with signoff 1.6d, ``-D final`` on
+copies of the change's final database, 2026-12-23) changed only the order of like
+pins on the change's own decode gates, which leaves every function as it is, and
+one gave the configuration a larger ``patience``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database read as final, or setting
+     - Result
+   * - the change's final database with ``patience = 4`` in a configuration that
+       includes the release 1.1 one
+     - fails, 1,003 of 5,900 (427 s)
+   * - ID decode ``error_irq_read0`` (nor4b_4) with ``reg_addr[0]`` on A and
+       ``reg_addr[2]`` on C, the reverse of the change script's order
+     - ``PASS  rtl  7 of 7`` (303 s)
+   * - C and D swapped on the register 2 and 4 decodes (``error_irq_read2``,
+       ``error_irq_read4``, ``error_irq_write4``)
+     - fails, 937 of 5,902 (488 s)
+   * - A_N with B_N and C with D swapped on the access decode ``error_irq_start``
+     - fails, 937 of 5,902 (490 s)
+   * - the high address decode ``error_irq_high`` (nor4_1) with its four pins
+       reversed
+     - ``PASS  rtl  7 of 7`` (301 s)
+   * - B, C and D rotated on the register 3 decodes (``error_irq_read3``,
+       ``error_irq_write3``)
+     - fails, 945 of 5,912 (338 s)
+   * - the five pin orders above together
+     - fails, 937 of 5,902 (493 s)
+
+The passing runs prove every register as on the patched synthesis, with the same
+four compare points on random cycles (``u_channel_interp.low_i[0][21]`` and three
+more). The outcome of the check on this design thus turns on the order of equal
+inputs of one gate, a weakness of the check like the buffer name of release 1.0
+(runs/rtl-register-match.rst); larger patience does not change it.
+
+The change script now joins the ID decode's address pins in the order of the
+passing probe (A ``reg_addr[0]``, B ``reg_addr[1]``, C ``reg_addr[2]``), with the
+reason in a comment. ``make irq-eco irq-gds`` rebuilt the change from release 1.0's
+final database in 9 min (detailed routing ended with 0 violations, antenna 0) to a
+final database of md5 2e0fc68af612daba3fa8550c786c0afa, and the ``rtl`` check on it
+passes: ``PASS  rtl  7 of 7 items passed, 314 s``. The ``tool:`` row is removed.
+
 Release 1.1 against release 1.0
 -------------------------------
 

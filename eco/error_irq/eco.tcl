@@ -280,7 +280,13 @@ set write_status_reg [out [new_cell and4bb_1 $port/error_irq_write4 [list A_N $a
 # The ID decode is a nor4b_4: as a nor4b_1 its four-high pull-up stack drove
 # the 17.5 fF of its route to the read data gate with a 1.391 ns slew at ss,
 # over the 0.75 ns limit (first sign-off of the change).
-set read_id [out [new_cell nor4b_4 $port/error_irq_read0 [list A $a2 B $a1 C $a0 D_N $read Y [list new $port/error_irq_read0]]]]
+# Its address pins take reg_addr[0], [1] and [2] on A, B and C. The function does
+# not depend on that order, but sign-off's rtl check does: with reg_addr[2] on A
+# and reg_addr[0] on C it left 1,003 registers of the frame timer and derotator
+# unproved on a netlist that equiv proves equal to the patched synthesis, and with
+# this order it proves every register (runs/error-irq.rst, section Pin order of
+# the ID decode).
+set read_id [out [new_cell nor4b_4 $port/error_irq_read0 [list A $a0 B $a1 C $a2 D_N $read Y [list new $port/error_irq_read0]]]]
 set read_status [out [new_cell and4bb_1 $port/error_irq_read2 [list A_N $a2 B_N $a0 C $a1 D $read X [list new $port/error_irq_read2]]]]
 set read_enable [out [new_cell and4b_1 $port/error_irq_read3 [list A_N $a2 B $a1 C $a0 D $read X [list new $port/error_irq_read3]]]]
 set read_irq_status [out [new_cell and4bb_1 $port/error_irq_read4 [list A_N $a1 B_N $a0 C $a2 D $read X [list new $port/error_irq_read4]]]]
