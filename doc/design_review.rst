@@ -219,9 +219,8 @@ written. Sign-off runs named here are those of the release 1.1 configuration,
        reference of the equivalence and RTL checks.
      - sign-off ``frozen`` (placement and clock tree kept), ``equiv`` against the
        patched RTL's synthesis and ``rtl`` against the patched RTL, and the goals on
-       the size of the change. ``rtl`` is open on the final netlist (a ``tool:`` row
-       in ``signoff/pending``); it passes on the patched RTL's synthesis, which
-       ``equiv`` proves equal to the final netlist
+       the size of the change; all pass on the final netlist (Release 1.1 run
+       record, section Pin order of the ID decode)
    * - DR-22
      - With one summary interrupt, ``CORE_ERROR.bin_gap`` set and core_clk then
        stopped, the W1C write to ``CORE_ERROR`` times out and the interrupt stays high

@@ -948,13 +948,12 @@ Sign-off
 ~~~~~~~~
 
 Release 1.1's sign-off (configuration ``galatia_sync-error_irq``) passes every check
-but one at ss, tt and ff in the func, shift and capture modes: worst setup
-+0.008317 ns (release 1.0: +0.007614 ns), worst hold +0.056264 ns in shift mode at
-ff (release 1.0: +0.057808 ns), no DRC, LVS, antenna or routing fault, and every own
-check passes (Release 1.1 run record). The ``rtl`` check's register pairing fails on
-the changed final netlist, in the frame timer and derotator, while the same check
-proves the patched RTL equal to its synthesis and ``equiv`` proves the final netlist
-equal to that synthesis. That item stands open, so release 1.1 is not signed off;
-release 1.0 remains the signed-off database. Every other table of this guide gives
-release 1.0's figures; the clock figures of release 1.1 differ from them by 2 ps at
-most (core_clk 3.342 / 0.395 ns, smp_clk 3.354 / 0.562 ns at ss).
+at ss, tt and ff in the func, shift and capture modes: worst setup +0.008317 ns
+(release 1.0: +0.007614 ns), worst hold +0.056847 ns in shift mode at ff (release
+1.0: +0.057808 ns), no DRC, LVS, antenna or routing fault, ``equiv`` against the
+patched RTL's synthesis and ``rtl`` against the patched RTL, and every own check
+passes (Release 1.1 run record, section Pin order of the ID decode). Every other
+table of this guide gives release 1.0's figures; the clock figures of release 1.1
+differ from them by 2 ps at most at ss for core_clk and smp_clk (core_clk 3.342 /
+0.395 ns, smp_clk 3.354 / 0.562 ns), and the reg_clk tree has 192 sinks in place of
+182 (2.608 / 0.038 ns at ss).

@@ -421,8 +421,9 @@ pass, and the three together fail, whatever the cells or names of the terms, and
 the same on repeated runs and under an unrelated edit. The registers left unproved
 are not those bits but the frame-timer and derotator group of release 1.0's runs.
 These netlists are equal to the patched RTL by equiv's proofs, so the outcome turns
-on the form of equal logic in the check, not on the design. The item stays open
-under its ``tool:`` row; the scripts of these probes are not part of the project.
+on the form of equal logic in the check, not on the design. The item stayed open
+under its ``tool:`` row until the probes of the next section; the scripts of these
+probes are not part of the project.
 
 Pin order of the ID decode
 --------------------------
@@ -472,11 +473,89 @@ final database in 9 min (detailed routing ended with 0 violations, antenna 0) to
 final database of md5 2e0fc68af612daba3fa8550c786c0afa, and the ``rtl`` check on it
 passes: ``PASS  rtl  7 of 7 items passed, 314 s``. The ``tool:`` row is removed.
 
+The new cells take the places of the earlier build (the layout picture is the same
+file), and only the routes of the changed nets differ. ``make signoff-error-irq`` on
+that database, in the working build folder at commit 77d8b6e with ``signoff/pending``
+empty, ran in 26 min 17 s::
+
+   PASS  equiv        6 of 6 items passed, 93 s
+   PASS  frozen       7 of 7 items passed, 242 s
+   PASS  slack        66 of 66 items passed, 254 s
+   PASS  rtl          7 of 7 items passed, 994 s
+   PASS  gatesim      22 of 22 items passed, 1008 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS galatia_sync-error_irq: 31 passed; not applicable: rebuilt, levels, faults
+
+with every own check passing (check_floorplan, clock_report, scan_shift, occ_pulse,
+occ_netlist, reset_xcheck, irq_mutants). Setup is +0.008317 ns and hold +0.056847 ns
+(shift, ff; +0.056264 ns before), 39 cells added with 2 antenna diodes, 0 removed,
+resized or moved, and 166 nets rerouted (168 before).
+
+Sign-off of the pin-order version from one commit
+-------------------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of commit 77d8b6e with an empty
+build folder ran from 01:58 to 04:08 (2 h 10 min) on the 15-core machine, with the
+working build's sign-off and hand-off views beside it for its first 35 minutes. It
+built every release 1.0 stage (release 1.0's GDS at 03:04) and signed release 1.0
+off::
+
+   SIGNOFF PASS galatia_sync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with check_floorplan, clock_report, scan_shift, occ_pulse, occ_netlist and
+reset_xcheck passing. ``md5sum`` gave e26e30905f13a8c1bf63f45c9d48bdbb for
+``eco/6_final.odb`` and 7513b01bcb11b8f9428941c538d28e81 for ``base/6_final.odb``,
+release 1.0's sums. It then built the change on that database (GDS at 03:34;
+``error_irq/6_final.odb`` md5 2e0fc68af612daba3fa8550c786c0afa, the working build's)
+and signed it off::
+
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  frozen       7 of 7 items passed, 296 s
+   PASS  rtl          7 of 7 items passed, 1227 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS galatia_sync-error_irq: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+with every own check passing: check_floorplan, clock_report, scan_shift, occ_pulse,
+occ_netlist (ss, tt and ff), reset_xcheck and irq_mutants (17 of 17 killed). Every
+figure of its report equals that of the working build's sign-off above but the bench
+simulation time. The run renewed three release 1.1 rows of ``runs/signoff.csv``:
+hold 0.056847 ns, power 115.773 mW, wire length 1.94465e+06 um.
+
+Release run of the pin-order version
+------------------------------------
+
+``signoff run signoff/galatia_sync_error_irq.toml --release`` from the project's
+workspace at commit 77d8b6e with the renewed ``runs/signoff.csv`` (so that the lock
+and the record are compared), on that clone's databases (``-D results``,
+``-D final`` and ``-D start`` naming them), on 12 jobs, 04:12 to 04:34 (22 min)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rtl          7 of 7 items passed, 1149 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS galatia_sync-error_irq: 31 passed; not applicable: rebuilt, levels, faults
+
+Every check passed under the release bars, lock and record included, so release 1.1
+is released from commit 77d8b6e.
+
+Hand-off views and layers
+-------------------------
+
+``make views`` on the working build's database of the pin-order version (5 min)
+ended ``VIEWS CHECK PASS: 242 signal pins and VDD, VSS agree in the LEF, 2 netlists,
+3 timing models, 3 SPEF and the GDS labels``, and its LEF is byte for byte that of
+release 1.0's views (md5 f1e5810f8d4ed4292e129e9e803c37c0 for both).
+``scripts/gds_compare.py`` on release 1.0's and this version's final GDS found the
+same 25 of 57 layers changed as before, met5 and via4 not. ``make irq-image`` wrote
+the same picture, as the new cells keep their places.
+
 Release 1.1 against release 1.0
 -------------------------------
 
 Release 1.0's column is the clean build's release 1.0 sign-off, release 1.1's the
-release 1.1 sign-off above; clocks from each run's own clock report at ss.
+sign-off of commit 77d8b6e (sections Pin order of the ID decode and Sign-off of the
+pin-order version from one commit, whose figures are equal); clocks from each run's
+own clock report at ss.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +568,7 @@ release 1.1 sign-off above; clocks from each run's own clock report at ss.
      - 39 (and 2 antenna diodes), 0, 0, 0
    * - nets rerouted (sign-off's count)
      - -
-     - 168: 80 of the change, 88 neighbours
+     - 166: 80 of the change, 86 neighbours
    * - placed cells, cell area
      - 62,083; 497,465 um2
      - 62,124; 498,045 um2
@@ -501,7 +580,7 @@ release 1.1 sign-off above; clocks from each run's own clock report at ss.
      - +0.496 / +0.478 ns
    * - hold, func / shift / capture at ff
      - +0.102004 / +0.057808 / +0.102004 ns
-     - +0.101896 / +0.056264 / +0.101896 ns
+     - +0.101896 / +0.056847 / +0.101896 ns
    * - hold, func / shift at ss
      - +0.448 / +0.340 ns
      - +0.459 / +0.342 ns
@@ -513,7 +592,7 @@ release 1.1 sign-off above; clocks from each run's own clock report at ss.
      - 3.354 / 0.562 ns
    * - reg_clk insertion / skew at ss, sinks
      - 2.584 / 0.015 ns, 182
-     - 2.603 / 0.035 ns, 192
+     - 2.608 / 0.038 ns, 192
    * - port skew, clock-pin slew at tt
      - 0.226 ns, 123.8 ps
      - 0.226 ns, 123.8 ps
@@ -525,17 +604,15 @@ release 1.1 sign-off above; clocks from each run's own clock report at ss.
      - 0.157%, 115.77 mW
    * - wire length, vias
      - 1,941,231 um, 410,014
-     - 1,944,659 um, 410,653
+     - 1,944,649 um, 410,611
 
 The worst setup path of release 1.0 (pilot rotation, core_clk) is not touched and
-gains 0.7 ps; the worst shift hold at ff loses 1.5 ps.
+gains 0.7 ps; the worst shift hold at ff loses 1.0 ps.
 
 Open
 ----
 
-- ``rtl`` registers on the final netlist: open under a ``tool:`` row. The probes of
-  section rtl registers with signoff 1.6d tie the failure to the read data terms of
-  bits 0, 4 and 5 taken together, on netlists that equiv proves equal; no form of the
-  change that the check passes was found. Release 1.1 is not signed off and its
-  release run fails on this item.
+- The ``rtl`` check's outcome on this design turns on the pin order of one equal
+  gate (section Pin order of the ID decode). The change's form passes, but a later
+  change to the netlist can meet the same weakness of the check.
 - The bench knows the cpe_late edge only within 757 ns.

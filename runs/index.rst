@@ -367,3 +367,12 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 498,045 (sign-off's figure)
      - error-irq
+   * - Release 1.1, ID decode pins in the order reg_addr[0..2], one ``make signoff`` from a clean checkout of 77d8b6e (release 1.0 rebuilt and signed off first)
+     - GDS (error_irq variant)
+     - +0.008
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 498,045 (sign-off's figure)
+     - error-irq

@@ -21,11 +21,11 @@ galatia_sync-error_irq,core_area_um2,4.56228e+06
 galatia_sync-error_irq,die_area_um2,4.65177e+06
 galatia_sync-error_irq,excepted_endpoints,31738
 galatia_sync-error_irq,exceptions,22
-galatia_sync-error_irq,hold_slack_ns,0.056264
+galatia_sync-error_irq,hold_slack_ns,0.056847
 galatia_sync-error_irq,max_delays_ns,77.121
 galatia_sync-error_irq,period_ns,12.121
-galatia_sync-error_irq,power_mw,115.772
+galatia_sync-error_irq,power_mw,115.773
 galatia_sync-error_irq,setup_slack_ns,0.008317
 galatia_sync-error_irq,synth_cells,54604
 galatia_sync-error_irq,timed_endpoints,47266
-galatia_sync-error_irq,wire_length_um,1.94466e+06
+galatia_sync-error_irq,wire_length_um,1.94465e+06

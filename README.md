@@ -21,27 +21,28 @@ Release 1.1 adds per-domain datapath error interrupts (`STATUS[5:4]`,
 `IRQ_ENABLE[3:2]`, `IRQ_STATUS[3:2]`, `ID` 0x47530101) as a change on release 1.0's
 routed database: 39 new cells beside the register port, `smp_regs` and `core_regs`,
 no release 1.0 cell moved or removed (`eco/error_irq`, `runs/error-irq.rst`).
-Release 1.1 is **not signed off**: its sign-off ends `SIGNOFF OPEN`, because the
-`rtl` check's register pairing fails on the changed final netlist (a `tool:` row in
-`signoff/pending`, described below). Every other check and every own check passes.
+Release 1.1 is signed off.
 
-The release 1.1 figures come from one `SIGNOFF_RECORD=1 make signoff` in a fresh
-clone of commit 8fe7e9d with an empty build folder (2 h 16 min). It rebuilt every
-release 1.0 stage, with the sums of release 1.0's clean build
-(e26e30905f13a8c1bf63f45c9d48bdbb for `eco/6_final.odb`,
+`SIGNOFF_RECORD=1 make signoff` ran in a fresh clone of commit 77d8b6e with an empty
+build folder (2 h 10 min). It rebuilt every release 1.0 stage, with the sums of
+release 1.0's clean build (e26e30905f13a8c1bf63f45c9d48bdbb for `eco/6_final.odb`,
 7513b01bcb11b8f9428941c538d28e81 for `base/6_final.odb`), and signed release 1.0
-off (`SIGNOFF PASS galatia_sync: 28 passed`); it then built the change on that
-database (`error_irq/6_final.odb` md5 30d88d45c58f5b98c92d5a7cb0744df7, byte for byte
-the working build's) and ended `SIGNOFF OPEN galatia_sync-error_irq (not signed
-off): 28 passed; open: rtl`, with every own check of both releases passing
-(`runs/error-irq.rst`, section Sign-off from one commit).
+off (`SIGNOFF PASS galatia_sync: 28 passed`). It then built the change on that
+database (`error_irq/6_final.odb` md5 2e0fc68af612daba3fa8550c786c0afa, the working
+build's) and ended `SIGNOFF PASS galatia_sync-error_irq: 29 passed` (lock and record
+not applicable in the clone), with every own check of both releases passing. The
+release run (`--release`) from the project's workspace on that clone's databases
+then ended `SIGNOFF PASS galatia_sync-error_irq: 31 passed`, lock and record
+included (`runs/error-irq.rst`, sections Sign-off of the pin-order version
+from one commit and Release run of the pin-order version).
 
 | Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN: 28 checks pass (lock not applicable in the clone), rtl pending (`tool:`) | PASS, 28 checks |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (lock and record not applicable in the clone); release run PASS, 31 checks | PASS, 28 checks |
 | Setup, all modes and corners | no negative slack | +0.008317 ns (func and capture, ss) | +0.007614 ns |
-| Hold, all modes and corners | no negative slack | +0.056264 ns (shift, ff) | +0.057808 ns |
-| Size of the change | 40 cells added, 0 removed, 0 moved, 200 nets rerouted at most | 39 added (and 2 antenna diodes), 0 removed, 0 resized, 0 moved, 168 nets (80 of the change, 88 neighbours the router moved) | - |
+| Hold, all modes and corners | no negative slack | +0.056847 ns (shift, ff) | +0.057808 ns |
+| Size of the change | 40 cells added, 0 removed, 0 moved, 200 nets rerouted at most | 39 added (and 2 antenna diodes), 0 removed, 0 resized, 0 moved, 166 nets (80 of the change, 86 neighbours the router moved) | - |
+| Register match to the RTL | every register | pass (7 of 7 items) | pass |
 | Error interrupt latency | `STATUS` within 3 reg_clk cycles, `reg_irq` within 4 | met for all six sources on the RTL bench (cpe_late within a 757 ns window) | - |
 | core_clk insertion / skew at ss | 3.5 / 0.5 ns | 3.342 / 0.395 ns | 3.344 / 0.395 ns |
 | smp_clk insertion / skew at ss | 3.5 / 0.8 ns | 3.354 / 0.562 ns | 3.355 / 0.563 ns |
@@ -49,6 +50,7 @@ off): 28 passed; open: rtl`, with every own check of both releases passing
 | Static IR drop and power | 3% per rail | 0.157%; 115.77 mW | 0.157%; 115.75 mW |
 | DRC, LVS, antennas, routing | clean | pass | pass |
 | Own checks | pass | pass, with the mutant probe of the new logic (17 of 17 killed) | pass |
+| Hand-off views | LEF and ports of release 1.0 | `make views` pin check passes; LEF byte for byte release 1.0's | - |
 
 What changed in release 1.1: the RTL and bench patch (`eco/error_irq/error_irq.patch`,
 applied to a copy by `make irq-src`), the netlist-edit script (`eco/error_irq/eco.tcl`),
@@ -56,22 +58,25 @@ its make targets (`flow/error_irq.mk`), the configuration
 `signoff/galatia_sync_error_irq.toml` with its frozen table and size goals, the
 specification's register table and rows DR-20 to DR-24 of the review table.
 
+Closed in release 1.1:
+
+- SIGNOFF PASS at ss, tt and ff in the func, shift and capture modes from one
+  `make signoff` of a clean checkout, with `signoff/pending` empty and release 1.0
+  still signed off and byte for byte the same.
+- The `rtl` check's register match on the final netlist. With the ID decode's
+  address pins in the change script's first order the check left 1,003 of 5,900
+  frame-timer and derotator registers unproved on a netlist that `equiv` proves equal
+  to the patched synthesis. Probes that changed only the order of like pins on the
+  change's decode gates found two equal forms that the check proves in full. The
+  script now uses one of them (A `reg_addr[0]`, B `reg_addr[1]`, C `reg_addr[2]`).
+  The `tool:` row is removed (`runs/error-irq.rst`, section Pin order of the ID
+  decode).
+
 Open in release 1.1:
 
-- `rtl` registers on the final netlist (pending, `tool:`): 1,003 of 5,900 registers
-  of the frame timer and derotator, a group unrelated to the change, are not proved,
-  with the sign-off command's version 1.6d as before. The same check proves the
-  patched RTL equal to its synthesized netlist, and equiv proves the final netlist
-  equal to that netlist. Probes on copies of the netlists (`runs/error-irq.rst`,
-  section rtl registers with signoff 1.6d) found that the check fails the same way
-  on the patched copy's synthesized netlist once the change's read data terms of
-  `reg_rdata` bits 0, 4 and 5 are added there, each of which only repeats what its
-  net already holds, while any one or two of them pass. No form of the change was
-  found that the check passes.
-- The release run (`--release`) of release 1.1, from the project's workspace on the
-  one-commit clone's databases, ended `SIGNOFF FAIL galatia_sync-error_irq (not signed
-  off): 30 passed; failed: rtl` (lock and record passed): the open row fails under the
-  release bars.
+- The `rtl` check's outcome on this design turns on the order of equal inputs of one
+  gate: of six equal forms of the change probed, two pass. The change as built
+  passes, but a later change to the netlist can meet the same weakness of the check.
 - The bench knows the cpe_late error edge only within 757 ns, so both latency bounds
   are loose for that source.
 - Layers: not a metal-only change; 25 of 57 GDS layers differ from release 1.0,
