@@ -535,8 +535,9 @@ and the record are compared), on that clone's databases (``-D results``,
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS galatia_sync-error_irq: 31 passed; not applicable: rebuilt, levels, faults
 
-Every check passed under the release bars, lock and record included, so release 1.1
-is released from commit 77d8b6e.
+Every check passed under the release bars, lock and record included. Release 1.1 is
+the database that ``make signoff`` builds from commit 77d8b6e; the record rows that
+its run renewed were committed after it, with documents only.
 
 Hand-off views and layers
 -------------------------

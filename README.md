@@ -21,7 +21,9 @@ Release 1.1 adds per-domain datapath error interrupts (`STATUS[5:4]`,
 `IRQ_ENABLE[3:2]`, `IRQ_STATUS[3:2]`, `ID` 0x47530101) as a change on release 1.0's
 routed database: 39 new cells beside the register port, `smp_regs` and `core_regs`,
 no release 1.0 cell moved or removed (`eco/error_irq`, `runs/error-irq.rst`).
-Release 1.1 is signed off.
+Release 1.1 is signed off. It is the database that `make signoff` builds from
+commit 77d8b6e; the commits after it change documents and the sign-off record
+(`runs/signoff.csv`) only.
 
 `SIGNOFF_RECORD=1 make signoff` ran in a fresh clone of commit 77d8b6e with an empty
 build folder (2 h 10 min). It rebuilt every release 1.0 stage, with the sums of
