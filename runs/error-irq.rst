@@ -550,6 +550,13 @@ release 1.0's views (md5 f1e5810f8d4ed4292e129e9e803c37c0 for both).
 same 25 of 57 layers changed as before, met5 and via4 not. ``make irq-image`` wrote
 the same picture, as the new cells keep their places.
 
+CI of the release
+-----------------
+
+``.ci/run`` in a fresh clone of commit bcfe1fc with an empty build folder and an
+empty HOME, with nothing else running: ``install: PASS (0 s)``, ``test: PASS
+(593 s)``, ``2 passed, 0 failed``, 9 min 53 s in all.
+
 Release 1.1 against release 1.0
 -------------------------------
 

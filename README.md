@@ -248,9 +248,9 @@ its inputs changes.
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
-`.ci/run` passed in a fresh clone of commit 2dfedea with an empty HOME, test step
-597 s, beside the 12-thread sign-off of a clean clone (`runs/error-irq.rst`); before
-that on 5505e85, 644 s. Earlier, the whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
+`.ci/run` passed in a fresh clone of commit bcfe1fc with an empty HOME, test step
+593 s, on an otherwise idle machine (`2 passed, 0 failed`, `runs/error-irq.rst`);
+before that on 2dfedea, 597 s, and on 5505e85, 644 s. Earlier, the whole run took 20 minutes 24 seconds on commit 490f90a in a clean clone with an empty HOME, while the flow ran beside it on 8 threads ('2 passed, 0 failed'; the lock comparison is not applicable outside the project's workspace). The four-state reset
 simulation takes about 4 minutes, the scan shift simulation about 2 and the mutant
 probe of the release 1.1 logic about 10, so they run in `make signoff` rather than
 in CI. CI does not build or sign off either release's layout: the change on release
