@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 12.121,
-      "target_ns": 12.121
+      "period_ns": 11.111,
+      "target_ns": 11.111
     },
     {
       "port": "smp_clk",
@@ -89,7 +89,8 @@
       "+test=overflow",
       "+test=resets",
       "+test=registers",
-      "+test=occ"
+      "+test=occ",
+      "+test=error_irq"
     ]
   },
   "spec": "doc/interface.rst",

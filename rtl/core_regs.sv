@@ -13,7 +13,8 @@ module core_regs (
   input  logic [15:0] cpe_d,
   input  logic        error_bin_gap,
   input  logic        error_orphan_bins,
-  input  logic        error_marker_overflow
+  input  logic        error_marker_overflow,
+  output logic        error_any
 );
 
   localparam logic [5:0] CORE_STATUS = 6'h00;
@@ -41,14 +42,37 @@ module core_regs (
   logic [2:0] error_set;
   logic [2:0] error_clear;
 
+  logic [2:0] error_next;
+
   assign error_set = {error_marker_overflow, error_orphan_bins, error_bin_gap};
   assign error_clear = (write && (bus_addr == CORE_ERROR)) ? bus_wdata[2:0] : 3'b000;
+  assign error_next = error_set | (error & ~error_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
     end else begin
-      error <= error_set | (error & ~error_clear);
+      error <= error_next;
+    end
+  end
+
+  // Summarize the error bits for the register port's interrupt
+  // A flop, not a gate, drives the crossing, so that the reg-domain
+  // synchronizer never samples a glitch. It loads the OR of the next error
+  // value and so follows the error bits at the same edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_any <= 1'b0;
+    end else begin
+      error_any <= |error_next;
+    end
+  end
+
+  // The summary holds the OR of the error bits after every edge, so that it
+  // follows them at the same edge (design review DR-20)
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (error_any == |error) else $error("error_any differs from the OR of the error bits");
     end
   end
 

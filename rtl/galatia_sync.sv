@@ -225,6 +225,7 @@ module galatia_sync #(
   logic [31:0] smp_bus_rdata;
   logic        fifo_overflow;
   logic        smp_declared;
+  logic        smp_error_any;
 
   smp_regs u_smp_regs (
     .clk            (smp_domain_clk),
@@ -248,7 +249,8 @@ module galatia_sync #(
     .cpe_late       (cpe_late),
     .fifo_overflow  (fifo_overflow),
     .locked         (),
-    .declared       (smp_declared)
+    .declared       (smp_declared),
+    .error_any      (smp_error_any)
   );
 
   // Sample FIFO
@@ -369,6 +371,7 @@ module galatia_sync #(
   logic [5:0]  core_bus_addr;
   logic [31:0] core_bus_wdata;
   logic [31:0] core_bus_rdata;
+  logic        core_error_any;
 
   core_regs u_core_regs (
     .clk                   (core_domain_clk),
@@ -384,7 +387,8 @@ module galatia_sync #(
     .cpe_d                 (cpe_d),
     .error_bin_gap         (error_bin_gap),
     .error_orphan_bins     (error_orphan_bins),
-    .error_marker_overflow (error_marker_overflow)
+    .error_marker_overflow (error_marker_overflow),
+    .error_any             (core_error_any)
   );
 
   // Register port and the far ends of its bridges
@@ -414,6 +418,8 @@ module galatia_sync #(
     .smp_in_reset  (smp_in_reset),
     .core_in_reset (core_in_reset),
     .smp_declared  (smp_declared),
+    .smp_error_any (smp_error_any),
+    .core_error_any(core_error_any),
     .smp_req       (smp_req),
     .smp_we        (smp_we),
     .smp_addr      (smp_addr),

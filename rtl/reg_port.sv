@@ -14,6 +14,8 @@ module reg_port (
   input  logic        smp_in_reset,
   input  logic        core_in_reset,
   input  logic        smp_declared,
+  input  logic        smp_error_any,
+  input  logic        core_error_any,
 
   output logic        smp_req,
   output logic        smp_we,
@@ -30,7 +32,7 @@ module reg_port (
   input  logic [31:0] core_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4753_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4753_0101;
 
   logic [1:0]  flag_sync;
   logic [1:0]  flag_seen;
@@ -50,6 +52,8 @@ module reg_port (
   logic        declared_sync;
   logic        declared_last;
   logic        declared_seen;
+  logic [1:0]  far_error_sync;
+  logic [1:0]  far_error_last;
 
   logic        start;
   logic        start_far;
@@ -68,11 +72,11 @@ module reg_port (
 
   logic [2:0]  error;
   logic [2:0]  error_set;
-  logic [1:0]  irq_enable;
-  logic [1:0]  irq_enable_next;
-  logic [1:0]  irq_status;
-  logic [1:0]  irq_status_set;
-  logic [1:0]  irq_status_next;
+  logic [3:0]  irq_enable;
+  logic [3:0]  irq_enable_next;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_status_set;
+  logic [3:0]  irq_status_next;
   logic [31:0] scratch;
   logic [31:0] local_rdata;
   logic        local_write;
@@ -114,6 +118,24 @@ module reg_port (
     .rst_n (rst_n),
     .d     (smp_declared),
     .q     (declared_sync)
+  );
+
+  // Synchronize the far error summaries
+  // Like the flag and answer synchronizers, these are left out of the reg
+  // reset, so that STATUS shows the far value from the first access after a
+  // reg reset.
+  sync_bit u_smp_error_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (smp_error_any),
+    .q     (far_error_sync[0])
+  );
+
+  sync_bit u_core_error_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_error_any),
+    .q     (far_error_sync[1])
   );
 
   assign flag_seen = flag_sync;
@@ -233,9 +255,9 @@ module reg_port (
     case (reg_addr)
       8'h00:   local_rdata = ID_VALUE;
       8'h01:   local_rdata = {29'd0, error};
-      8'h02:   local_rdata = {28'd0, stale, flag_sync};
-      8'h03:   local_rdata = {30'd0, irq_enable};
-      8'h04:   local_rdata = {30'd0, irq_status};
+      8'h02:   local_rdata = {26'd0, far_error_sync, stale, flag_sync};
+      8'h03:   local_rdata = {28'd0, irq_enable};
+      8'h04:   local_rdata = {28'd0, irq_status};
       8'h05:   local_rdata = scratch;
       default: local_rdata = 32'd0;
     endcase
@@ -254,15 +276,18 @@ module reg_port (
   assign irq_status_set[0] = (declared_last ^ declared_seen) & ~flag_sync[0];
   assign irq_status_set[1] = |error_set;
 
+  // A far error summary rising against its one-cycle-delayed copy
+  assign irq_status_set[3:2] = far_error_sync & ~far_error_last;
+
   // Write the reg-domain registers
   always_comb begin
     irq_enable_next = irq_enable;
     irq_status_next = irq_status | irq_status_set;
     if (local_write && reg_addr == 8'h03) begin
-      irq_enable_next = reg_wdata[1:0];
+      irq_enable_next = reg_wdata[3:0];
     end
     if (local_write && reg_addr == 8'h04) begin
-      irq_status_next = (irq_status & ~reg_wdata[1:0]) | irq_status_set;
+      irq_status_next = (irq_status & ~reg_wdata[3:0]) | irq_status_set;
     end
   end
 
@@ -274,6 +299,7 @@ module reg_port (
       scratch     <= '0;
       declared_last <= 1'b0;
       declared_seen <= 1'b0;
+      far_error_last <= '0;
       reg_irq     <= 1'b0;
     end else begin
       if (local_write && reg_addr == 8'h01) begin
@@ -288,6 +314,7 @@ module reg_port (
       irq_status  <= irq_status_next;
       declared_last <= declared_sync;
       declared_seen <= declared_last;
+      far_error_last <= far_error_sync;
       reg_irq     <= |(irq_status_next & irq_enable_next);
     end
   end

@@ -21,7 +21,8 @@ module smp_regs (
   input  logic        cpe_late,
   input  logic        fifo_overflow,
   output logic        locked,
-  output logic        declared
+  output logic        declared,
+  output logic        error_any
 );
 
   localparam logic [5:0] CTRL = 6'h00;
@@ -69,14 +70,37 @@ module smp_regs (
   logic [2:0] error_set;
   logic [2:0] error_clear;
 
+  logic [2:0] error_next;
+
   assign error_set = {fifo_overflow, cpe_late, fe_overrun};
   assign error_clear = (write & (bus_addr == SMP_ERROR)) ? bus_wdata[2:0] : 3'b000;
+  assign error_next = error_set | (error & ~error_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
     end else begin
-      error <= error_set | (error & ~error_clear);
+      error <= error_next;
+    end
+  end
+
+  // Summarize the error bits for the register port's interrupt
+  // A flop, not a gate, drives the crossing, so that the reg-domain
+  // synchronizer never samples a glitch. It loads the OR of the next error
+  // value and so follows the error bits at the same edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_any <= 1'b0;
+    end else begin
+      error_any <= |error_next;
+    end
+  end
+
+  // The summary holds the OR of the error bits after every edge, so that it
+  // follows them at the same edge (design review DR-20)
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (error_any == |error) else $error("error_any differs from the OR of the error bits");
     end
   end
 

@@ -27,7 +27,7 @@ module galatia_sync_tb;
   localparam logic [7:0] CORE_ERROR = 8'h82;
   localparam logic [7:0] CORE_SCRATCH = 8'h83;
 
-  localparam logic [31:0] ID_VALUE = 32'h47530100;
+  localparam logic [31:0] ID_VALUE = 32'h47530101;
   localparam logic [31:0] THRESHOLD_RESET = 32'h01000000;
 
   // Domains
@@ -268,6 +268,37 @@ module galatia_sync_tb;
     endcase
   endtask
 
+  // Register-port edges and reg_irq changes, for the interrupt latency checks
+  realtime reg_edge = 0.0;
+  realtime reg_edge_before = 0.0;
+  bit irq_high = 1'b0;
+  int irq_rises = 0;
+  int irq_falls = 0;
+  realtime irq_rise_log[$];
+  realtime irq_fall_log[$];
+
+  always @(posedge reg_domain_clk) begin
+    reg_edge_before = reg_edge;
+    reg_edge = $realtime;
+  end
+
+  // reg_irq comes from a flip-flop, so a change seen here took place at the last rising edge
+  always @(negedge reg_domain_clk) begin
+    if (reg_irq === 1'b1 && !irq_high) begin
+      irq_rise_log.push_back(reg_edge);
+      irq_rises++;
+    end
+    if (reg_irq !== 1'b1 && irq_high) begin
+      irq_fall_log.push_back(reg_edge);
+      irq_falls++;
+    end
+    irq_high = reg_irq === 1'b1;
+  end
+
+  function automatic realtime reg_clock_period();
+    return reg_edge - reg_edge_before;
+  endfunction
+
   // Register port
 
   bit reg_open = 1'b0;
@@ -287,10 +318,28 @@ module galatia_sync_tb;
   event engine_start;
   event engine_done;
 
+  // Timed accesses: the edge that samples the request, and a read that follows at once
+  realtime engine_at = 0.0;
+  bit engine_follow = 1'b0;
+  logic [7:0] engine_follow_address;
+  logic [31:0] engine_follow_result;
+  realtime engine_sampled;
+  realtime engine_ack_edge;
+
   initial begin
     forever begin
       @(engine_start);
-      @(negedge reg_domain_clk);
+
+      // Raise the request just before the edge asked for, or at the next falling edge
+      // The next edge is formed by a sum, since Verilator takes $realtime as a whole number in a product.
+      forever begin
+        @(negedge reg_domain_clk);
+        engine_sampled = $realtime + ($realtime - reg_edge);
+        if (engine_sampled >= engine_at - 0.001) break;
+      end
+      if (engine_at > 0.0 && reg_edge >= engine_at - 0.001)
+        fail($sformatf("access to 0x%02h meant for the edge at %0.3f ns could start only at %0.3f ns", engine_address,
+                       engine_at, engine_sampled));
       reg_req = 1'b1;
       reg_we = engine_write;
       reg_addr = engine_address;
@@ -303,7 +352,25 @@ module galatia_sync_tb;
         if (reg_ack === 1'b1 || engine_cycles > 300) break;
       end
       engine_result = reg_rdata;
+      engine_ack_edge = reg_edge;
       access_checks(engine_write, engine_address, engine_cycles);
+
+      // Lower the request in the acknowledge cycle and read in the next, the earliest start allowed
+      if (engine_follow) begin
+        reg_req = 1'b0;
+        @(negedge reg_domain_clk);
+        if (reg_ack !== 1'b0) fail($sformatf("reg_ack of 0x%02h longer than one cycle", engine_address));
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = engine_follow_address;
+        reg_wdata = 32'h0;
+        @(negedge reg_domain_clk);
+        if (reg_ack !== 1'b1 || reg_edge < engine_ack_edge + 1.5 * reg_clock_period()
+            || reg_edge > engine_ack_edge + 2.5 * reg_clock_period())
+          fail($sformatf("read of 0x%02h not served at the second edge after the acknowledge of 0x%02h", engine_follow_address,
+                         engine_address));
+        engine_follow_result = reg_rdata;
+      end
 
       // Lower the request in the cycle after the acknowledge
       @(negedge reg_domain_clk);
@@ -336,6 +403,8 @@ module galatia_sync_tb;
     @(engine_done);
     read_data = engine_result;
     cycles = engine_cycles;
+    engine_at = 0.0;
+    engine_follow = 1'b0;
     reg_lock = 1'b0;
   endtask
 
@@ -401,6 +470,30 @@ module galatia_sync_tb;
         fail("register port outputs not idle during reg reset");
     end
   end
+
+  // Drive one access whose request is sampled at the first reg_clk edge at or after a time
+  task automatic reg_access_at(input bit write, input logic [7:0] address, input logic [31:0] data, input realtime at,
+                               output logic [31:0] read_data, output realtime sampled);
+    int cycles;
+    while (reg_lock) @(negedge reg_domain_clk);
+    engine_at = at;
+    reg_access(write, address, data, read_data, cycles);
+    sampled = engine_sampled;
+    normal_time(address, cycles);
+  endtask
+
+  // A write, then a read sampled at the second edge after the write's acknowledge
+  task automatic reg_write_then_read(input logic [7:0] write_address, input logic [31:0] data,
+                                     input logic [7:0] read_address, output logic [31:0] read_data,
+                                     output realtime ack_edge, output int write_cycles);
+    logic [31:0] unused;
+    while (reg_lock) @(negedge reg_domain_clk);
+    engine_follow = 1'b1;
+    engine_follow_address = read_address;
+    reg_access(1'b1, write_address, data, unused, write_cycles);
+    read_data = engine_follow_result;
+    ack_edge = engine_ack_edge;
+  endtask
 
   // Front-end samples and the sample-domain reference
 
@@ -642,6 +735,8 @@ module galatia_sync_tb;
   } fft_word_t;
 
   fft_word_t fft_expect[$];
+  realtime accept_edge = -1.0;
+  realtime overrun_edge = -1.0;
   longint last_accept_cycle = -100;
   int accepted_total = 0;
   int overrun_total = 0;
@@ -683,8 +778,10 @@ module galatia_sync_tb;
         fft_expect.push_back(word);
         fe_next++;
         accepted_total++;
+        accept_edge = $realtime;
       end else begin
         overrun_total++;
+        overrun_edge = $realtime;
       end
     end
   end
@@ -740,6 +837,14 @@ module galatia_sync_tb;
   bit window_first[int];
   longint fft_latency_min = 1 << 30;
   longint fft_latency_max = 0;
+
+  // Core edges that put a window's first and last sample on fft_*
+  realtime core_edge = 0.0;
+  realtime window_start_edge[int];
+  realtime window_start_accepted[int];
+  realtime window_complete_edge[int];
+
+  always @(posedge core_clk) core_edge = $realtime;
 
   // Completed windows for the scheduler
   int complete_queue[$];
@@ -802,6 +907,8 @@ module galatia_sync_tb;
       window_fill = 0;
       window_symbol[window_count] = word.symbol;
       window_first[window_count] = word.first;
+      window_start_edge[window_count] = core_edge;
+      window_start_accepted[window_count] = word.accepted;
       window_count++;
     end
     if (window_fill < WINDOW) begin
@@ -809,6 +916,7 @@ module galatia_sync_tb;
       window_q[window_fill] = sample_q;
       window_fill++;
       if (window_fill == WINDOW) begin
+        window_complete_edge[window_count - 1] = core_edge;
         windows_complete++;
         complete_queue.push_back(window_count - 1);
         complete_cycle.push_back(core_cycle);
@@ -885,6 +993,8 @@ module galatia_sync_tb;
 
   // Sender state
   bit sending = 1'b0;
+  bit gap_flag = 1'b0;
+  realtime gap_edge = -1.0;
   symbol_t current;
   int current_bin = 0;
   bit bins_manual = 1'b0;
@@ -905,6 +1015,7 @@ module galatia_sync_tb;
     if (sending) begin
       b = current_bin;
       if (current.gap_at >= 0 && b >= current.gap_at) b = b + 1;
+      if (current.gap_at >= 0 && b == current.gap_at + 1) gap_flag = 1'b1;
       bin_valid = 1'b1;
       bin_index = 12'(b);
       bin_i = 16'(bin_slot_i[current.slot][b]);
@@ -1364,6 +1475,14 @@ module galatia_sync_tb;
     continual_bin[subcarrier_bin(3075)] = 1'b1;
   end
 
+  // Core edge that takes the bin after a missing one
+  always @(posedge core_clk) begin
+    if (gap_flag) begin
+      gap_edge = $realtime;
+      gap_flag = 1'b0;
+    end
+  end
+
   // Core-side bench work at each falling edge, in this order
   always @(negedge core_clk) begin
     print_failures();
@@ -1488,6 +1607,7 @@ module galatia_sync_tb;
       "resets": run_resets();
       "occ": run_occ();
       "overflow": run_overflow();
+      "error_irq": run_error_irq();
       default: run_model_case(test_name);
     endcase
     finish_run();

@@ -65,6 +65,30 @@
     reg_expect_masked(address, bit_mask, 32'h0, {what, " cleared by writing 1"});
   endtask
 
+  // STATUS with its error summaries as SMP_ERROR and CORE_ERROR read
+  task automatic expect_status_summary(input logic [3:0] flags, input string what);
+    logic [31:0] smp_error;
+    logic [31:0] core_error;
+    reg_read(SMP_ERROR, smp_error);
+    reg_read(CORE_ERROR, core_error);
+    reg_expect(STATUS, {26'd0, |core_error[2:0], |smp_error[2:0], flags}, what);
+    progress($sformatf("%s: SMP_ERROR 0x%0h, CORE_ERROR 0x%0h", what, smp_error, core_error));
+  endtask
+
+  // A pending far error bit masked and unmasked on its own enable
+  task automatic mask_check(input int domain, input string what);
+    logic [31:0] irq_mask;
+    irq_mask = 32'h1 << irq_bit(domain);
+    reg_write(IRQ_ENABLE, 32'hc & ~irq_mask);
+    wait_reg(1);
+    expect_equal({what, ": reg_irq with the bit pending and its enable clear"}, reg_irq, 0);
+    reg_expect_masked(IRQ_STATUS, irq_mask, irq_mask, {what, ": IRQ_STATUS bit kept while masked"});
+    reg_expect_masked(STATUS, 32'h1 << status_bit(domain), 32'h1 << status_bit(domain), {what, ": STATUS bit while masked"});
+    reg_write(IRQ_ENABLE, 32'hc);
+    wait_reg(1);
+    expect_equal({what, ": reg_irq with the enable set again"}, reg_irq, 1);
+  endtask
+
   // Registers
 
   task automatic run_registers();
@@ -129,7 +153,7 @@
     end
     reg_write(SYNC_THRESHOLD, THRESHOLD_RESET);
     reg_write(IRQ_ENABLE, 32'hffffffff);
-    reg_expect(IRQ_ENABLE, 32'h3, "IRQ_ENABLE holds its two fields");
+    reg_expect(IRQ_ENABLE, 32'hf, "IRQ_ENABLE holds its four fields");
     reg_write(IRQ_ENABLE, 32'h1);
     reg_expect(IRQ_ENABLE, 32'h1, "IRQ_ENABLE acquired");
     reg_write(IRQ_ENABLE, 32'h2);
@@ -734,7 +758,7 @@
     wait_first_accepting(REG);
     wait_reg(20);
     reg_expect(SMP_SCRATCH, 32'h0a0a0a0a, "smp access after an abandoned one");
-    reg_expect(STATUS, 32'h0, "STATUS after an abandoned access");
+    expect_status_summary(4'h0, "STATUS after an abandoned access");
     reg_expect(ERROR, 32'h0, "ERROR after an abandoned access");
   endtask
 
@@ -1076,10 +1100,14 @@
     int declarations;
     int d;
     int markers;
+    int rises;
+    int windows;
+    realtime limit;
     watchdog_ns = 5.0e6;
     power_on_reset();
     start_noise();
     wait_flags_clear();
+    reg_write(IRQ_ENABLE, 32'hc);
 
     progress("overflow: acquisition");
     declarations = ref_declarations;
@@ -1090,11 +1118,21 @@
     await_windows(1, 800.0);
     bins_auto = 1'b0;
     await_bins_done(200.0);
-    await_windows(6, 2500.0);
+
+    // The marker of window 5 overflows the queue when its last sample leaves
+    expect_quiet(CORE, "marker_overflow");
+    rises = irq_rises;
+    limit = $realtime + 2.5e6;
+    while (windows_complete < 6 && $realtime < limit) @(negedge core_clk);
+    if (windows_complete < 6) fail("window 5 did not complete");
+    else check_error_rise(CORE, window_complete_edge[5], window_complete_edge[5] + source_allowance(CORE), 1'b1, rises,
+                          "marker_overflow");
     progress($sformatf("overflow: windows 1 to 5 complete without bins, %0d marker dropped by the bench model",
                        marker_overflows));
     expect_equal("bench marker overflows", marker_overflows, 1);
+    mask_check(CORE, "marker_overflow");
     check_w1c(CORE_ERROR, 32'h4, "CORE_ERROR.marker_overflow");
+    clear_error_irq(CORE, 1'b1, 1'b1, "marker_overflow handler");
 
     // Bins for the four queued markers; symbols 2 and 3 carry continual pilots
     pilot_amplitude[2] = 9000;
@@ -1107,10 +1145,22 @@
     reg_expect(CPE, 32'(d), "CPE of the late update");
     progress($sformatf("overflow: symbol 3 sent d = %0d after the marker it targets", d));
 
-    // The update is discarded at the next marker
-    while (ref_markers < markers + 2) wait_ns(2000.0);
-    wait_ns(5000.0);
+    // The update is discarded at the next marker, whose sample leaves on fft_* after that
+    expect_quiet(SMP, "cpe_late");
+    reg_expect(SMP_ERROR, 32'h0, "SMP_ERROR before the late update is discarded");
+    rises = irq_rises;
+    windows = window_count;
+    limit = $realtime + 1.0e6;
+    while (window_count == windows && $realtime < limit) @(negedge core_clk);
+    if (window_count == windows) begin
+      fail("no marker after the late update");
+    end else begin
+      if (ref_markers != markers + 2) fail($sformatf("the late update met marker %0d, expected %0d", ref_markers, markers + 2));
+      check_error_rise(SMP, window_start_accepted[windows], window_start_edge[windows], 1'b1, rises, "cpe_late");
+    end
+    mask_check(SMP, "cpe_late");
     check_w1c(SMP_ERROR, 32'h2, "SMP_ERROR.cpe_late");
+    clear_error_irq(SMP, 1'b1, 1'b1, "cpe_late handler");
     reg_expect(PHASE_TRIM, 32'h0, "PHASE_TRIM after the discarded update");
     reg_expect(OFFSET_WORD, ref_new_offset, "OFFSET_WORD after the discarded update");
     reg_expect(CORE_ERROR, 32'h0, "CORE_ERROR at the end");
@@ -1427,4 +1477,842 @@
     if (name == "workload") workload_figures();
     if (name == "loop") beacon_checks();
     if (name == "loop" || name == "loop_phase") loop_checks(name);
+  endtask
+
+  // Error interrupts
+
+  // Edges that a far domain may take to register an error after the port edge that causes it
+  localparam int SOURCE_EDGES = 2;
+
+  function automatic int status_bit(input int domain);
+    return domain == SMP ? 4 : 5;
+  endfunction
+
+  function automatic int irq_bit(input int domain);
+    return domain == SMP ? 2 : 3;
+  endfunction
+
+  function automatic logic [7:0] source_register(input int domain);
+    return domain == SMP ? SMP_ERROR : CORE_ERROR;
+  endfunction
+
+  function automatic realtime source_allowance(input int domain);
+    return SOURCE_EDGES * (domain == SMP ? smp_period : core_period);
+  endfunction
+
+  // Interrupt jobs: one process runs them, to keep the inlined callers small
+  localparam int JOB_PROVOKE = 0;
+  localparam int JOB_RISE = 1;
+  localparam int JOB_CLEAR_SOURCE = 2;
+  localparam int JOB_CLEAR_BIT = 3;
+  localparam int JOB_QUIET = 4;
+
+  int job_kind;
+  int job_domain;
+  bit job_enabled;
+  bit job_expect_low;
+  bit job_expect_clear;
+  realtime job_low;
+  realtime job_high;
+  int job_rises;
+  string job_what;
+  bit job_lock = 1'b0;
+  event job_start;
+  event job_done;
+
+  // Worst latencies after the latest possible error edge, for the summary
+  realtime worst_status_ns[2] = '{0.0, 0.0};
+  realtime worst_irq_ns[2] = '{0.0, 0.0};
+  int rise_checks = 0;
+
+  initial begin
+    forever begin
+      @(job_start);
+      if (job_kind == JOB_PROVOKE) begin
+        job_rises = irq_rises;
+        if (job_domain == SMP) provoke_overrun(job_low);
+        else provoke_orphan(job_low);
+        job_high = job_low + source_allowance(job_domain);
+      end
+      case (job_kind)
+        JOB_PROVOKE, JOB_RISE: rise_job();
+        JOB_CLEAR_SOURCE: clear_source_job();
+        JOB_CLEAR_BIT: clear_bit_job();
+        default: quiet_job();
+      endcase
+      ->job_done;
+    end
+  end
+
+  task automatic run_job(input int kind, input int domain, input bit enabled, input bit expect_low, input bit expect_clear,
+                         input realtime low, input realtime high, input int rises, input string what);
+    while (job_lock) @(negedge reg_domain_clk);
+    job_lock = 1'b1;
+    job_kind = kind;
+    job_domain = domain;
+    job_enabled = enabled;
+    job_expect_low = expect_low;
+    job_expect_clear = expect_clear;
+    job_low = low;
+    job_high = high;
+    job_rises = rises;
+    job_what = what;
+    ->job_start;
+    @(job_done);
+    job_lock = 1'b0;
+  endtask
+
+  // Check one far error against the latency bounds
+  // The error bit sets at a far edge between job_low and job_high. With the
+  // enable set, STATUS is read at the first reg_clk edge at or after three
+  // periods past job_high, and reg_irq must have risen by four periods past it.
+  // With the enable clear, IRQ_STATUS is read at four periods and reg_irq must
+  // stay low.
+  task automatic rise_job();
+    logic [31:0] got;
+    logic [31:0] status_mask;
+    logic [31:0] irq_mask;
+    realtime sampled;
+    realtime period;
+    realtime rise;
+    status_mask = 32'h1 << status_bit(job_domain);
+    irq_mask = 32'h1 << irq_bit(job_domain);
+    period = reg_clock_period();
+    rise_checks++;
+    if (job_enabled) begin
+      reg_access_at(1'b0, STATUS, 32'h0, job_high + 3.0 * period, got, sampled);
+      if ((got & status_mask) == 0)
+        fail($sformatf("%s: STATUS bit %0d not set in the read at the edge %0.3f ns after the latest error edge (bound three reg_clk cycles)",
+                       job_what, status_bit(job_domain), sampled - job_high));
+      if (sampled - job_high > worst_status_ns[job_domain]) worst_status_ns[job_domain] = sampled - job_high;
+
+      // Let the monitor see the edge after the reg_irq bound
+      while (reg_edge < job_high + 4.0 * period - 0.001) @(negedge reg_domain_clk);
+      @(negedge reg_domain_clk);
+      rise = -1.0;
+      if (irq_rises == job_rises) begin
+        fail($sformatf("%s: reg_irq did not rise", job_what));
+      end else begin
+        rise = irq_rise_log[job_rises];
+        if (rise > job_high + 4.0 * period + 0.001)
+          fail($sformatf("%s: reg_irq rose %0.3f ns after the latest error edge (bound four reg_clk cycles, %0.3f ns)", job_what,
+                         rise - job_high, 4.0 * period));
+        if (rise <= job_low) fail($sformatf("%s: reg_irq rose %0.3f ns before the error could be set", job_what, job_low - rise));
+        if (rise - job_high > worst_irq_ns[job_domain]) worst_irq_ns[job_domain] = rise - job_high;
+      end
+      if (reg_irq !== 1'b1) fail($sformatf("%s: reg_irq not held high", job_what));
+      reg_expect_masked(IRQ_STATUS, irq_mask, irq_mask, {job_what, ": IRQ_STATUS bit with the enable set"});
+      progress($sformatf("%s: error edge from %0.3f to %0.3f ns, STATUS read set at +%0.3f ns, reg_irq rose at +%0.3f ns (%0.2f reg_clk cycles) after the latest edge",
+                         job_what, job_low, job_high, sampled - job_high, rise - job_high, (rise - job_high) / period));
+    end else begin
+      reg_access_at(1'b0, IRQ_STATUS, 32'h0, job_high + 4.0 * period, got, sampled);
+      if ((got & irq_mask) == 0)
+        fail($sformatf("%s: IRQ_STATUS bit %0d not set in the read at the edge %0.3f ns after the latest error edge (bound four reg_clk cycles)",
+                       job_what, irq_bit(job_domain), sampled - job_high));
+      reg_expect_masked(STATUS, status_mask, status_mask, {job_what, ": STATUS bit with the enable clear"});
+      wait_reg(2);
+      if (irq_rises != job_rises || reg_irq !== 1'b0) fail($sformatf("%s: reg_irq rose with its enable clear", job_what));
+      progress($sformatf("%s: error edge from %0.3f to %0.3f ns, IRQ_STATUS read set at +%0.3f ns with the enable clear, reg_irq low",
+                         job_what, job_low, job_high, sampled - job_high));
+    end
+  endtask
+
+  // First step of the handler: clear the source, then read STATUS in the next access
+  task automatic clear_source_job();
+    logic [31:0] status;
+    realtime ack_edge;
+    int cycles;
+    reg_write_then_read(source_register(job_domain), 32'h7, STATUS, status, ack_edge, cycles);
+    normal_time(source_register(job_domain), cycles);
+    if (job_expect_clear && status[status_bit(job_domain)] !== 1'b0)
+      fail($sformatf("%s: STATUS bit %0d still set in the access after the W1C write of 0x%02h (not fallen within one reg_clk cycle of reg_ack)",
+                     job_what, status_bit(job_domain), source_register(job_domain)));
+  endtask
+
+  // Second step: clear the IRQ_STATUS bit, read STATUS again, and check reg_irq
+  task automatic clear_bit_job();
+    logic [31:0] status;
+    realtime ack_edge;
+    int cycles;
+    int falls;
+    int rises;
+    bit was_high;
+    falls = irq_falls;
+    rises = irq_rises;
+    was_high = reg_irq === 1'b1;
+    reg_write_then_read(IRQ_STATUS, 32'h1 << irq_bit(job_domain), STATUS, status, ack_edge, cycles);
+    if (cycles != 1) fail($sformatf("%s: IRQ_STATUS write took %0d cycles", job_what, cycles));
+    if (job_expect_clear && status[status_bit(job_domain)] !== 1'b0)
+      fail($sformatf("%s: STATUS bit %0d set after the handler", job_what, status_bit(job_domain)));
+    if (job_expect_low) begin
+      if (reg_irq !== 1'b0 || irq_rises != rises) fail($sformatf("%s: reg_irq high after the IRQ_STATUS bit was cleared", job_what));
+      if (was_high && (irq_falls == falls || irq_fall_log[falls] > ack_edge + reg_clock_period() + 0.001))
+        fail($sformatf("%s: reg_irq did not fall within one reg_clk cycle of reg_ack", job_what));
+    end
+    if (job_expect_clear)
+      reg_expect_masked(IRQ_STATUS, 32'h1 << irq_bit(job_domain), 32'h0, {job_what, ": IRQ_STATUS bit after the handler"});
+  endtask
+
+  // A domain's STATUS and IRQ_STATUS bits clear before an error is provoked
+  task automatic quiet_job();
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    reg_read(STATUS, status);
+    reg_read(IRQ_STATUS, irq_status);
+    if (status[status_bit(job_domain)] !== 1'b0 || irq_status[irq_bit(job_domain)] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%0h and IRQ_STATUS 0x%0h before the error", job_what, status, irq_status));
+  endtask
+
+  // Callers of the jobs
+  task automatic error_event(input int domain, input bit enabled, input string what);
+    run_job(JOB_PROVOKE, domain, enabled, 1'b0, 1'b0, 0.0, 0.0, 0, what);
+  endtask
+
+  task automatic check_error_rise(input int domain, input realtime low, input realtime high, input bit enabled,
+                                  input int rises, input string what);
+    run_job(JOB_RISE, domain, enabled, 1'b0, 1'b0, low, high, rises, what);
+  endtask
+
+  task automatic clear_error_source(input int domain, input bit expect_clear, input string what);
+    run_job(JOB_CLEAR_SOURCE, domain, 1'b0, 1'b0, expect_clear, 0.0, 0.0, 0, what);
+  endtask
+
+  task automatic clear_error_irq(input int domain, input bit expect_low, input bit expect_clear, input string what);
+    run_job(JOB_CLEAR_BIT, domain, 1'b0, expect_low, expect_clear, 0.0, 0.0, 0, what);
+  endtask
+
+  // The handler of the specification, for an error that is no longer active
+  task automatic handle_error(input int domain, input bit expect_low, input string what);
+    clear_error_source(domain, 1'b1, what);
+    clear_error_irq(domain, expect_low, 1'b1, what);
+  endtask
+
+  task automatic expect_quiet(input int domain, input string what);
+    run_job(JOB_QUIET, domain, 1'b0, 1'b0, 1'b0, 0.0, 0.0, 0, what);
+  endtask
+
+  // Two samples in consecutive smp_clk cycles: the second is an overrun
+  task automatic provoke_overrun(output realtime cause);
+    int sample_i;
+    int sample_q;
+    fe_manual = 1'b1;
+    @(negedge smp_clk);
+    fe_valid = 1'b0;
+    wait_smp(4);
+    source_sample(fe_next, sample_i, sample_q);
+    fe_i = 12'(sample_i);
+    fe_q = 12'(sample_q);
+    fe_valid = 1'b1;
+    @(negedge smp_clk);
+    fe_i = 12'(sample_i + 7);
+    fe_q = 12'(sample_q - 7);
+    @(posedge smp_clk);
+    cause = $realtime;
+    @(negedge smp_clk);
+    fe_valid = 1'b0;
+    fe_countdown = 4;
+    fe_manual = 1'b0;
+    if (overrun_edge != cause) fail("the bench did not count the second sample as an overrun");
+  endtask
+
+  // Bin 0 of a symbol while no marker is queued: orphan bins
+  task automatic provoke_orphan(output realtime cause);
+    if (sending || marker_queue.size() > 0) fail("orphan bins provoked with a symbol or a marker pending");
+    bins_manual = 1'b1;
+    @(negedge core_clk);
+    fill_single_bin();
+    @(posedge core_clk);
+    cause = $realtime;
+    @(negedge core_clk);
+    bin_valid = 1'b0;
+    bin_index = 12'h0;
+    bin_i = 16'h0;
+    bin_q = 16'h0;
+    bins_manual = 1'b0;
+  endtask
+
+  // Stop core_clk with the FIFO empty and let samples arrive: the ninth overflows
+  // The sample reaches the FIFO no later than the shortest delay seen from
+  // acceptance to fft_*, so that delay bounds the edge that sets the bit.
+  task automatic provoke_fifo_overflow(output realtime error_low, output realtime error_high);
+    int first;
+    realtime limit;
+    fe_run = 1'b0;
+    limit = $realtime + 5000.0;
+    while (fft_expect.size() > 0 && $realtime < limit) wait_core(4);
+    if (fft_expect.size() > 0) fail("FIFO not drained before core_clk stopped");
+    wait_smp(4);
+    @(negedge core_clk);
+    core_run = 1'b0;
+    drop_window = 1'b1;
+    fft_deadline_off = 1'b1;
+    wait_smp(2);
+    first = accepted_total;
+    start_noise();
+    while (accepted_total < first + 9) @(negedge smp_clk);
+    error_low = accept_edge;
+    error_high = accept_edge + fft_latency_min;
+  endtask
+
+  // Restart core_clk after a FIFO overflow and wait for the FIFO to drain
+  task automatic restart_core_clock();
+    core_run = 1'b1;
+    wait_ns(500.0);
+    drop_window = 1'b0;
+    fft_deadline_off = 1'b0;
+  endtask
+
+  // A W1C write of IRQ_STATUS swept across the edge at which a rise sets the bit
+  // reg_irq rises at the edge that sets the bit, which places each write before,
+  // at or after it.
+  task automatic w1c_meets_rise();
+    realtime cause;
+    realtime first_edge;
+    realtime sampled;
+    realtime set_edge;
+    logic [31:0] got;
+    int rises;
+    int same_cycle;
+    string relation;
+    bit want;
+    same_cycle = 0;
+    reg_write(IRQ_ENABLE, 32'h4);
+    for (int k = 1; k <= 6; k++) begin
+      expect_quiet(SMP, "W1C sweep");
+      rises = irq_rises;
+      provoke_overrun(cause);
+      first_edge = reg_edge > cause ? reg_edge : reg_edge + reg_clock_period();
+      reg_access_at(1'b1, IRQ_STATUS, 32'h4, first_edge + k * reg_clock_period(), got, sampled);
+      wait_reg(4);
+      reg_read(IRQ_STATUS, got);
+      if (irq_rises == rises) begin
+        fail($sformatf("W1C sweep %0d: reg_irq never rose, so the rise did not set IRQ_STATUS", k));
+      end else begin
+        set_edge = irq_rise_log[rises];
+        if (sampled < set_edge - 0.001) begin
+          relation = "before";
+          want = 1'b1;
+        end else if (sampled < set_edge + 0.001) begin
+          relation = "in the same cycle as";
+          want = 1'b1;
+          same_cycle++;
+        end else begin
+          relation = "after";
+          want = 1'b0;
+        end
+        if (got[2] !== want || reg_irq !== want)
+          fail($sformatf("W1C sweep %0d: write %s the rise, IRQ_STATUS 0x%0h and reg_irq %0d, expected bit 2 and reg_irq %0d", k,
+                         relation, got, reg_irq, want));
+        progress($sformatf("W1C sweep %0d: IRQ_STATUS write at %0.3f ns, %s the rise at %0.3f ns: bit 2 reads %0d", k, sampled,
+                           relation, set_edge, got[2]));
+      end
+      handle_error(SMP, 1'b1, "W1C sweep");
+    end
+    if (same_cycle == 0) fail("W1C sweep: no write met a rise in the same cycle");
+  endtask
+
+  // A second error while the first is still set raises nothing
+  task automatic second_error(input int domain, input string what);
+    realtime cause;
+    int rises;
+    logic [31:0] got;
+    logic [31:0] irq_mask;
+    irq_mask = 32'h1 << irq_bit(domain);
+    expect_quiet(domain, what);
+    error_event(domain, 1'b1, {what, ", first error"});
+    clear_error_irq(domain, 1'b1, 1'b0, {what, ", IRQ_STATUS cleared with the source set"});
+    rises = irq_rises;
+    if (domain == SMP) provoke_overrun(cause);
+    else provoke_orphan(cause);
+    wait_reg(8);
+    reg_expect_masked(STATUS, 32'h1 << status_bit(domain), 32'h1 << status_bit(domain), {what, ": STATUS after the second error"});
+    reg_expect_masked(IRQ_STATUS, irq_mask, 32'h0, {what, ": IRQ_STATUS after the second error"});
+    if (irq_rises != rises || reg_irq !== 1'b0) fail($sformatf("%s: reg_irq rose for the second error", what));
+    reg_read(source_register(domain), got);
+    progress($sformatf("%s: second error while the first was set, 0x%02h reads 0x%0h, no new rise", what,
+                       source_register(domain), got));
+  endtask
+
+  // First-cycle access after a reg reset
+  task automatic first_cycle_read_after_reg_reset(input logic [7:0] address, output logic [31:0] got);
+    wait_ns(5.0);
+    reg_rst_n = 1'b0;
+    wait_ns(200.0);
+    @(negedge reg_clk);
+    #(reg_period / 8.0);
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    @(negedge reg_clk);
+    while (reg_lock) @(negedge reg_clk);
+    reg_lock = 1'b1;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_open = 1'b1;
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b1) fail($sformatf("read of 0x%02h in the first cycle after reg release not acknowledged", address));
+    got = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_addr = 8'h0;
+    reg_open = 1'b0;
+    reg_lock = 1'b0;
+  endtask
+
+  // Reg reset alone with both far errors set
+  task automatic reg_reset_with_errors();
+    logic [31:0] got;
+    int rises;
+
+    // Both errors set, the core bit pending
+    reg_write(IRQ_ENABLE, 32'hc);
+    expect_quiet(SMP, "reg reset setup");
+    expect_quiet(CORE, "reg reset setup");
+    error_event(SMP, 1'b1, "fe_overrun before the reg reset");
+    reg_write(IRQ_STATUS, 32'h4);
+    error_event(CORE, 1'b1, "orphan_bins before the reg reset");
+
+    // reg_irq follows IRQ_STATUS and IRQ_ENABLE bit by bit
+    reg_write(IRQ_ENABLE, 32'h4);
+    wait_reg(1);
+    expect_equal("reg_irq with only the core bit pending and only the smp bit enabled", reg_irq, 0);
+    reg_write(IRQ_ENABLE, 32'h3);
+    wait_reg(1);
+    expect_equal("reg_irq with the core bit pending and bits 1 and 0 enabled", reg_irq, 0);
+    reg_write(IRQ_ENABLE, 32'h8);
+    wait_reg(1);
+    expect_equal("reg_irq with the core bit pending and enabled", reg_irq, 1);
+
+    // The first read after the release is STATUS
+    first_cycle_read_after_reg_reset(STATUS, got);
+    expect_equal("STATUS in the first cycle after a reg reset with both far errors set", got, 32'h30);
+    rises = irq_rises;
+    reg_expect(IRQ_STATUS, 32'hc, "IRQ_STATUS set by the far errors after the reg reset");
+    reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the reg reset");
+    if (irq_rises != rises || reg_irq !== 1'b0) fail("reg_irq rose after the reg reset with IRQ_ENABLE cleared");
+
+    // The first read after the release is IRQ_STATUS
+    reg_write(IRQ_ENABLE, 32'hc);
+    wait_reg(1);
+    expect_equal("reg_irq with both bits pending and enabled", reg_irq, 1);
+    first_cycle_read_after_reg_reset(IRQ_STATUS, got);
+    if (got !== 32'h0 && got !== 32'hc)
+      fail($sformatf("IRQ_STATUS in the first cycle after a reg reset with both far errors set: 0x%08h", got));
+    progress($sformatf("reg reset: IRQ_STATUS reads 0x%0h in the first cycle after the release", got));
+    rises = irq_rises;
+    reg_expect(IRQ_STATUS, 32'hc, "IRQ_STATUS in the second access after the reg reset");
+    reg_expect(STATUS, 32'h30, "STATUS in the third access after the reg reset");
+    if (irq_rises != rises || reg_irq !== 1'b0) fail("reg_irq rose after the reg reset with IRQ_ENABLE cleared");
+
+    // Handle both
+    reg_write(IRQ_ENABLE, 32'hc);
+    handle_error(SMP, 1'b0, "smp handler after the reg reset");
+    handle_error(CORE, 1'b1, "core handler after the reg reset");
+
+    // Both bits pending with their sources cleared: the reg reset clears them for good
+    reg_write(IRQ_ENABLE, 32'h4);
+    error_event(CORE, 1'b0, "orphan_bins before a reg reset, enable clear");
+    error_event(SMP, 1'b1, "fe_overrun before a reg reset");
+    clear_error_source(SMP, 1'b1, "smp source cleared before the reg reset");
+    clear_error_source(CORE, 1'b1, "core source cleared before the reg reset");
+    reg_expect(IRQ_STATUS, 32'hc, "IRQ_STATUS pending with both sources cleared");
+    first_cycle_read_after_reg_reset(IRQ_STATUS, got);
+    expect_equal("IRQ_STATUS in the first cycle after a reg reset with no far error", got, 32'h0);
+    rises = irq_rises;
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after a reg reset with no far error");
+    reg_expect(STATUS, 32'h0, "STATUS after a reg reset with no far error");
+    if (irq_rises != rises || reg_irq !== 1'b0) fail("reg_irq rose after a reg reset with no far error");
+  endtask
+
+  // Smp reset alone with both far errors set, and an overrun at the first accepting edge
+  task automatic smp_reset_with_errors();
+    realtime cause;
+    int rises;
+    int sample_i;
+    int sample_q;
+
+    // The smp error without its enable, the core error with it clear too
+    reg_write(IRQ_ENABLE, 32'h8);
+    expect_quiet(SMP, "smp reset setup");
+    expect_quiet(CORE, "smp reset setup");
+    error_event(SMP, 1'b0, "fe_overrun, enable clear");
+    reg_write(IRQ_STATUS, 32'h4);
+    reg_write(IRQ_ENABLE, 32'h4);
+    error_event(CORE, 1'b0, "orphan_bins, enable clear");
+    reg_expect(STATUS, 32'h30, "STATUS before the smp reset");
+    reg_expect(IRQ_STATUS, 32'h8, "IRQ_STATUS before the smp reset");
+
+    // The reset clears SMP_ERROR, so STATUS bit 4 falls and nothing is set
+    rises = irq_rises;
+    smp_rst_n = 1'b0;
+    wait_reg(6);
+    reg_expect(STATUS, 32'h21, "STATUS during the smp reset");
+    reg_expect(IRQ_STATUS, 32'h8, "IRQ_STATUS during the smp reset");
+    wait_ns(1000.0);
+
+    // Release, take a sample at the first accepting edge and overrun it in the next cycle
+    fe_run = 1'b0;
+    fe_manual = 1'b1;
+    @(negedge smp_clk);
+    fe_valid = 1'b0;
+    #(smp_period / 4.0);
+    smp_rst_n = 1'b1;
+    repeat (2) @(posedge smp_clk);
+    @(negedge smp_clk);
+    source_sample(fe_next, sample_i, sample_q);
+    fe_i = 12'(sample_i);
+    fe_q = 12'(sample_q);
+    fe_valid = 1'b1;
+    @(posedge smp_clk);
+    #1;
+    if (fe_next != 1) fail($sformatf("bench did not take the first-cycle sample after the smp reset (fe_next %0d)", fe_next));
+    @(negedge smp_clk);
+    fe_i = 12'(sample_i + 7);
+    @(posedge smp_clk);
+    cause = $realtime;
+    @(negedge smp_clk);
+    fe_valid = 1'b0;
+    fe_countdown = 3;
+    fe_manual = 1'b0;
+    fe_run = 1'b1;
+    if (overrun_edge != cause) fail("the bench did not count the sample after the first accepting edge as an overrun");
+    if (irq_rises != rises) fail("reg_irq rose during the smp reset");
+    check_error_rise(SMP, cause, cause + source_allowance(SMP), 1'b1, rises, "fe_overrun at the edge after the smp reset");
+    wait_flags_clear();
+    reg_expect(SMP_ERROR, 32'h1, "SMP_ERROR after the smp reset and the overrun");
+    reg_expect(IRQ_STATUS, 32'hc, "IRQ_STATUS after the smp reset and the overrun");
+    handle_error(SMP, 1'b1, "smp handler after the smp reset");
+    reg_write(IRQ_STATUS, 32'h8);
+  endtask
+
+  // Smp reset asserted with smp_clk stopped: the error register still clears
+  task automatic smp_reset_with_clock_stopped();
+    int rises;
+    reg_write(IRQ_ENABLE, 32'h4);
+    expect_quiet(SMP, "smp reset with smp_clk stopped");
+    error_event(SMP, 1'b1, "fe_overrun before smp_clk stops");
+    clear_error_irq(SMP, 1'b1, 1'b0, "fe_overrun before smp_clk stops");
+    fe_run = 1'b0;
+    wait_ns(2000.0);
+    smp_run = 1'b0;
+    wait_reg(4);
+    rises = irq_rises;
+    smp_rst_n = 1'b0;
+    wait_reg(6);
+    reg_expect(STATUS, 32'h01, "STATUS during an smp reset with smp_clk stopped");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS during an smp reset with smp_clk stopped");
+    smp_run = 1'b1;
+    wait_ns(200.0);
+    release_reset(SMP);
+    start_noise();
+    wait_flags_clear();
+    reg_expect(SMP_ERROR, 32'h0, "SMP_ERROR after an smp reset with smp_clk stopped");
+    reg_expect(STATUS, 32'h0, "STATUS after an smp reset with smp_clk stopped");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after an smp reset with smp_clk stopped");
+    if (irq_rises != rises) fail("reg_irq rose over an smp reset with smp_clk stopped");
+  endtask
+
+  // Core reset alone with both far errors set, and bin 0 at the first accepting edge
+  task automatic core_reset_with_errors();
+    realtime cause;
+    int rises;
+    reg_write(IRQ_ENABLE, 32'h4);
+    expect_quiet(SMP, "core reset setup");
+    reg_expect_masked(STATUS, 32'h20, 32'h20, "STATUS core error before the core reset");
+    error_event(SMP, 1'b1, "fe_overrun, enable set");
+    reg_write(IRQ_STATUS, 32'h4);
+    reg_write(IRQ_ENABLE, 32'h8);
+    reg_expect(STATUS, 32'h30, "STATUS before the core reset");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS before the core reset");
+
+    // The reset clears CORE_ERROR, so STATUS bit 5 falls and nothing is set
+    rises = irq_rises;
+    core_rst_n = 1'b0;
+    wait_reg(6);
+    reg_expect(STATUS, 32'h12, "STATUS during the core reset");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS during the core reset");
+    wait_ns(1000.0);
+
+    // Release and send bin 0 at the first accepting edge: orphan bins
+    @(negedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    bins_manual = 1'b1;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    fill_single_bin();
+    @(posedge core_clk);
+    cause = $realtime;
+    @(negedge core_clk);
+    bin_valid = 1'b0;
+    bins_manual = 1'b0;
+    if (irq_rises != rises) fail("reg_irq rose during the core reset");
+    check_error_rise(CORE, cause, cause + source_allowance(CORE), 1'b1, rises, "orphan_bins at the first edge after the core reset");
+    wait_flags_clear();
+    reg_expect_masked(CORE_ERROR, 32'h2, 32'h2, "CORE_ERROR.orphan_bins after the core reset");
+    handle_error(CORE, 1'b1, "core handler after the core reset");
+    handle_error(SMP, 1'b1, "smp handler after the core reset");
+  endtask
+
+  // FIFO overflow with core_clk stopped: an smp source that stays set
+  task automatic stuck_fifo_overflow();
+    realtime error_low;
+    realtime error_high;
+    int rises;
+    logic [31:0] got;
+
+    // Without the enable
+    reg_write(IRQ_ENABLE, 32'h8);
+    expect_quiet(SMP, "fifo_overflow setup");
+    rises = irq_rises;
+    provoke_fifo_overflow(error_low, error_high);
+    check_error_rise(SMP, error_low, error_high, 1'b0, rises, "fifo_overflow, enable clear");
+    restart_core_clock();
+    reg_expect(SMP_ERROR, 32'h4, "SMP_ERROR after the FIFO overflow");
+    reg_write(IRQ_ENABLE, 32'hc);
+    wait_reg(1);
+    expect_equal("reg_irq once the smp enable is set", reg_irq, 1);
+    handle_error(SMP, 1'b1, "fifo_overflow handler");
+
+    // With the enable, then the handler while the FIFO keeps overflowing
+    expect_quiet(SMP, "fifo_overflow setup");
+    rises = irq_rises;
+    provoke_fifo_overflow(error_low, error_high);
+    check_error_rise(SMP, error_low, error_high, 1'b1, rises, "fifo_overflow, enable set");
+    clear_error_source(SMP, 1'b0, "stuck fifo_overflow");
+    clear_error_irq(SMP, 1'b0, 1'b0, "stuck fifo_overflow");
+    reg_expect_masked(STATUS, 32'h10, 32'h10, "STATUS bit 4 with the FIFO still overflowing");
+    reg_write(IRQ_ENABLE, 32'h8);
+    wait_reg(1);
+    expect_equal("reg_irq with the stuck smp bit masked", reg_irq, 0);
+    clear_error_irq(SMP, 1'b1, 1'b0, "stuck fifo_overflow, masked");
+    rises = irq_rises;
+    wait_ns(3000.0);
+    reg_expect_masked(IRQ_STATUS, 32'h4, 32'h0, "IRQ_STATUS bit 2 while the FIFO keeps overflowing");
+    reg_expect_masked(STATUS, 32'h10, 32'h10, "STATUS bit 4 while the FIFO keeps overflowing");
+    if (irq_rises != rises || reg_irq !== 1'b0) fail("reg_irq rose while the stuck smp bit was masked");
+    progress("DR-22 case 2: fifo_overflow stays set with core_clk stopped, IRQ_STATUS bit 2 cleared and masked, reg_irq low");
+
+    // The core interrupt works with the smp source still set
+    restart_core_clock();
+    reg_read(SMP_ERROR, got);
+    if (got[2] !== 1'b1) fail($sformatf("SMP_ERROR 0x%0h lost fifo_overflow", got));
+    reg_expect_masked(STATUS, 32'h30, 32'h10, "STATUS with the smp source set and the core quiet");
+    error_event(CORE, 1'b1, "orphan_bins with the smp source set and masked");
+    handle_error(CORE, 1'b1, "core handler with the smp source set");
+    handle_error(SMP, 1'b1, "smp handler once core_clk runs");
+    reg_write(IRQ_ENABLE, 32'hc);
+  endtask
+
+  // Bins with one missing: bin_gap
+  task automatic bin_gap_event(input int window, input bit enabled, input string what);
+    realtime limit;
+    int rises;
+    expect_quiet(CORE, what);
+    reg_expect(CORE_ERROR, 32'h0, {what, ": CORE_ERROR before the gap"});
+    gap_edge = -1.0;
+    rises = irq_rises;
+    limit = $realtime + 800000.0;
+    while (gap_edge < 0.0 && $realtime < limit) @(negedge core_clk);
+    if (gap_edge < 0.0) begin
+      fail($sformatf("%s: the bins of window %0d never reached the missing bin", what, window));
+      return;
+    end
+    check_error_rise(CORE, gap_edge, gap_edge + source_allowance(CORE), enabled, rises, what);
+  endtask
+
+  // The parts of the run are processes of their own, which keeps each compiled function small
+  int error_irq_part = 0;
+  int error_irq_declarations = 0;
+
+  initial begin
+    wait (error_irq_part == 1);
+    error_irq_without_lock();
+    error_irq_part = 2;
+  end
+
+  initial begin
+    wait (error_irq_part == 3);
+    error_irq_with_symbols();
+    error_irq_part = 4;
+  end
+
+  // Cases that need no acquisition, run while the bench waits for one
+  task automatic error_irq_without_lock();
+    // Identity and the new fields
+    progress("error_irq: identity and register fields");
+    reg_expect(ID, ID_VALUE, "ID of release 1.1");
+    reg_expect(STATUS, 32'h0, "STATUS reset value");
+    reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+    reg_write(IRQ_ENABLE, 32'hffffffff);
+    reg_expect(IRQ_ENABLE, 32'hf, "IRQ_ENABLE holds its four fields");
+    reg_write(IRQ_ENABLE, 32'h4);
+    reg_expect(IRQ_ENABLE, 32'h4, "IRQ_ENABLE smp_error");
+    reg_write(IRQ_ENABLE, 32'h8);
+    reg_expect(IRQ_ENABLE, 32'h8, "IRQ_ENABLE core_error");
+    reg_write(IRQ_ENABLE, 32'h0);
+    reg_write(IRQ_STATUS, 32'hffffffff);
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones with nothing set");
+    reg_write(STATUS, 32'hffffffff);
+    reg_expect(STATUS, 32'h0, "STATUS after writing ones");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones to STATUS");
+
+    // The smp resets come first, since they would lose the acquisition
+    progress("error_irq: smp reset with smp_clk stopped and SMP_ERROR set");
+    smp_reset_with_clock_stopped();
+    progress("error_irq: smp reset alone with both errors set");
+    smp_reset_with_errors();
+
+    // Acquire meanwhile: bin_gap needs a window
+    generated_gap[0] = 100;
+    generated_gap[1] = 100;
+    error_irq_declarations = ref_declarations;
+    place_burst(40);
+
+    progress("error_irq: core reset alone with both errors set");
+    core_reset_with_errors();
+
+    progress("error_irq: reg reset alone with both errors set");
+    reg_reset_with_errors();
+
+    progress("error_irq: fe_overrun and orphan_bins at several phases of reg_clk");
+    reg_write(IRQ_ENABLE, 32'hc);
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge reg_clk);
+      wait_ns(phase * reg_period / 4.0);
+      expect_quiet(SMP, "phase sweep");
+      error_event(SMP, 1'b1, $sformatf("fe_overrun, phase %0d/4", phase));
+      handle_error(SMP, 1'b1, "fe_overrun handler");
+      @(posedge reg_clk);
+      wait_ns(phase * reg_period / 4.0);
+      expect_quiet(CORE, "phase sweep");
+      error_event(CORE, 1'b1, $sformatf("orphan_bins, phase %0d/4", phase));
+      handle_error(CORE, 1'b1, "orphan_bins handler");
+    end
+
+    progress("error_irq: a W1C write of IRQ_STATUS and a rise in the same cycle");
+    w1c_meets_rise();
+
+    progress("error_irq: a second error while the first is set");
+    reg_write(IRQ_ENABLE, 32'hc);
+    second_error(SMP, "fe_overrun twice");
+    second_error(CORE, "orphan_bins twice");
+
+    // STATUS is read-only with both bits set
+    reg_write(STATUS, 32'h0);
+    reg_expect(STATUS, 32'h30, "STATUS after writing 0 with both errors set");
+    reg_write(STATUS, 32'hffffffff);
+    reg_expect(STATUS, 32'h30, "STATUS after writing ones with both errors set");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after writing STATUS");
+    expect_equal("reg_irq after writing STATUS", reg_irq, 0);
+    handle_error(SMP, 1'b1, "smp handler after the second error");
+    handle_error(CORE, 1'b1, "core handler after the second error");
+
+    progress("error_irq: FIFO overflow with core_clk stopped (DR-22 case 2)");
+    stuck_fifo_overflow();
+
+  endtask
+
+  // bin_gap, DR-20 and DR-22 case 1, which need windows
+  task automatic error_irq_with_symbols();
+    int rises;
+    logic [31:0] got;
+    realtime ack_edge;
+    int cycles;
+
+    // The cases above must end before the first window
+    if (ref_markers > 0) fail("the first window started before the cases without a lock had ended");
+    reg_expect(ERROR, 32'h0, "ERROR before the acquisition");
+
+    // bin_gap with the enable set, then cleared between symbols (DR-20)
+    progress("error_irq: acquisition, then bin 100 of window 0 missing");
+    await_declaration(error_irq_declarations, "error_irq");
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_write(IRQ_ENABLE, 32'hc);
+    bin_gap_event(0, 1'b1, "bin_gap in window 0, enable set");
+    await_bins_done(200.0);
+    wait_core(400);
+    if (sending || symbol_queue.size() > 0) fail("DR-20: bins pending when CORE_ERROR is cleared");
+    progress("error_irq: CORE_ERROR cleared between symbols (DR-20)");
+    handle_error(CORE, 1'b1, "DR-20 handler between symbols");
+    rises = irq_rises;
+    for (int n = 0; n < 30; n++) begin
+      reg_read(STATUS, got);
+      if (got[5] !== 1'b0) begin
+        fail($sformatf("DR-20: STATUS 0x%0h after CORE_ERROR was cleared between symbols", got));
+        break;
+      end
+    end
+    reg_expect_masked(IRQ_STATUS, 32'h8, 32'h0, "DR-20: IRQ_STATUS between symbols");
+    if (irq_rises != rises || reg_irq !== 1'b0) fail("DR-20: reg_irq rose between symbols");
+
+    // bin_gap without the enable, then core_clk stopped with it pending (DR-22 case 1)
+    progress("error_irq: bin 100 of window 1 missing, core enable clear");
+    reg_write(IRQ_ENABLE, 32'h4);
+    bin_gap_event(1, 1'b0, "bin_gap in window 1, enable clear");
+    reg_write(IRQ_ENABLE, 32'hc);
+    wait_reg(1);
+    expect_equal("reg_irq once the core enable is set", reg_irq, 1);
+    await_bins_done(200.0);
+    fe_run = 1'b0;
+    wait_ns(2000.0);
+    if (fft_expect.size() > 0) fail("samples pending when core_clk stops");
+    progress("error_irq: core_clk stopped with bin_gap pending (DR-22 case 1)");
+    fft_deadline_off = 1'b1;
+    @(negedge core_clk);
+    core_run = 1'b0;
+    wait_reg(4);
+
+    // The source write times out, the IRQ_STATUS bit still clears
+    reg_write_then_read(CORE_ERROR, 32'h7, STATUS, got, ack_edge, cycles);
+    if (cycles < 62 || cycles > 66) fail($sformatf("DR-22 case 1: CORE_ERROR write with core_clk stopped took %0d cycles", cycles));
+    if (got[5] !== 1'b1 || got[3] !== 1'b1)
+      fail($sformatf("DR-22 case 1: STATUS 0x%0h after the timed-out write, expected core error and core bridge busy", got));
+    clear_error_irq(CORE, 1'b1, 1'b0, "DR-22 case 1");
+    reg_write(IRQ_ENABLE, 32'h4);
+    reg_expect_masked(IRQ_STATUS, 32'h8, 32'h0, "DR-22 case 1: IRQ_STATUS bit 3 with core_clk stopped");
+
+    // The smp interrupt still works
+    expect_quiet(SMP, "DR-22 case 1");
+    error_event(SMP, 1'b1, "fe_overrun with core_clk stopped");
+    handle_error(SMP, 1'b1, "smp handler with core_clk stopped");
+    reg_expect_masked(STATUS, 32'h20, 32'h20, "DR-22 case 1: STATUS bit 5 with core_clk stopped");
+    reg_expect_masked(IRQ_STATUS, 32'h8, 32'h0, "DR-22 case 1: IRQ_STATUS bit 3 with core_clk stopped");
+    progress("DR-22 case 1: IRQ_STATUS bit 3 cleared and reg_irq low with core_clk stopped, the smp interrupt still raised");
+
+    // A core reset with core_clk still stopped clears CORE_ERROR: STATUS bit 5 falls and nothing is set
+    rises = irq_rises;
+    core_rst_n = 1'b0;
+    wait_reg(6);
+    reg_expect_masked(STATUS, 32'h33, 32'h02, "DR-22 case 1: STATUS during a core reset with core_clk stopped");
+    reg_expect_masked(IRQ_STATUS, 32'h8, 32'h0, "DR-22 case 1: IRQ_STATUS bit 3 during the core reset");
+    core_run = 1'b1;
+    wait_ns(200.0);
+    release_reset(CORE);
+    wait_flags_clear();
+    reg_expect(CORE_ERROR, 32'h0, "DR-22 case 1: CORE_ERROR after the core reset");
+    reg_expect(STATUS, 32'h0, "DR-22 case 1: STATUS after the core reset");
+    if (irq_rises != rises) fail("DR-22 case 1: reg_irq rose over the core reset");
+    reg_write(ERROR, 32'h7);
+    reg_write(IRQ_STATUS, 32'h2);
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS at the end");
+    fft_deadline_off = 1'b0;
+
+  endtask
+
+  task automatic run_error_irq();
+    watchdog_ns = 2.0e6;
+    power_on_reset();
+    start_noise();
+    wait_flags_clear();
+    measure_fft_delay();
+
+    error_irq_part = 1;
+    wait (error_irq_part == 2);
+    error_irq_part = 3;
+    wait (error_irq_part == 4);
+
+    progress($sformatf("error_irq: %0d latency checks; worst STATUS read at +%0.3f ns (smp) and +%0.3f ns (core), worst reg_irq rise at +%0.3f ns (smp) and +%0.3f ns (core) after the latest error edge",
+                       rise_checks, worst_status_ns[SMP], worst_status_ns[CORE], worst_irq_ns[SMP], worst_irq_ns[CORE]));
   endtask
