@@ -102,21 +102,17 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # Project test command, run by CI
-# Function checks of the current release (1.1: the patched copy of the sources)
-# and release 1.0's design and bench, model checks and the OCC pulse
-# simulation, then the flow through global placement with its checks and the
-# early sign-off run. The layout of either release is judged by make signoff
-# alone.
+# Function checks of the grade, model checks and the OCC pulse simulation, then
+# the flow through global placement with its checks and the early sign-off run.
+# The layout is judged by make signoff alone.
+GRADE_CONFIG = signoff/galatia_sync_90.toml
 CI_DIR = build/ci
 CI_RESULTS = build/flow_ci/results/sky130hd/galatia_sync/base
-.PHONY: ci ci-function ci-function-1.0 ci-model ci-occ ci-early
-ci: ci-function ci-function-1.0 ci-model ci-occ ci-early
+.PHONY: ci ci-function ci-model ci-occ ci-early
+ci: ci-function ci-model ci-occ ci-early
 
-ci-function: irq-src
-	signoff run signoff/galatia_sync_error_irq.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
-
-ci-function-1.0:
-	signoff run signoff/galatia_sync.toml --only lock,design,bench -j 8 --out $(CI_DIR)/function-1.0
+ci-function:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 
 ci-model:
 	python3 model/test_model.py
@@ -125,7 +121,7 @@ ci-occ:
 	BUILD_DIR=$(CI_DIR)/occ scripts/occ_pulse_sim.sh
 
 ci-early: ci-flow
-	signoff run signoff/galatia_sync.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_DIR)/early
+	signoff run $(GRADE_CONFIG) --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_DIR)/early
 
 # Vectors and the model checks
 .PHONY: cases model-check
@@ -142,19 +138,9 @@ scan-shift: $(RESULTS)/3_place.odb
 
 include flow/backend.mk
 include flow/handoff.mk
-include flow/error_irq.mk
+include flow/releases.mk
 
 # Small layout picture for the README
 readme-image: runs/placed.png
 runs/placed.png: $(FLOW_BUILD)/place.png
 	convert $< -resize 360x -strip -colors 64 $@
-
-# Layout picture of the change: the new cells highlighted among release 1.0's
-# cells, in the area of smp_regs, core_regs and the register port
-.PHONY: irq-image
-irq-image: runs/error-irq.png
-$(FLOW_BUILD)/error_irq.png: $(FLOW_BUILD)/results/sky130hd/galatia_sync/error_irq/6_final.odb flow/image_irq.tcl flow/image_irq_view.tcl
-	FLOW_DIR=$(CURDIR)/flow IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_BOX="830 20 1030 370" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/image_irq.tcl
-runs/error-irq.png: $(FLOW_BUILD)/error_irq.png
-	convert $< -resize 400x -strip -colors 64 $@

@@ -10,12 +10,12 @@
 # the place of reg_clk there.
 
 # Bound paths into core_clk (FIFO write pointer and words, bridge, flags) to its period
-set_max_delay 12.121 -ignore_clock_latency -from [get_clocks {smp_clk reg_clk scan_clk}] -to [get_clocks core_clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks {smp_clk reg_clk scan_clk}] -to [get_clocks core_clk]
 # Remove hold into core_clk from the asynchronous clocks
 set_false_path -hold -from [get_clocks {smp_clk reg_clk scan_clk}] -to [get_clocks core_clk]
 
 # Bound paths out of core_clk (FIFO read pointer, loop update, bridge, flags) to its period
-set_max_delay 12.121 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {smp_clk reg_clk scan_clk}]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {smp_clk reg_clk scan_clk}]
 # Remove hold from core_clk to the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {smp_clk reg_clk scan_clk}]
 
@@ -41,14 +41,17 @@ set_false_path -hold -from [get_clocks {reg_clk scan_clk}] -to [get_clocks smp_c
 # for its setup and metastability. The fall reaches the synchronizer no earlier than
 # it leaves the port, so a scan-enable or clock-gate test pin is settled in time if
 # its delay from the port, setup included, is at most two functional periods:
-#   core_clk  2 x 12.121 = 24.242 ns
+#   core_clk  2 x 11.111 = 22.222 ns
 #   smp_clk   2 x 25.0   = 50.0 ns
 # set_max_delay counts from the scan_clk edge, so the port's 16 ns input delay
-# (40% of scan_clk) adds to both: 40.242 and 66.0 ns. The bound of one scan_clk
-# period, 40 ns, lies within both windows and is kept for both clocks.
+# (40% of scan_clk) adds to both: 38.222 and 66.0 ns. The core_clk bound is 38.2 ns,
+# inside its window. The smp_clk bound stays at one scan_clk period, 40 ns, which
+# lies inside its window.
 
-# Bound scan_en to the scan-enable and clock-gate pins and the OCC synchronizers
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {core_clk smp_clk}]
+# Bound scan_en to the core_clk scan-enable and clock-gate pins and OCC synchronizer
+set_max_delay 38.2 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks core_clk]
+# Bound scan_en to the smp_clk scan-enable and clock-gate pins and OCC synchronizer
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks smp_clk]
 # Remove hold from scan_en to the functional clocks
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {core_clk smp_clk}]
 
@@ -71,7 +74,7 @@ if {[llength $chain_heads]} {
 # flops, and in test mode it reaches every flop of its domain directly, held steady by
 # the tester through shift and capture.
 
-# Bound the reset pins to the core_clk period
-set_max_delay 12.121 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n reg_rst_n}]
+# Bound the reset pins to the core_clk period, the shortest of the functional clocks
+set_max_delay 11.111 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n reg_rst_n}]
 # Remove removal and hold checks from the reset pins
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n reg_rst_n}]

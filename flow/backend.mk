@@ -105,13 +105,9 @@ power-sources: $(RESULTS)/2_floorplan.odb
 
 # Sign-off from a clean checkout
 # Every stage is rebuilt as its inputs require, then the sign-off command and the
-# project's own checks run, each to its own report under build/signoff. Release
-# 1.0 is signed off first, then release 1.1, which is built on its database
-# (flow/error_irq.mk).
+# project's own checks run, each to its own report under build/signoff.
 SIGNOFF_DIR = build/signoff
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.rpt
-.PHONY: signoff-1.0
-signoff: signoff-1.0
-	$(MAKE) --no-print-directory signoff-error-irq
-signoff-1.0: $(FINAL)/6_final.gds power-sources sram-read
-	scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(FINAL) $(FLOW_BUILD) $(SCAN_CHAINS)
+signoff: $(FINAL)/6_final.gds power-sources sram-read
+	SIGNOFF_CONFIG=signoff/galatia_sync_90.toml \
+	  scripts/signoff_all.sh $(SIGNOFF_DIR) $(RESULTS) $(FINAL) $(FLOW_BUILD) $(SCAN_CHAINS)

@@ -1,13 +1,8 @@
 # Hand-off views
 
 # Take the variant that sign-off reads as final
-# Sign-off names it in the [vars] of each release's configuration. The views are
-# those of the current release, 1.1; release 1.0's are built with
-# HANDOFF_CONFIG=signoff/galatia_sync.toml in the environment, in a folder of
-# their own. Set it in the environment, not on make's command line: the stage
-# stamps include the command line's variables, so a variable there makes every
-# stage from synthesis on run again.
-HANDOFF_CONFIG ?= signoff/galatia_sync_error_irq.toml
+# The grade's configuration names it in its [vars].
+HANDOFF_CONFIG ?= signoff/galatia_sync_90.toml
 HANDOFF_VARIANT ?= $(notdir $(shell python3 -c "import tomllib; print(tomllib.load(open('$(HANDOFF_CONFIG)', 'rb'))['vars']['final'])"))
 HANDOFF_RESULTS ?= $(FLOW_BUILD)/results/sky130hd/galatia_sync/$(HANDOFF_VARIANT)
 HANDOFF_VIEWS ?= $(FLOW_BUILD)/views

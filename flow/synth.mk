@@ -3,7 +3,7 @@
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
-export ABC_CLOCK_PERIOD_IN_PS = 12121
+export ABC_CLOCK_PERIOD_IN_PS = 11111
 
 # Map for delay only where the clock needs it
 # Without -noabc, adders become ripple chains on sky130hd. An empty adder map

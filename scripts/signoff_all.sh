@@ -3,11 +3,10 @@
 # Usage: scripts/signoff_all.sh OUT_DIR RESULTS_DIR FINAL_DIR FLOW_BUILD SCAN_CHAINS
 # RESULTS_DIR holds the base variant's stages up to routing, FINAL_DIR the final
 # database after the engineering change.
-# Settings for a release other than 1.0, each defaulting to release 1.0's:
-#   SIGNOFF_CONFIG  sign-off configuration (signoff/galatia_sync.toml)
+# Settings, each with its default:
+#   SIGNOFF_CONFIG  sign-off configuration (signoff/galatia_sync_90.toml)
 #   SIGNOFF_DESIGN  design description of the RTL checks (design.json)
 #   SIGNOFF_SYNTH   folder of the reference synthesis, 1_2_yosys.v (RESULTS_DIR)
-#   OWN_IRQ_MUTANTS set for release 1.1: adds the error interrupt mutant probe
 # Each check writes its log under OUT_DIR/own. A failing own check whose name
 # stands in signoff/pending counts as open, as the sign-off command treats its
 # own rows.
@@ -18,7 +17,7 @@ results=$2
 final=$3
 build=$4
 chains=$5
-config=${SIGNOFF_CONFIG:-signoff/galatia_sync.toml}
+config=${SIGNOFF_CONFIG:-signoff/galatia_sync_90.toml}
 design=${SIGNOFF_DESIGN:-design.json}
 synth=${SIGNOFF_SYNTH:-$results}
 mkdir -p $out/own
@@ -86,11 +85,9 @@ run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results SCA
 run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse DESIGN_JSON=$design scripts/occ_pulse_sim.sh
 run_check occ_netlist env BUILD_DIR=$out/own/occ_netlist scripts/occ_netlist_sim.sh $final $build
 run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck DESIGN_JSON=$design scripts/reset_xcheck_sim.sh
-# Release 1.1 only: targeted mutants of the error interrupt logic, on two jobs
-if [ -n "${OWN_IRQ_MUTANTS:-}" ]; then
-  run_check irq_mutants env DESIGN_JSON=$design IRQ_MUTANT_JOBS=2 \
-    python3 scripts/irq_mutants.py tests/cases/error_irq_mutants.tsv $out/own/irq_mutants
-fi
+# Targeted mutants of the error interrupt logic, on two jobs
+run_check irq_mutants env DESIGN_JSON=$design IRQ_MUTANT_JOBS=2 \
+  python3 scripts/irq_mutants.py tests/cases/error_irq_mutants.tsv $out/own/irq_mutants
 
 # Wait for the sign-off command
 wait $signoff_pid

@@ -1,6 +1,6 @@
 // OCC bench clocks and checks
 
-localparam real CORE_PERIOD = 12.121;
+localparam real CORE_PERIOD = 11.111;
 localparam real SMP_PERIOD  = 25.0;
 localparam real REG_PERIOD  = 37.037;
 localparam real SCAN_PERIOD = 40.0;

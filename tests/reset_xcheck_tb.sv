@@ -3,7 +3,7 @@
 module reset_xcheck_tb;
 
   localparam real   SMP_PERIOD  = 25.0;
-  localparam real   CORE_PERIOD = 12.121;
+  localparam real   CORE_PERIOD = 11.111;
   localparam real   REG_PERIOD  = 37.037;
   localparam int    WINDOW      = 4096;
   localparam int    BIN_DELAY   = 64;
