@@ -257,3 +257,71 @@ written. Sign-off runs named here are those of the release 1.1 configuration,
        six error sources. The bench knows the cpe_late edge only to within the
        757 ns between the marker sample's acceptance and its leaving on ``fft_*``,
        and measures from the latest edge, so both bounds are loose for cpe_late
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0, the 90 MHz grade (core_clk at 11.111 ns with release 1.1's
+function, built afresh from synthesis), was reviewed against the requirements, the
+whole plan and the released block's specification and records. Sign-off runs named
+here are those of the grade's configuration, ``galatia_sync_90``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-25
+     - The bins' maximum input delay carries the lag of the neighbor's 3.5 ns latency
+       behind the block's mean core_clk arrival, 0.429, 1.828 and 2.391 ns at ss, tt
+       and ff in release 1.0. At 11.111 ns the bins keep 11.111 - 7.9 - 0.334 - 2.391
+       = 0.486 ns at ff before flop setup, and release 1.0's worst bin path needed
+       0.988 ns there, so the same path misses by about 0.5 ns at tt and ff and by
+       0.67 ns at ss. With a minimum input delay of 0 ns, ff setup and hold slack of a
+       bin bit add up to at most 0.436 ns less the flop's setup and hold, so a later
+       port-flop clock or a delay cell only trades one for the other. A shorter core
+       tree raises the lag at every corner.
+     - serious
+     - The plan takes the bin, estimate and time-sample paths apart term by term at
+       ss, tt and ff, states the ff window of a bin bit and how it is shared, and
+       sets the core tree's mean arrival, the bin flops' clock arrival and the bin
+       data path as requirements (plan, section East-edge budget).
+     - port slack of ``bin_*``, ``est_*`` and ``fft_*`` at ss, tt and ff (setup, and
+       hold in func and shift) in the trial layout and in every later run record;
+       sign-off ``slack`` of ``galatia_sync_90`` in the func, shift and capture modes
+   * - DR-26
+     - The capture-mode bound on ``scan_en`` was kept at one scan_clk period, 40 ns,
+       because it lay inside the OCC's window of 16 + 2 x 12.121 = 40.24 ns. At
+       11.111 ns that window is 38.222 ns, so the written reason no longer holds.
+     - minor
+     - Every bound and exception whose value or written reason uses the core_clk
+       period is derived again from 11.111 ns: the crossings into and out of core_clk
+       and the reset pins at 11.111 ns, the ``scan_en`` bound to core_clk at 38.2 ns
+       inside 38.222 ns. The ``scan_en`` bound to smp_clk stays at 40 ns inside
+       66 ns. The latencies that rest on these bounds are checked again (plan,
+       section Budgets, and interface, section Error interrupts).
+     - sign-off ``exceptions``, ``constrained`` and ``sdc`` of ``galatia_sync_90`` in
+       every mode; OCC pulse simulation at 11.111 ns on the RTL, and on the final
+       netlist at ss, tt and ff; bench ``error_irq`` at 11.111 ns
+   * - DR-27
+     - The own scan check takes every cell of a scan flop type for a chain flop and
+       fails on one that is on no chain, so the first layout with spare cells fails
+       it.
+     - minor
+     - The check counts cells whose names begin with ``spare_`` apart from that rule
+       and reports them. The spare flops stay scan flops, off the chains, so that a
+       later change can stitch them in (plan, section Spare cells).
+     - own check ``scan_shift`` and the scan check on the grade's database; one run
+       on a copy with a spare flop renamed, which must fail
+   * - DR-28
+     - 3% of 11.111 ns is 0.33333 ns, and a setup uncertainty of 0.333 ns lies 0.3 ps
+       under it.
+     - minor
+     - 0.334 ns in the locked limits and in the constraints, rounded up as 0.364 ns
+       was at 12.121 ns.
+     - sign-off ``clocks`` and ``sdc`` of ``galatia_sync_90`` against the locked
+       limits
