@@ -9,6 +9,12 @@ document gives everything that you see at the ports and registers. Arithmetic is
 two's complement throughout, ``>>>`` is an arithmetic (flooring) right shift, and
 ``sat16`` clips to the range -32768 to 32767.
 
+This is the specification of release 2.0, the 90 MHz grade. It runs core_clk at
+90 MHz (11.111 ns) with the function and registers of release 1.1, which, like release
+1.0, runs it at 82.5 MHz (12.121 ns). Every latency and rate at the ports is counted in
+clock cycles and is the same in all three releases. The few figures in nanoseconds that
+follow from the core_clk period are given for 90 MHz, with release 1.1's beside them.
+
 Ports
 -----
 
@@ -50,7 +56,7 @@ Ports
      - 1
      -
      - east
-     - 82.5 MHz core clock
+     - 90 MHz core clock (82.5 MHz in releases 1.0 and 1.1)
    * - ``core_rst_n``
      - in
      - 1
@@ -228,8 +234,9 @@ outputs hold their idle values (all zero) and its inputs are ignored.
 Every domain publishes an "in reset" flag to the others through a two-flop
 synchronizer. The flag is set by the reset asynchronously and is held after release
 for 8 core_clk cycles (core domain) or 4 smp_clk cycles (smp domain), which is at
-least two periods of the slowest clock that reads it. A reset pulse of any length is
-therefore seen by every reader.
+least two periods of the slowest clock that reads it: 8 x 11.111 = 88.9 ns (97.0 ns at
+82.5 MHz) and 4 x 25.0 = 100 ns, against 2 x 37.037 = 74.1 ns of reg_clk. A reset
+pulse of any length is therefore seen by every reader.
 
 The sample FIFO never clears a flip-flop that feeds the other domain asynchronously.
 Each half clears its own pointers synchronously, in its own clock, while its own domain
@@ -534,7 +541,8 @@ registers.
      - ``ID``
      - RO
      - 0x47530101
-     - block identity and release (0x47530100 in release 1.0)
+     - block identity and release (0x47530100 in release 1.0, 0x47530101 in
+       releases 1.1 and 2.0)
    * - 0x01
      - ``ERROR``
      - W1C
@@ -672,24 +680,32 @@ only by a new rise of its ``STATUS`` bit.
    * - far clock edge that sets an error bit
      - ``STATUS`` bit high
      - within 99.1 ns
-     - within 86.2 ns
+     - within 85.2 ns (86.2 ns in release 1.1)
    * - far clock edge that sets an error bit
      - ``IRQ_STATUS`` bit and ``reg_irq`` high
      - within 136.1 ns
-     - within 123.2 ns
+     - within 122.2 ns (123.2 ns in release 1.1)
    * - ``reg_ack`` of the W1C write that clears the last error bit
      - ``STATUS`` bit low
      - within one reg_clk cycle
      - within one reg_clk cycle
 
-The summary reaches the synchronizer within the crossing bound of its domain (25.0 ns
-from smp_clk, 12.121 ns from core_clk). The ``STATUS`` bit then follows at the second
-reg_clk edge, and ``IRQ_STATUS`` and ``reg_irq`` at the third. The figures above are
-these bounds with the 37.037 ns reg_clk period, so the ``STATUS`` bit follows within
-three reg_clk cycles and ``reg_irq`` within four. A W1C write to a far error register
-is answered at the far clock edge that clears the bits, and the answer crosses through
-a synchronizer of the same depth. The ``STATUS`` bit has therefore fallen before the
-next access can start.
+The summary reaches the synchronizer within the crossing bound of its domain, which is
+the shorter period of the two clocks: 25.0 ns from smp_clk and 11.111 ns from core_clk
+(12.121 ns in release 1.1). In the worst case it arrives just after a reg_clk edge, so
+the first stage takes it at the next edge, within the bound plus one reg_clk period.
+The ``STATUS`` bit follows one edge later, and ``IRQ_STATUS`` and ``reg_irq`` one edge
+after that. With the 37.037 ns reg_clk period this gives:
+
+* smp domain: 25.0 + 2 x 37.037 = 99.1 ns and 25.0 + 3 x 37.037 = 136.1 ns;
+* core domain: 11.111 + 2 x 37.037 = 85.2 ns and 11.111 + 3 x 37.037 = 122.2 ns
+  (12.121 ns in release 1.1 gave 86.2 and 123.2 ns).
+
+Three reg_clk cycles are 111.1 ns and four are 148.1 ns, so in releases 1.1 and 2.0
+alike the ``STATUS`` bit follows within three reg_clk cycles and ``reg_irq`` within
+four. A W1C write to a far error register is answered at the far clock edge that clears
+the bits, and the answer crosses through a synchronizer of the same depth. The
+``STATUS`` bit has therefore fallen before the next access can start.
 
 .. list-table:: A reset of one domain alone, for the error interrupts
    :header-rows: 1
@@ -708,8 +724,9 @@ next access can start.
        at that edge still returns 0, and the next read returns 1.
 
 In release 1.0, ``ID`` reads 0x47530100, and ``STATUS[5:4]``, ``IRQ_ENABLE[3:2]`` and
-``IRQ_STATUS[3:2]`` read 0 and ignore writes. Read ``ID`` to tell the two releases
-apart.
+``IRQ_STATUS[3:2]`` read 0 and ignore writes. Read ``ID`` to tell release 1.0 from the
+later releases. At the ports and registers, releases 1.1 and 2.0 differ only in the
+core_clk rate, and their ``ID`` is the same.
 
 Where requests meet
 -------------------
@@ -759,7 +776,8 @@ Test mode
 With ``test_mode`` high the register domain runs on ``scan_clk`` and each OCC passes
 ``scan_clk`` while ``scan_en`` is high. When ``scan_en`` falls, each OCC synchronizes the
 edge into its functional clock and passes exactly two functional clock pulses, launch
-and capture, with no pulse shorter than the functional high or low phase. ``scan_en``
-may change only while ``scan_clk`` is low. The OCCs' own flip-flops are not on a scan
-chain. In test mode each domain's reset comes straight from its pin, so that scan can
-control it.
+and capture, one functional period apart (11.111 ns for core_clk, 25.0 ns for smp_clk),
+with no pulse shorter than the functional high or low phase. ``scan_en`` may change
+only while ``scan_clk`` is low. The OCCs' own flip-flops are not on a scan chain. In
+test mode each domain's reset comes straight from its pin, so that scan can control
+it.
