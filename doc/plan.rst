@@ -6,6 +6,12 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. What you see at its ports is specified
 interface document. This plan gives the units, their internal connections, the clocks
 and modes, the floorplan and the budgets.
 
+This is the plan of release 2.0, the 90 MHz grade. It has release 1.1's function and
+runs core_clk at 11.111 ns, where releases 1.0 and 1.1 ran it at 12.121 ns (82.5 MHz).
+It is built afresh from synthesis and is the first layout with spare cells. Figures
+that come from release 1.0 or 1.1 are marked as theirs. Where the grade has no run yet,
+the plan gives its requirement.
+
 Units
 -----
 
@@ -115,8 +121,8 @@ Clocks and modes
      - Reaches
    * - core_clk
      - ``core_clk``, east
-     - 12.121 ns
-     - 0.364 / 0.05 ns
+     - 11.111 ns
+     - 0.334 / 0.05 ns
      - ``u_occ_core``, then the pilot estimator, interpolator, core registers, FIFO read
        half and pilot SRAMs
    * - smp_clk
@@ -128,13 +134,19 @@ Clocks and modes
    * - reg_clk
      - ``reg_clk``, south
      - 37.037 ns
-     - 1.111 / 0.05 ns
+     - 1.112 / 0.05 ns
      - ``u_reg_clk_mux``, then the register port
    * - scan_clk
      - ``scan_clk``, south
      - 40.0 ns
      - 1.2 / 0.05 ns
      - both OCCs and ``u_reg_clk_mux``
+
+Setup uncertainty is 3% of the period, rounded up to the picosecond, and hold
+uncertainty is 50 ps. For core_clk 3% is 0.33333 ns, so 0.333 ns would lie under it and
+the constraints and the locked limits take 0.334 ns. Releases 1.0 and 1.1 ran core_clk
+at 12.121 ns with 0.364 ns. smp_clk, reg_clk and scan_clk are the same in every
+release.
 
 The SDC creates exactly these four clocks on their ports. No generated clock is needed,
 because the clocks propagate through the OCCs and the mux. The three functional domains
@@ -186,8 +198,9 @@ is tied low, and its enable is the OR of ``!test_mode`` and the two-pulse window
 and a two-cycle window opens the gate for exactly the launch and the capture pulse. The
 gate's latch follows its enable only while the clock is low, so no runt pulse can
 appear. The mux select changes only when ``scan_en`` changes, while scan_clk is low and
-the gate is closed. The OCC sits at its clock root, next to its clock pin, inside the
-3.5 ns insertion budget.
+the gate is closed. The two pulses are one functional period apart, 11.111 ns for
+core_clk and 25.0 ns for smp_clk. The OCC sits at its clock root, next to its clock
+pin, inside the 3.5 ns insertion budget.
 
 Clock trees
 -----------
@@ -199,8 +212,11 @@ copies beside it, so that no single wire spans the block. Leaves whose sinks see
 than 0.15 ns split into two groups by location, which keeps the clock-pin slew under
 the 150 ps limit at the typical corner once routed. Clock gates and SRAM clock pins
 move up the tree until they meet their domain's mean arrival, and any leaf more than
-0.30 ns ahead of its domain's latest sink gets a small pad buffer. These steps hold
-core_clk's skew within 0.5 ns without adding insertion delay.
+0.30 ns ahead of its domain's latest sink gets a small pad buffer. These steps held
+core_clk's skew within 0.5 ns in release 1.0 without adding insertion delay. The grade's
+core tree must also place its mean arrival where the east-edge budget needs it
+(section East-edge budget), which sets a lower bound at the fast corner as well as the
+3.5 ns cap at the slow one.
 
 Data path timing
 ----------------
@@ -212,9 +228,13 @@ cycle of 24.25 ns after uncertainty. This fits only with carry-save forms: the u
 one 3:2 stage and one carry-propagate add of 36 bits, and |Re| + |Im| takes its sign
 corrections as carry-ins before the compare.
 
-A symbol period is 4,632 samples (463.2 us), or 38,214 core_clk cycles, of which the
-4,096 bins take 4,096. The core datapath is therefore idle for 89% of the time, and its
-clock is gated between symbols.
+A symbol period is 4,632 samples (463.2 us), or 41,688 core_clk cycles at 90 MHz
+(38,214 at 82.5 MHz), of which the 4,096 bins take 4,096. The core datapath is
+therefore idle for about 90% of the time, and its clock is gated between symbols. The
+workload's 4,096 bins, sent back to back, take 4,124 cycles from the first bin in to the
+last estimate out, against the specification's 4,200, and every estimate leaves exactly
+29 cycles after its bin. Both figures are counted in core_clk cycles and are the same at
+either clock rate.
 
 .. list-table:: Estimate latency, 29 cycles from bin to estimate
    :header-rows: 1
@@ -232,8 +252,12 @@ clock is gated between symbols.
 
 The loop update of symbol n must reach the smp domain before the marker of symbol
 n + 2, which comes 926.4 us after symbol n's marker. Symbol n's body ends 409.6 us after
-its marker, and its last bin leaves the FFT about 50 us after its first. This leaves
-about 460 us for the FFT's own latency.
+its marker, and its last bin leaves the FFT 4,095 core_clk cycles after its first, which
+is 45.5 us at 90 MHz (49.6 us at 82.5 MHz). The update then crosses to smp_clk within
+the 11.111 ns crossing bound and two smp_clk edges, 11.111 + 2 x 25.0 = 61.1 ns. This
+leaves about 471 us (467 us at 82.5 MHz) for the FFT's own latency and the estimator's
+few cycles of phase measurement after the last continual pilot, so the loop delay of
+two symbols holds with more room at 90 MHz than before.
 
 Floorplan
 ---------
@@ -345,27 +369,35 @@ Budgets
    * - accumulator update and peak compare
      - one smp_clk cycle, 24.25 ns after uncertainty
    * - pilot SRAM read to flop
-     - half a core_clk cycle less the SRAM's clock-to-data, at most one buffer
+     - half a core_clk cycle (5.556 ns) less the SRAM's clock-to-data, at most one
+       buffer
    * - ``bin_*`` input
-     - 12.121 - (7.9 + lag) - 0.364 = 3.86 ns - lag, with lag = max(0, 3.5 - mean
-       core_clk arrival)
+     - 11.111 - (7.9 + lag) - 0.334 = 2.877 ns - lag, with lag = max(0, 3.5 - mean
+       core_clk arrival), taken apart in section East-edge budget
    * - ``est_*`` output
-     - 12.121 - 7.9 - 0.364 = 3.86 ns
+     - 11.111 - 7.9 - 0.334 = 2.877 ns
    * - ``fft_*`` output
-     - 12.121 - 5.5 - 0.364 = 6.26 ns
+     - 11.111 - 5.5 - 0.334 = 5.277 ns
    * - ``fe_*`` input
      - 25.0 - 11.2 - 0.75 = 13.05 ns
    * - register port and scan
      - 60% of the period less uncertainty (21.1 ns at reg_clk)
    * - ``scan_en`` to scan-enable and clock-gate test pins in capture
-     - 40.0 ns from the scan_clk edge, its 16 ns input delay included, within the OCC's
-       16 + 2 x 12.121 = 40.24 ns
+     - from the scan_clk edge, its 16 ns input delay included: 38.2 ns to core_clk
+       pins, within 16 + 2 x 11.111 = 38.222 ns, and 40.0 ns to smp_clk pins, within
+       16 + 2 x 25.0 = 66 ns
    * - core_clk insertion and skew
      - at most 3.5 ns and 0.5 ns, OCC included
    * - smp_clk insertion and skew
      - at most 3.5 ns and 0.8 ns, OCC included
    * - static IR drop
      - 3% of 1.8 V (54 mV) per rail, with 8 mW per ring SRAM and 12 mW per pilot SRAM
+
+At 12.121 ns, in releases 1.0 and 1.1, the bins had 3.86 ns - lag, the estimates
+3.86 ns and the time samples 6.26 ns, and the ``scan_en`` bound to core_clk was 40 ns
+within 40.24 ns. The east-edge delays are the neighbor's own logic and wire, so they stay
+in nanoseconds, and every east-edge path has 0.980 ns less than in release 1.0
+(11.757 ns of period less uncertainty against 10.777 ns).
 
 The port delays count from the mean clock arrival at the block's registers. The FFT on
 the east edge launches the bins on a clock with 3.5 ns of latency at its registers, so a
@@ -376,20 +408,75 @@ the same lag, since the FFT captures them late too. core_clk insertion is capped
 3.5 ns, so the lag is never negative by design.
 
 The lag is measured in each timing session from the mean arrival at that session's
-corner, at the slow corner where the flow loads two. At tt and ff it therefore uses the
-3.5 ns slow-corner latency against a shorter mean, which costs setup margin only at
-corners that have plenty. Before the tree the clocks are ideal, the FFT's tree is taken
-to match this block's, and no lag is added.
+corner, at the slow corner where the flow loads two. At tt and ff it therefore takes
+the 3.5 ns latency against a shorter mean. In release 1.0 this cost margin only at
+corners that had plenty. At 11.111 ns it makes the fast corner, not the slow one, decide
+the bin path (section East-edge budget). Before the tree the clocks are ideal, the FFT's
+tree is taken to match this block's, and no lag is added.
+
+The SRAMs have a typical Liberty view only, so every SRAM timing figure is an estimate
+with a 10% derate.
+
+Bounds and exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+Every bound and exception whose value or written reason uses the core_clk period is
+derived from 11.111 ns. The crossings between the three functional domains are each
+bounded by the shorter period of their two clocks, with clock latency ignored and hold
+cut, so that Gray pointer bits and held words settle within one cycle of either side. In
+capture mode they keep the same bounds, since clock groups would remove them.
+
+.. list-table:: Bounds that follow the core_clk period
+   :header-rows: 1
+
+   * - Paths
+     - Bound
+     - Reason
+     - Release 1.0 at ss, against 12.121 ns or 40 ns
+   * - into core_clk from smp_clk, reg_clk and scan_clk (FIFO pointer and words,
+       bridge, flags)
+     - 11.111 ns
+     - the core_clk period, the shorter of the two
+     - worst bounded crossing 3.962 ns (FIFO word to the read half's output word),
+       8.159 ns of slack; 7.149 ns against 11.111 ns
+   * - out of core_clk to smp_clk, reg_clk and scan_clk (FIFO pointer, loop update,
+       bridge, flags, error summary)
+     - 11.111 ns
+     - as above
+     - no bounded path in func mode is worse than the 8.159 ns above
+   * - reset pins, each to its domain
+     - 11.111 ns
+     - the shortest functional period
+     - 10.626 ns of slack in func and 6.918 ns in shift and capture, so paths of 1.495
+       and 5.203 ns, which leave 9.616 and 5.908 ns against 11.111 ns
+   * - ``scan_en`` to core_clk pins in capture
+     - 38.2 ns
+     - inside 16 + 2 x 11.111 = 38.222 ns
+     - 8.973 ns of slack against 40 ns, so 7.173 ns against 38.2 ns if the grade's
+       path is as long
 
 The ``scan_en`` bound counts from the scan_clk edge, so it holds the port's input delay
 as well as the path to each pin. In capture each OCC passes its launch pulse no earlier
 than three functional edges after its synchronizer samples the fall, and two periods
-are counted from the fall reaching the synchronizer. A pin is therefore settled in time
-if the input delay and its path are within 16 + 2 x 12.121 = 40.24 ns for core_clk and
-66 ns for smp_clk. The 40 ns bound, one scan_clk period, lies within both and is kept.
-The SRAMs
-have a typical Liberty view only, so every SRAM timing figure is an estimate with a 10%
-derate.
+are counted from the fall reaching the synchronizer, which leaves the third edge for the
+synchronizer's setup. A pin is therefore settled in time if the input delay and its path
+are within 16 + 2 x 11.111 = 38.222 ns for core_clk (40.24 ns at 12.121 ns) and
+16 + 2 x 25.0 = 66 ns for smp_clk. The core_clk bound is 38.2 ns. The smp_clk bound
+stays at one scan_clk period, 40 ns.
+
+The other bounds do not use the core_clk period and are unchanged: 25.0 ns between
+smp_clk and the register domain, 37.037 ns between reg_clk and scan_clk in the flow's
+constraints, and 40 ns for ``test_mode``, ``scan_in`` and ``scan_out``. The release 1.0
+figures in the table come from its sign-off: the crossing figure from the run named in
+section East-edge budget, the reset and ``scan_en`` figures as the integration guide
+gives them (Galatia-SYNC integration, sections Resets and Test).
+
+Three statements rest on these bounds. The error interrupts reach ``STATUS`` within
+11.111 + 2 x 37.037 = 85.2 ns and ``reg_irq`` within 122.2 ns of the core edge, still
+within three and four reg_clk cycles (interface, section Error interrupts). The core
+domain's "in reset" flag is held 8 x 11.111 = 88.9 ns, still more than two reg_clk
+periods (74.1 ns). The loop update reaches the smp domain in time, with 471 us left for
+the FFT (section Data path timing).
 
 Test
 ----
