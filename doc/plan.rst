@@ -478,6 +478,471 @@ domain's "in reset" flag is held 8 x 11.111 = 88.9 ns, still more than two reg_c
 periods (74.1 ns). The loop update reaches the smp domain in time, with 471 us left for
 the FFT (section Data path timing).
 
+East-edge budget
+----------------
+
+The bins, estimates and time samples are timed against the neighbor's delays, which do
+not scale with the grade, so the east edge takes the whole 0.980 ns that the grade
+removes from each path. This section takes release 1.0's signed-off port paths apart,
+term by term at ss, tt and ff, and sets the grade's budget for each term.
+
+The release 1.0 figures come from the sign-off of release 1.0 in the clean build of
+commit 77d8b6e (Release 1.1 run record, section Sign-off of the pin-order version from
+one commit). That build's release 1.0 database is byte for byte release 1.0's, so these
+are its signed-off figures, and release 1.1 did not touch the port paths (its bin slack
+is +0.496 ns at tt and +0.478 ns at ff). Sign-off's reports list the bin paths at tt
+and ff. The ss bin path and the estimate and time-sample paths were reported again on
+the same database, extraction and constraints, and each gave sign-off's slack to the
+picosecond. The grade's columns are a budget: requirements, not results. The grade's
+own figures are entered here from its trial layout and sign-off runs.
+
+Bins
+~~~~
+
+The worst bin bit of release 1.0 is ``bin_index[9]`` at every corner. Its pin lies
+636 um from its flop, and the path runs through a hold-fix delay cell and an input
+buffer on three nets of about 230, 225 and 180 um. The wire's delay shows mostly as load
+on the cells that drive it. The table gives each term as it is taken from the setup
+slack, rounded to the picosecond. The capture flop's arrival against the mean is a
+credit (negative) when the flop is later.
+
+.. list-table:: Bin input path, setup (ns)
+   :header-rows: 1
+
+   * - Term
+     - 1.0 ss
+     - 1.0 tt
+     - 1.0 ff
+     - 2.0 ss
+     - 2.0 tt
+     - 2.0 ff
+   * - period less setup uncertainty
+     - 11.757
+     - 11.757
+     - 11.757
+     - 10.777
+     - 10.777
+     - 10.777
+   * - neighbor's input delay
+     - 7.900
+     - 7.900
+     - 7.900
+     - 7.900
+     - 7.900
+     - 7.900
+   * - lag, 3.5 less the mean core_clk arrival
+     - 0.429 (mean 3.071)
+     - 1.828 (mean 1.672)
+     - 2.391 (mean 1.109)
+     - 0.32 (mean 3.18)
+     - 1.77 (mean 1.73)
+     - 2.35 (mean 1.15)
+   * - reference register at the mean, late derate
+     - 0.156
+     - 0.084
+     - 0.055
+     - 0.159
+     - 0.087
+     - 0.058
+   * - capture flop's arrival against the mean
+     - -0.116 (3.187)
+     - -0.068 (1.740)
+     - -0.048 (1.157)
+     - 0
+     - 0
+     - 0
+   * - capture flop, early derate
+     - 0.161
+     - 0.088
+     - 0.059
+     - 0.159
+     - 0.087
+     - 0.058
+   * - port net, from the specified buf_4 driver
+     - 0.221
+     - 0.199
+     - 0.136
+     - 0.06
+     - 0.03
+     - 0.02
+   * - hold fix (dlygate4sd3_1)
+     - 1.509
+     - 0.785
+     - 0.528
+     - none
+     - none
+     - none
+   * - input buffer (buf_2) and its net to the flop
+     - 0.494
+     - 0.280
+     - 0.171
+     - 0.42
+     - 0.23
+     - 0.15
+   * - wire at the flop's D pin
+     - 0.002
+     - 0.001
+     - 0.001
+     - 0.02
+     - 0.01
+     - 0.01
+   * - flop setup (sdfrtp_2)
+     - 0.690 (fall)
+     - 0.165 (rise)
+     - 0.087 (rise)
+     - 0.74
+     - 0.34
+     - 0.20
+   * - setup slack
+     - +0.312
+     - +0.497
+     - +0.478
+     - at least +0.99
+     - at least +0.32
+     - at least +0.03
+   * - the same path at 11.111 ns
+     - -0.668
+     - -0.483
+     - -0.502
+     -
+     -
+     -
+   * - setup slack over the 45 bits
+     - +0.312 to +1.633
+     - +0.497 to +1.149
+     - +0.478 to +0.925
+     -
+     -
+     - within 0.03 of one another
+   * - worst hold, func / shift
+     -
+     -
+     - +0.165 / +0.109
+     -
+     -
+     - shift at least +0.02
+
+Release 1.0's bin paths fail at 11.111 ns at every corner, and no bin bit passes at ff:
+the best, ``bin_index[0]``, has +0.925 ns there, and 0.925 - 0.980 = -0.055 ns.
+Delay cells sit on 38 of the 45 bin paths, and the pins lie 101 to 663 um from their
+flops (median 144 um), against the 100 um that the plan asks for. The delay cells cost
+1.5 ns at ss and 0.5 ns at ff. The seven bits without one (``bin_index`` bits 0, 1, 2,
+4, 5, 8 and 10) have +0.165 to +0.200 ns of hold at ff in func mode and +0.109 to
++0.144 ns in shift mode, so a bin path of their kind needs no delay cell for sign-off's
+hold.
+
+The grade's bin path is therefore an input buffer at the pin and a flop within 100 um
+of it, with no delay cell. The budget takes the mean arrivals below, the flops at the
+mean (no credit), release 1.0's flop setup on the slower (falling) edge, and a pin to
+D delay of 0.18 ns at ff, scaled to the other corners by release 1.0's ratios of
+mean arrivals (2.77 at ss, 1.51 at tt), which its pin-side buffers also follow.
+
+The fast-corner window
+~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum input delay of the bins is 0 ns, so the setup and hold slack of one bin bit
+at ff add up to at most 11.111 - 7.9 - 0.334 - lag - 0.05. With release 1.0's lag of
+2.391 ns that is 0.436 ns, less the flop's setup and hold. The port delays count from
+a reference register at the mean, and the 5% derates act on its whole clock path and
+on the capture flop's, with no common-path credit, so the window shrinks further. A
+later port-flop clock or a delay cell moves slack between setup and hold and adds derate
+spread, but does not widen the window.
+
+Hold is tighter in shift mode than in func mode. Shift mode counts the bins from
+scan_clk's mean, which lies 0.469 ns after core_clk's at ff (1.578 against 1.109 ns in
+release 1.0), and the bin flops' scan_clk arrival lies 0.008 ns further after that mean
+than their core_clk arrival after core_clk's. The derates on that longer tree cost
+0.1 x 0.469 + 1.05 x 0.008 = 0.056 ns, and release 1.0 shows exactly this: the shift
+hold of every bin bit at ff is 0.056 ns below its func hold. The shares of the window
+are therefore ff setup and ff shift hold.
+
+.. list-table:: Window of a bin bit at ff, 11.111 ns (ns)
+   :header-rows: 1
+
+   * - Term
+     - Release 1.0 tree
+     - 2.0 budget
+   * - 11.111 - 7.9 - 0.334 - lag - 0.05
+     - 0.436 (lag 2.391)
+     - 0.477 (lag 2.35)
+   * - flop setup (falling data) and hold (rising data), sdfrtp_2
+     - 0.195 - 0.071 = 0.124
+     - 0.124
+   * - derate, 10% of the reference's and of the capture flop's arrival
+     - 0.111 + 0.114 = 0.225
+     - 0.115 + 0.115 = 0.230
+   * - data path, late falling delay less early rising delay
+     - -0.023
+     - -0.016
+   * - window, setup plus func hold
+     - 0.110
+     - 0.139
+   * - shift hold offset
+     - 0.056
+     - at most 0.056
+   * - left for ff setup and ff shift hold
+     - 0.054
+     - 0.083
+   * - spread between bits
+     - 0.036
+     - at most 0.03
+   * - left for the worst bits' margins
+     - 0.018
+     - 0.053: setup at least +0.03, shift hold at least +0.02
+
+The release 1.0 column is that of its seven bin bits without a delay cell, whose setup
+and func hold at ff add up to 1.087 to 1.095 ns at 12.121 ns, or 0.107 to 0.115 ns at
+11.111 ns, and whose setup slack at ff spans 0.036 ns. With release 1.0's tree the
+grade's bins would close at ff with about 0.01 ns on each side, which leaves nothing for
+the difference between a trial layout and the final one.
+
+The window grows with the mean core_clk arrival at ff. Each 0.1 ns later takes 0.1 ns
+off the lag and adds 0.01 ns of derate on the reference and 0.01 ns on the capture
+flop, 0.08 ns in all. A shorter tree shrinks it by the same rate. If scan_clk's mean
+moves with core_clk's, the shift hold offset stays. If only the core domain's scan_clk
+arrival moves, about half of scan_clk's sinks move, and the offset grows by
+0.1 x (0.05 - 0.1) + 1.05 x 0.05 = 0.0475 ns per 0.1 ns, leaving 0.0325 ns of it.
+
+Clock requirements
+~~~~~~~~~~~~~~~~~~
+
+These requirements follow from the window above, with the margins of its last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (ff unless named)
+     - Grade requirement
+   * - mean core_clk arrival at ff, as sign-off measures it
+     - 1.109 ns
+     - at least 1.15 ns, which leaves 0.083 ns for the shares (window table)
+   * - mean core_clk arrival at ss
+     - 3.071 ns; latest sink 3.344 ns, 0.268 ns after the mean (own clock report)
+     - about 3.18 ns (1.15 x 2.77), with the latest sink at most 3.5 ns, so at most
+       0.32 ns after the mean
+   * - scan_clk's mean less core_clk's mean, shift mode
+     - 0.469 ns
+     - at most 0.47 ns; a later core tree is matched by scan_clk's paths to the smp and
+       reg domains
+   * - bin flops' scan_clk arrival after scan_clk's mean, less their core_clk arrival
+       after core_clk's mean
+     - 0.008 ns
+     - at most 0.01 ns
+   * - bin flops' core_clk arrival against the mean
+     - -0.019 to +0.048 ns
+     - the group's mean within 0.02 ns of the core mean; the split between setup and
+       hold is made by the data path, not by the clock
+   * - bin pin to D, ff
+     - 0.27 ns falling and 0.32 ns rising on ``bin_index[0]``, 0.83 ns on
+       ``bin_index[9]`` with its delay cell
+     - 0.18 ns late, falling data, with no delay cell; every bit within the spread
+       above
+
+The ss and tt columns of the bin table follow from these at release 1.0's ratios of
+mean arrivals. A mean below 3.5 ns at every corner keeps the lag positive, as the
+constraints assume. The ss mean is bounded from above by the 3.5 ns insertion cap and the ff
+mean from below by the window, so the grade's core tree must keep the spread between
+its mean and its latest sink at ss within 0.32 ns, and any change that shortens the
+tree must be made up at its root.
+
+Estimates
+~~~~~~~~~
+
+The estimate outputs count from the mean at both ends: the reference register sets the
+required time and the launch flop sits on the same tree. The mean therefore cancels in
+their budget, and only the launch flop's arrival against the reference counts. A later
+mean takes back only the pessimism that the constraints keep for the estimates (they
+take no credit for the neighbor's later capture). The worst estimate bit of release 1.0
+is ``est_index[11]`` at every corner. Delay cells sit on 12 of the 45 estimate paths.
+
+.. list-table:: Estimate output path, setup (ns)
+   :header-rows: 1
+
+   * - Term
+     - 1.0 ss
+     - 1.0 tt
+     - 1.0 ff
+     - 2.0 ss
+     - 2.0 tt
+     - 2.0 ff
+   * - period less setup uncertainty, less the 7.9 ns output delay
+     - 3.857
+     - 3.857
+     - 3.857
+     - 2.877
+     - 2.877
+     - 2.877
+   * - launch flop's clock against the reference, both late
+     - 0.095
+     - 0.033
+     - 0.020
+     - 0.10
+     - 0.05
+     - 0.03
+   * - clock to output (sdfrtp_1)
+     - 0.762
+     - 0.374
+     - 0.237
+     - 0.76
+     - 0.37
+     - 0.24
+   * - hold fix (dlygate4sd3_1)
+     - 1.207
+     - 0.583
+     - 0.382
+     - none
+     - none
+     - none
+   * - output buffer (buf_2) and its net to the pin
+     - 0.312
+     - 0.154
+     - 0.099
+     - 0.31
+     - 0.15
+     - 0.10
+   * - wire at the pin
+     - 0.001
+     - 0.001
+     - 0.000
+     - 0.01
+     - 0.01
+     - 0.01
+   * - setup slack
+     - +1.480
+     - +2.713
+     - +3.118
+     - at least +1.69
+     - at least +2.29
+     - at least +2.49
+   * - the same path at 11.111 ns
+     - +0.500
+     - +1.733
+     - +2.138
+     -
+     -
+     -
+   * - setup slack over the 45 bits
+     - +1.480 to +2.798
+     - +2.713 to +3.357
+     - +3.118 to +3.541
+     -
+     -
+     -
+   * - worst hold, func / shift
+     -
+     -
+     - +0.222 / +0.230 (``est_q[15]``, no delay cell)
+     -
+     -
+     - at least 0 without a delay cell
+
+Release 1.0's estimate paths pass at 11.111 ns, the worst with +0.500 ns at ss, and
+without the delay cell the same path has +1.707 ns. The estimate flops lie 23 to 160 um
+from their pins. The grade keeps them within 100 um and puts no delay cell on them.
+
+Time samples
+~~~~~~~~~~~~
+
+The time samples count from the mean in the same way, against 5.5 ns. The worst bit of
+release 1.0 is ``fft_valid``, whose flop drives five loads, its pin's repeater among
+them.
+
+.. list-table:: Time-sample output path, setup (ns)
+   :header-rows: 1
+
+   * - Term
+     - 1.0 ss
+     - 1.0 tt
+     - 1.0 ff
+     - 2.0 ss
+     - 2.0 tt
+     - 2.0 ff
+   * - period less setup uncertainty, less the 5.5 ns output delay
+     - 6.257
+     - 6.257
+     - 6.257
+     - 5.277
+     - 5.277
+     - 5.277
+   * - launch flop's clock against the reference, both late
+     - -0.059
+     - -0.021
+     - -0.011
+     - 0.10
+     - 0.05
+     - 0.03
+   * - clock to output (sdfrtp_2, five loads)
+     - 0.913
+     - 0.463
+     - 0.295
+     - 0.92
+     - 0.47
+     - 0.30
+   * - repeater (buf_4)
+     - 0.492
+     - 0.260
+     - 0.165
+     - 0.50
+     - 0.26
+     - 0.17
+   * - output buffer (buf_4)
+     - 0.408
+     - 0.211
+     - 0.132
+     - 0.41
+     - 0.22
+     - 0.14
+   * - wire at the pin
+     - 0.010
+     - 0.007
+     - 0.005
+     - 0.01
+     - 0.01
+     - 0.01
+   * - hold fix
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - setup slack
+     - +4.493
+     - +5.337
+     - +5.670
+     - at least +3.33
+     - at least +4.26
+     - at least +4.62
+   * - the same path at 11.111 ns
+     - +3.513
+     - +4.357
+     - +4.690
+     -
+     -
+     -
+   * - setup slack over the 26 bits
+     - +4.493 to +5.090
+     - +5.337 to +5.653
+     - +5.670 to +5.866
+     -
+     -
+     -
+   * - worst hold, func / shift
+     -
+     -
+     - +0.304 / +0.312
+     -
+     -
+     - at least 0 without a delay cell
+
+The time samples keep more than 3 ns at 11.111 ns and set no requirement beyond the
+budget above.
+
+The trial layout reports the bins, estimates and time samples at ss, tt and ff, with
+setup and with hold in func and shift mode, and the mean arrivals of core_clk and
+scan_clk at each corner, and its figures are entered here beside release 1.0's.
+
 Test
 ----
 
