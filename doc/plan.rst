@@ -952,4 +952,44 @@ confirmed by the first synthesis. Flops are swapped to scan flops after the floo
 and stitched by location with the project's own script. Synchronizer, ``reset_sync`` and
 OCC flops are left off the chains, so that a first stage feeds only its second stage.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with the test enable on
-``scan_en``.
+``scan_en``. The spare flops (section Spare cells) are scan flops but stay off the
+chains.
+
+Spare cells
+-----------
+
+Releases 1.0 and 1.1 have no spare cells, so release 1.1's functional change reached
+the base layers. The grade places spare cells, so that a later change can be made in
+the metal layers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Specification
+   * - group
+     - about ten cells in one row: a scan flop with asynchronous reset, NAND2 and NOR2
+       gates, inverters, a 2:1 mux, an XOR2, a buffer, and the tie cell that holds the
+       group's inputs
+   * - share
+     - about 1% of the standard-cell area
+   * - spacing
+     - one group per 150 to 200 um, spread over the placed logic of each clock domain
+       and placed in its rows, not in a macro channel
+   * - inputs
+     - tied through the group's tie cell: active-low resets and sets high, every other
+       input low, the flop's clock, scan enable and scan data included
+   * - outputs
+     - left open
+   * - names
+     - every spare cell's name begins with ``spare_``
+   * - scan
+     - the flops stay scan flops, on no chain, so that a later change can stitch them
+       in; the own scan check counts cells named ``spare_*`` apart from its rule that
+       every scan flop is on a chain, and reports them
+   * - report
+     - each group's place and nearest clock domain, and the share of the cell area
+
+Timing repair must neither size nor remove the spare gates and tie cells. A spare flop's
+clock pin is tied low, so the flop is no sink of any clock tree and does not enter the
+mean arrival that the port delays count from.
