@@ -718,7 +718,8 @@ These requirements follow from the window above, with the margins of its last ro
      - 1.109 ns
      - at least 1.15 ns, which leaves 0.083 ns for the shares (window table)
    * - mean core_clk arrival at ss
-     - 3.071 ns; latest sink 3.344 ns, 0.268 ns after the mean (own clock report)
+     - 3.071 ns; the own clock report gives a mean of 3.076 ns and the latest sink
+       0.268 ns after it, at 3.344 ns
      - about 3.18 ns (1.15 x 2.77), with the latest sink at most 3.5 ns, so at most
        0.32 ns after the mean
    * - scan_clk's mean less core_clk's mean, shift mode
@@ -741,10 +742,10 @@ These requirements follow from the window above, with the margins of its last ro
 
 The ss and tt columns of the bin table follow from these at release 1.0's ratios of
 mean arrivals. A mean below 3.5 ns at every corner keeps the lag positive, as the
-constraints assume. The ss mean is bounded from above by the 3.5 ns insertion cap and the ff
-mean from below by the window, so the grade's core tree must keep the spread between
-its mean and its latest sink at ss within 0.32 ns, and any change that shortens the
-tree must be made up at its root.
+constraints assume. The ss mean is bounded from above by the 3.5 ns insertion cap and
+the ff mean from below by the window, so the grade's core tree must keep its latest sink
+at ss within 0.32 ns of its mean, and any change that shortens the tree must be made up
+at its root.
 
 Estimates
 ~~~~~~~~~
@@ -752,9 +753,10 @@ Estimates
 The estimate outputs count from the mean at both ends: the reference register sets the
 required time and the launch flop sits on the same tree. The mean therefore cancels in
 their budget, and only the launch flop's arrival against the reference counts. A later
-mean takes back only the pessimism that the constraints keep for the estimates (they
-take no credit for the neighbor's later capture). The worst estimate bit of release 1.0
-is ``est_index[11]`` at every corner. Delay cells sit on 12 of the 45 estimate paths.
+mean leaves their slack in the constraints as it is. It uses up only margin that the
+constraints never credit, since the neighbor captures the estimates at its own 3.5 ns
+latency, later than the mean. The worst estimate bit of release 1.0 is
+``est_index[11]`` at every corner. Delay cells sit on 12 of the 45 estimate paths.
 
 .. list-table:: Estimate output path, setup (ns)
    :header-rows: 1
