@@ -12,7 +12,7 @@ two's complement throughout, ``>>>`` is an arithmetic (flooring) right shift, an
 This is the specification of release 2.0, the 90 MHz grade. It runs core_clk at
 90 MHz (11.111 ns) with the function and registers of release 1.1, which, like release
 1.0, runs it at 82.5 MHz (12.121 ns). Every latency and rate at the ports is counted in
-clock cycles and is the same in all three releases. The few figures in nanoseconds that
+clock cycles and does not change with the grade. The few figures in nanoseconds that
 follow from the core_clk period are given for 90 MHz, with release 1.1's beside them.
 
 Ports

@@ -622,11 +622,11 @@ credit (negative) when the flop is later.
      -
      - shift at least +0.02
 
-Release 1.0's bin paths fail at 11.111 ns at every corner, and no bin bit passes at ff:
-the best, ``bin_index[0]``, has +0.925 ns there, and 0.925 - 0.980 = -0.055 ns.
+Release 1.0's worst bin path fails at 11.111 ns at every corner, and at ff no bin bit
+passes: the best, ``bin_index[0]``, has +0.925 ns there, and 0.925 - 0.980 = -0.055 ns.
 Delay cells sit on 38 of the 45 bin paths, and the pins lie 101 to 663 um from their
 flops (median 144 um), against the 100 um that the plan asks for. The delay cells cost
-1.5 ns at ss and 0.5 ns at ff. The seven bits without one (``bin_index`` bits 0, 1, 2,
+up to 1.5 ns at ss and 0.5 ns at ff. The seven bits without one (``bin_index`` bits 0, 1, 2,
 4, 5, 8 and 10) have +0.165 to +0.200 ns of hold at ff in func mode and +0.109 to
 +0.144 ns in shift mode, so a bin path of their kind needs no delay cell for sign-off's
 hold.
