@@ -340,6 +340,8 @@ longer than a few microns past its pin.
 Pins follow the data. The ``fe_*`` group is on the west edge below the ring column. The
 118 east pins are below the pilot column, from north to south: bins, core clock and
 reset, estimates, then time samples. Register and test pins are on the south edge.
+Each ``bin_*`` and ``est_*`` flop lies within 100 um of its pin, with only the port's
+buffer between them (section East-edge budget).
 
 The pilot stores write through port 0 and read through port 1, whose data pins lie on
 the macro's top edge, so each store has pins on two opposite edges. Flush with the
@@ -625,7 +627,7 @@ credit (negative) when the flop is later.
 Release 1.0's worst bin path fails at 11.111 ns at every corner, and at ff no bin bit
 passes: the best, ``bin_index[0]``, has +0.925 ns there, and 0.925 - 0.980 = -0.055 ns.
 Delay cells sit on 38 of the 45 bin paths, and the pins lie 101 to 663 um from their
-flops (median 144 um), against the 100 um that the plan asks for. The delay cells cost
+flops (median 144 um), against the 100 um of section Floorplan. The delay cells cost
 up to 1.5 ns at ss and 0.5 ns at ff. The seven bits without one (``bin_index`` bits 0, 1, 2,
 4, 5, 8 and 10) have +0.165 to +0.200 ns of hold at ff in func mode and +0.109 to
 +0.144 ns in shift mode, so a bin path of their kind needs no delay cell for sign-off's
