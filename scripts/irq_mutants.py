@@ -1,21 +1,7 @@
 #!/usr/bin/env python3
-"""Targeted mutants of the release 1.1 error interrupt logic.
+"""Targeted mutants of the error interrupt logic
 
 Usage: scripts/irq_mutants.py [MUTANT_LIST] [OUT]
-
-Reads the mutant list (default tests/cases/error_irq_mutants.tsv), applies each
-mutant to a copy of the patched RTL named by the design description DESIGN_JSON
-(default build/error_irq/src/design.json),
-builds the bench with Verilator as a plain functional simulation and runs the
-bench runs that reach the new logic (error_irq, overflow, registers, resets).
-A mutant is killed when a run ends without BENCH PASS. The script first runs
-the unmutated copy, which must pass every run. It prints one line per mutant and
-ends IRQ MUTANTS PASS only when the unmutated copy passes and every mutant is
-killed; a mutant whose text is not found exactly once, a build that fails, or a
-run that times out ends IRQ MUTANTS FAIL.
-
-The sign-off command's own mutant check draws its sample from the whole design;
-this probe is the project's own and aims at the new logic only.
 """
 import concurrent.futures
 import json
@@ -25,7 +11,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DESIGN = os.path.join(ROOT, os.environ.get("DESIGN_JSON", "build/error_irq/src/design.json"))
+DESIGN = os.path.join(ROOT, os.environ.get("DESIGN_JSON", "design.json"))
 RUNS = ["+test=error_irq", "+test=overflow", "+test=registers", "+test=resets"]
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                     "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v")
@@ -56,28 +42,46 @@ def read_mutants(path):
     return mutants
 
 
-def build_and_run(name, design, src, out, file=None, old=None, new=None):
-    """Copy the patched RTL, apply one change, build and run. Returns (killed, text)."""
+def read_design(path):
+    design = json.load(open(path))
+    rtl = [file for file in design["files"] if file.startswith("rtl/")]
+    if not rtl:
+        fail(f"{os.path.relpath(path, ROOT)} names no file under rtl/")
+    missing = [file for file in design["files"] + design["bench"]["files"]
+               if not os.path.isfile(os.path.join(ROOT, file))]
+    if missing:
+        fail(f"missing {' '.join(missing)}")
+
+    # Run the bench at the first clock's period, as sign-off does
+    period = design["clocks"][0]["period_ns"]
+    if not isinstance(period, (int, float)) or period <= 0:
+        fail(f"no period for {design['clocks'][0]['port']} in {os.path.relpath(path, ROOT)}")
+    return design, rtl, period
+
+
+def build_and_run(name, design, rtl_files, period, out, file=None, old=None, new=None):
+    """Copy the design's RTL, apply one change, build and run. Returns (killed, text)."""
     work = os.path.join(out, name)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    rtl = os.path.join(work, "rtl")
-    shutil.copytree(os.path.join(src, "rtl"), rtl)
+
+    # Copy the RTL files that the design names
+    for path in rtl_files:
+        os.makedirs(os.path.dirname(os.path.join(work, path)), exist_ok=True)
+        shutil.copyfile(os.path.join(ROOT, path), os.path.join(work, path))
+
+    # Apply the change
     if file is not None:
-        target = os.path.join(rtl, file)
-        if not os.path.isfile(target):
-            return None, f"no file rtl/{file}"
+        target = os.path.join(work, "rtl", file)
         text = open(target).read()
-        if text.count(old) != 1:
-            return None, f"the text to replace occurs {text.count(old)} times in rtl/{file}"
         open(target, "w").write(text.replace(old, new))
-    files = []
-    for path in design["files"]:
-        rel = os.path.relpath(os.path.join(ROOT, path), os.path.join(ROOT, src))
-        files.append(os.path.join(work, rel) if rel.startswith("rtl/") else os.path.join(ROOT, path))
+
+    # Build the bench as a plain functional simulation
+    files = [os.path.join(work if path in rtl_files else ROOT, path) for path in design["files"]]
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     includes = ["-I" + os.path.join(ROOT, folder) for folder in design["bench"].get("inc", [])]
-    includes += ["-I" + rtl]
+    includes += ["-I" + os.path.join(ROOT, folder) for folder in design.get("inc", [])]
+    includes += ["-I" + os.path.join(work, "rtl")]
     command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
                "-DUNIT_DELAY=", "--Mdir", os.path.join(work, "obj"), "--cc", "--main", "--exe", "--build",
@@ -87,11 +91,13 @@ def build_and_run(name, design, src, out, file=None, old=None, new=None):
         built = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
         return None, "the bench did not build (build.log)"
+
+    # Run until one run fails
     for run in RUNS:
         label = run.split("=")[1]
         try:
             result = subprocess.run([os.path.join(work, "obj", "bench"), "+verilator+seed+1", run,
-                                     "+period_ns=12.121"], cwd=ROOT, capture_output=True, text=True,
+                                     f"+period_ns={period:g}"], cwd=ROOT, capture_output=True, text=True,
                                     timeout=RUN_SECONDS)
         except subprocess.TimeoutExpired:
             return None, f"run {label} timed out after {RUN_SECONDS} s"
@@ -109,26 +115,36 @@ def main():
     if shutil.which("verilator") is None:
         fail("verilator not found")
     if not os.path.isfile(DESIGN):
-        fail(f"missing {os.path.relpath(DESIGN, ROOT)} (make irq-src)")
+        fail(f"missing design description {os.path.relpath(DESIGN, ROOT)}")
     if not os.path.isfile(CELLS):
         fail(f"missing {os.path.relpath(CELLS, ROOT)}")
     if not os.path.isfile(SRAM):
         fail(f"missing SRAM model {SRAM}")
-    design = json.load(open(DESIGN))
-    src = os.path.relpath(os.path.dirname(DESIGN), ROOT)
+    design, rtl_files, period = read_design(DESIGN)
     mutants = read_mutants(mutant_list)
+
+    # Require each mutant's text exactly once in a file of the design
+    for name, file, text, _ in mutants:
+        if "rtl/" + file not in rtl_files:
+            fail(f"mutant {name}: rtl/{file} is not one of the files of {os.path.relpath(DESIGN, ROOT)}")
+        count = open(os.path.join(ROOT, "rtl", file)).read().count(text)
+        if count != 1:
+            fail(f"mutant {name}: the text to replace occurs {count} times in rtl/{file}")
     os.makedirs(out, exist_ok=True)
-    print(f"irq_mutants: {len(mutants)} mutants from {os.path.relpath(mutant_list, ROOT)}, runs {' '.join(RUNS)}",
-          flush=True)
+    print(f"irq_mutants: {len(mutants)} mutants from {os.path.relpath(mutant_list, ROOT)}, "
+          f"{len(rtl_files)} RTL files from {os.path.relpath(DESIGN, ROOT)}", flush=True)
+    print(f"irq_mutants: runs {' '.join(RUNS)} at +period_ns={period:g}, {JOBS} jobs", flush=True)
 
-    killed, text = build_and_run("unmutated", design, src, out)
+    # Require the unmutated design to pass every run
+    killed, text = build_and_run("unmutated", design, rtl_files, period, out)
     if killed is not False:
-        fail(f"the unmutated copy does not pass: {text}")
-    print("irq_mutants: unmutated copy passes every run", flush=True)
+        fail(f"the unmutated design does not pass: {text}")
+    print("irq_mutants: unmutated design passes every run", flush=True)
 
+    # Run the mutants
     failures = 0
     with concurrent.futures.ThreadPoolExecutor(JOBS) as pool:
-        jobs = [(mutant[0], pool.submit(build_and_run, mutant[0], design, src, out, *mutant[1:]))
+        jobs = [(mutant[0], pool.submit(build_and_run, mutant[0], design, rtl_files, period, out, *mutant[1:]))
                 for mutant in mutants]
         for name, job in jobs:
             killed, text = job.result()
