@@ -3,7 +3,8 @@
 # Usage: scripts/occ_netlist_sim.sh FINAL_DIR FLOW_BUILD [SED_EXPRESSION]
 # It runs at the slow, typical and fast corners, each on its own extraction of
 # FINAL_DIR/6_final.odb, written here. The optional sed expression edits the
-# written netlist before it is simulated.
+# written netlist before it is simulated. The bench's clock periods must equal
+# those of the design description DESIGN_JSON (default design.json).
 set -u
 
 final=${1:-}
@@ -30,6 +31,10 @@ for file in $final/6_final.odb $build/views/${sram_name}_slow.lib $build/views/$
   scripts/extract_corner.tcl flow/write_sdf.tcl tests/occ_netlist_tb.sv; do
   [ -f $file ] || fail "missing $file"
 done
+
+# Hold the bench's clock periods to the design description's
+python3 scripts/bench_periods.py ${DESIGN_JSON:-design.json} tests/occ_clocks.svh \
+  || fail "the bench's clock periods are not the design description's"
 
 # Quiet the SRAM model and declare its array before use, which Icarus needs
 awk '/^reg \[DATA_WIDTH-1:0\] *mem/ { next } { print } /^  input \[ADDR_WIDTH-1:0\]  addr1;/ { print "reg [DATA_WIDTH-1:0]    mem [0:RAM_DEPTH-1];" }' \

@@ -40,17 +40,27 @@ bit      reg_running  = 1'b0;
 realtime core_first;
 realtime smp_first;
 realtime reg_first;
+realtime core_edge;
+realtime smp_edge;
+realtime reg_edge;
 event    restart;
+
+// Each edge is scheduled at its own time, not a half period after the last one,
+// since two half periods each rounded to the 1 ps step would run core_clk at
+// 11.112 ns and reg_clk at 37.038 ns.
 
 always begin
   @(restart);
   #(core_first - $realtime);
   core_running = 1'b1;
+  core_edge = core_first;
   while (!core_stop) begin
     core_clk = 1'b1;
-    #(CORE_PERIOD / 2.0);
+    core_edge += CORE_PERIOD / 2.0;
+    #(core_edge - $realtime);
     core_clk = 1'b0;
-    #(CORE_PERIOD / 2.0);
+    core_edge += CORE_PERIOD / 2.0;
+    #(core_edge - $realtime);
   end
   core_running = 1'b0;
 end
@@ -59,11 +69,14 @@ always begin
   @(restart);
   #(smp_first - $realtime);
   smp_running = 1'b1;
+  smp_edge = smp_first;
   while (!smp_stop) begin
     smp_clk = 1'b1;
-    #(SMP_PERIOD / 2.0);
+    smp_edge += SMP_PERIOD / 2.0;
+    #(smp_edge - $realtime);
     smp_clk = 1'b0;
-    #(SMP_PERIOD / 2.0);
+    smp_edge += SMP_PERIOD / 2.0;
+    #(smp_edge - $realtime);
   end
   smp_running = 1'b0;
 end
@@ -72,11 +85,14 @@ always begin
   @(restart);
   #(reg_first - $realtime);
   reg_running = 1'b1;
+  reg_edge = reg_first;
   while (!reg_stop) begin
     reg_clk = 1'b1;
-    #(REG_PERIOD / 2.0);
+    reg_edge += REG_PERIOD / 2.0;
+    #(reg_edge - $realtime);
     reg_clk = 1'b0;
-    #(REG_PERIOD / 2.0);
+    reg_edge += REG_PERIOD / 2.0;
+    #(reg_edge - $realtime);
   end
   reg_running = 1'b0;
 end
@@ -184,15 +200,36 @@ task automatic capture_window(input int func_index, input int reg_index, input r
   reg_rise_bin[phase_bin(reg_last_rise, REG_PERIOD)]    = 1'b1;
 endtask
 
+// Pulse spacing seen on each functional clock
+real core_spacing_min = 1.0e9;
+real core_spacing_max = 0.0;
+real smp_spacing_min  = 1.0e9;
+real smp_spacing_max  = 0.0;
+
 // Check two pulses one functional period apart
 task automatic check_pulse_pair(input string name, input int rises, input realtime first,
                                 input realtime second, input real period,
                                 input int func_index, input int reg_index);
   if (rises != 2) begin
     fail($sformatf("%s: %0d rising edges in capture %0d/%0d", name, rises, func_index, reg_index));
-  end else if (second - first > period + TOLERANCE || second - first < period - TOLERANCE) begin
-    fail($sformatf("%s: pulses %.3f ns apart", name, second - first));
+  end else begin
+    if (second - first > period + TOLERANCE || second - first < period - TOLERANCE) begin
+      fail($sformatf("%s: pulses %.3f ns apart", name, second - first));
+    end
+    if (period == CORE_PERIOD) begin
+      core_spacing_min = (second - first < core_spacing_min) ? second - first : core_spacing_min;
+      core_spacing_max = (second - first > core_spacing_max) ? second - first : core_spacing_max;
+    end else begin
+      smp_spacing_min = (second - first < smp_spacing_min) ? second - first : smp_spacing_min;
+      smp_spacing_max = (second - first > smp_spacing_max) ? second - first : smp_spacing_max;
+    end
   end
+endtask
+
+// Report the pulse spacing against each period
+task automatic report_spacing(input string bench);
+  $display("%s: capture pulses %.3f to %.3f ns apart on core_clk (period %.3f ns), %.3f to %.3f ns on smp_clk (%.3f ns)",
+           bench, core_spacing_min, core_spacing_max, CORE_PERIOD, smp_spacing_min, smp_spacing_max, SMP_PERIOD);
 endtask
 
 // Count covered bins

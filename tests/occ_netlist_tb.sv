@@ -259,6 +259,7 @@ module occ_netlist_tb;
       end
     end
 
+    report_spacing("occ_netlist");
     check_bins("occ_netlist");
     if (errors == 0) begin
       $display("OCC NETLIST PASS: %0d captures, two pulses each at the functional period and phases", trials);

@@ -95,7 +95,11 @@ module occ_pulse_tb;
     int scan_before;
 
     // Restart the functional clocks during shift
-    restart_clocks(reg_index, real'(func_index) / FUNC_PHASES, real'(reg_index) / REG_PHASES);
+    // The reg_clk phases sit in the middle of their bins, since a phase on a bin
+    // edge lands on either side of it by the 1 ps step. The core_clk and smp_clk
+    // phases keep the edges, so that one capture drops scan_en with a clock edge,
+    // and their odd phases fill every bin.
+    restart_clocks(reg_index, real'(func_index) / FUNC_PHASES, (real'(reg_index) + 0.5) / REG_PHASES);
 
     // Drop scan_en and count the pulses
     core_rises = 0;
@@ -148,6 +152,7 @@ module occ_pulse_tb;
       $fflush();
     end
 
+    report_spacing("occ_pulse");
     check_bins("occ_pulse");
     if (errors == 0) begin
       $display("OCC PULSE PASS: %0d captures, two pulses each at the functional period", trials);

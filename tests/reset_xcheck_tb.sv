@@ -54,9 +54,27 @@ module reset_xcheck_tb;
   defparam dut.u_pilot_estimator.u_store1.u_sram.VERBOSE = 0;
 
   // Run the clocks
-  always #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  always #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  // Each edge is scheduled at its own time, not a half period after the last one,
+  // since two half periods each rounded to the 1 ps step would run core_clk at
+  // 11.112 ns and reg_clk at 37.038 ns.
+  realtime smp_edge  = 0.0;
+  realtime core_edge = 0.0;
+  realtime reg_edge  = 0.0;
+
+  always begin
+    smp_edge += SMP_PERIOD / 2.0;
+    #(smp_edge - $realtime) smp_clk = ~smp_clk;
+  end
+
+  always begin
+    core_edge += CORE_PERIOD / 2.0;
+    #(core_edge - $realtime) core_clk = ~core_clk;
+  end
+
+  always begin
+    reg_edge += REG_PERIOD / 2.0;
+    #(reg_edge - $realtime) reg_clk = ~reg_clk;
+  end
 
   int errors = 0;
   bit checking = 1'b0;
@@ -257,7 +275,7 @@ module reset_xcheck_tb;
     #(3.7 * REG_PERIOD);
     reg_rst_n = 1'b1;
     wait (dut.reg_domain_rst_n === 1'b1);
-    reg_access(1'b1, 8'h03, 32'h3);
+    reg_access(1'b1, 8'h03, 32'hf);
 
     // Run the sync case and 4,000 more samples, about 2.3 ms in all. This is
     // one acquisition and three windows, not two slots: 500,000 samples would
