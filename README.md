@@ -228,7 +228,9 @@ installs the Debian and PyPI packages and checks for the rest.
 | `make cases` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync.toml` and the project's own scripts (floorplan and scan targets, clock insertion and skew, scan shift, OCC pulses on the RTL and on the final netlist, four-state reset), each to its report under `build/signoff` (release 1.0); then the same for release 1.1 under `build/signoff/error_irq`, with the mutant probe of the new logic (`scripts/irq_mutants.py`) added; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make irq-src`, `irq-synth`, `irq-eco`, `irq-gds`, `signoff-error-irq` | release 1.1: the patched copy under `build/error_irq/src`, its synthesis by release 1.0's script, the change on a copy of release 1.0's final database, its GDS, its sign-off and own checks |
-| `make irq-mutants` | the mutant probe of the error interrupt logic alone (17 mutants, about 10 minutes on 4 jobs) |
+| `IRQ_MUTANT_JOBS=2 python3 scripts/irq_mutants.py` | the mutant probe of the error interrupt logic alone: the 17 mutants of `tests/cases/error_irq_mutants.tsv` on the RTL of `design.json`, with the bench run at its first clock's period (15 min 32 s on 2 jobs, `runs/grade-function-checks.rst`) |
+| `scripts/occ_pulse_sim.sh`, `scripts/reset_xcheck_sim.sh` | the OCC pulse simulation (512 captures, 2 s) and the four-state reset check (40 s) on the RTL of `design.json`. Each first holds its bench's clock periods to those of `design.json` |
+| `scripts/occ_netlist_sim.sh FINAL_DIR FLOW_BUILD` | the OCC pulse simulation of the final netlist at ss, tt and ff, each corner on its own extraction (64 captures per corner) |
 | `make sram-read` | each SRAM's worst read setup slack at the slow corner on the final database (estimates) |
 | `make views` | after `make gds`: GDS, LEF abstract, func Liberty at ss/tt/ff, netlists with and without supplies, SPEF per corner and flat SDC per mode in `build/flow/handoff`, then the pin check across them |
 
@@ -241,10 +243,10 @@ its inputs changes.
 
 | Step | Command | Time |
 |---|---|---|
-| function checks of release 1.1 (patched copy) | `signoff run signoff/galatia_sync_error_irq.toml --only lock,design,bench,coverage,mutants` | about 9 minutes with 8 jobs, most of it mutants |
+| function checks of the grade | `signoff run signoff/galatia_sync_90.toml --only lock,design,bench,coverage,mutants` | 8 min 17 s with 3 jobs, most of it mutants (`runs/grade-function-checks.rst`) |
 | function checks of release 1.0 | `signoff run signoff/galatia_sync.toml --only lock,design,bench` | about 1 minute |
 | model checks | `python3 model/test_model.py` | 15 s |
-| OCC pulse simulation | `scripts/occ_pulse_sim.sh` | a few seconds |
+| OCC pulse simulation | `scripts/occ_pulse_sim.sh` | 2 s |
 | flow through global placement, design and floorplan checks | `make ci-flow` | about 5 minutes |
 | early sign-off on the placed database | `signoff run ... --early` | about 1 minute |
 
