@@ -144,3 +144,8 @@ include flow/releases.mk
 readme-image: runs/placed.png
 runs/placed.png: $(FLOW_BUILD)/place.png
 	convert $< -resize 360x -strip -colors 64 $@
+
+# Targeted mutants of the error interrupt logic, also run by make signoff
+.PHONY: irq-mutants
+irq-mutants:
+	IRQ_MUTANT_JOBS=2 python3 scripts/irq_mutants.py tests/cases/error_irq_mutants.tsv build/irq_mutants

@@ -83,7 +83,7 @@ run_check clock_report env CLOCK_OUT=$out/own/clock_report FLOW_VIEWS=$build/vie
 run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results SCAN_SYNTH=$synth FLOW_VIEWS=$build/views \
   scripts/scan_shift_sim.sh $final/6_final.odb $chains
 run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse DESIGN_JSON=$design scripts/occ_pulse_sim.sh
-run_check occ_netlist env BUILD_DIR=$out/own/occ_netlist scripts/occ_netlist_sim.sh $final $build
+run_check occ_netlist env BUILD_DIR=$out/own/occ_netlist DESIGN_JSON=$design scripts/occ_netlist_sim.sh $final $build
 run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck DESIGN_JSON=$design scripts/reset_xcheck_sim.sh
 # Targeted mutants of the error interrupt logic, on two jobs
 run_check irq_mutants env DESIGN_JSON=$design IRQ_MUTANT_JOBS=2 \
