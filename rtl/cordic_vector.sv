@@ -1,6 +1,7 @@
 // Vectoring CORDIC
 module cordic_vector #(
-  parameter int W = 40
+  parameter int W = 40,
+  parameter bit FOLD = 1'b1
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -37,6 +38,7 @@ module cordic_vector #(
   endfunction
 
   // Fold the left half plane
+  // With FOLD off, the caller folds ahead of start and corrects the angle.
   logic signed [XW-1:0] wide_x;
   logic signed [XW-1:0] wide_y;
 
@@ -103,7 +105,7 @@ module cordic_vector #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      if (in_x[W-1]) begin
+      if (FOLD && in_x[W-1]) begin
         x_q <= -wide_x;
         y_q <= -wide_y;
         z_q <= 16'h8000;

@@ -839,25 +839,43 @@ module pilot_estimator (
     end
   end
 
+  // Fold the sum into the right half plane a cycle ahead of the vector
+  // The negation would otherwise lie on the vector's load path. The sum has held
+  // since the cycle before vector_start, so the folded copy is current there. The
+  // sum stays within 2^38, so its negation fits.
+  logic               fold_left;
+  logic signed [39:0] fold_re;
+  logic signed [39:0] fold_im;
+
+  always_ff @(posedge clk) begin
+    fold_left <= sum_re[39];
+    fold_re <= sum_re[39] ? -sum_re : sum_re;
+    fold_im <= sum_re[39] ? -sum_im : sum_im;
+  end
+
   cordic_vector #(
-    .W (40)
+    .W    (40),
+    .FOLD (1'b0)
   ) u_vector (
     .clk   (clk),
     .rst_n (rst_n),
     .start (vector_start),
-    .in_x  (sum_re),
-    .in_y  (sum_im),
+    .in_x  (fold_re),
+    .in_y  (fold_im),
     .busy  (),
     .done  (vector_done),
     .angle (vector_angle)
   );
 
   // Hold the update, then toggle
+  // A folded sum lies half a turn from its angle.
   logic [1:0] vector_seq;
+  logic       vector_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vector_seq <= '0;
+      vector_left <= 1'b0;
       cpe_seq <= '0;
       cpe_d <= '0;
       cpe_toggle <= 1'b0;
@@ -865,11 +883,12 @@ module pilot_estimator (
     end else begin
       if (vector_start) begin
         vector_seq <= update_seq;
+        vector_left <= fold_left;
       end
       send_pending <= vector_done;
       if (vector_done) begin
         cpe_seq <= vector_seq;
-        cpe_d <= vector_angle;
+        cpe_d <= {vector_angle[15] ^ vector_left, vector_angle[14:0]};
       end
       if (send_pending) begin
         cpe_toggle <= !cpe_toggle;
