@@ -40,6 +40,10 @@ module cordic_rotate #(
     endcase
   endfunction
 
+  function automatic logic signed [15:0] turned(input logic signed [15:0] z, input int i);
+    turned = z[15] ? (z + angle_step(i)) : (z - angle_step(i));
+  endfunction
+
   // Pick the quadrant
   logic        [1:0]  quadrant;
   logic signed [W:0]  wide_x;
@@ -93,27 +97,176 @@ module cordic_rotate #(
   end
 
   // Iterate, STEPS_PER_STAGE steps in each stage
-  for (genvar i = 0; i < 14; i++) begin : g_iteration
-    logic signed [XW-1:0] x_in;
-    logic signed [XW-1:0] y_in;
-    logic signed [15:0]   z_in;
-    logic signed [XW-1:0] x_out;
-    logic signed [XW-1:0] y_out;
-    logic signed [15:0]   z_out;
+  logic signed [XW-1:0] x_next [STAGES];
+  logic signed [XW-1:0] y_next [STAGES];
+  logic signed [15:0]   z_next [STAGES];
 
-    if (i % STEPS_PER_STAGE == 0) begin : g_from_register
-      assign x_in = x_q[i / STEPS_PER_STAGE];
-      assign y_in = y_q[i / STEPS_PER_STAGE];
-      assign z_in = z_q[i / STEPS_PER_STAGE];
-    end else begin : g_from_step
-      assign x_in = g_iteration[i-1].x_out;
-      assign y_in = g_iteration[i-1].y_out;
-      assign z_in = g_iteration[i-1].z_out;
+  if (STEPS_PER_STAGE == 2) begin : g_paired
+    // Add both steps of a stage in one carry-save sum
+    // The second step shifts the first step's sum, so y1 >>> k is split into
+    // y0 >>> k, the first operand shifted by k and the carry out of their low k
+    // bits. Every stage then ends in one carry-propagate add. The split is exact
+    // because the guard bits keep every sum inside XW bits.
+    // Find the direction of each stage's second step a stage early, so that both
+    // directions of a stage come from flops.
+    logic               second_turn_q [STAGES];
+    logic signed [15:0] quadrant_turned;
+
+    assign quadrant_turned = turned(16'(signed'(in_angle[13:0])), 0);
+
+    always_ff @(posedge clk) begin
+      second_turn_q[0] <= quadrant_turned[15];
     end
 
-    assign x_out = z_in[15] ? (x_in + (y_in >>> i)) : (x_in - (y_in >>> i));
-    assign y_out = z_in[15] ? (y_in - (x_in >>> i)) : (y_in + (x_in >>> i));
-    assign z_out = z_in[15] ? (z_in + angle_step(i)) : (z_in - angle_step(i));
+    for (genvar s = 0; s < STAGES; s++) begin : g_pair
+      localparam int I = 2 * s;
+      localparam int K = I + 1;
+
+      logic signed [XW-1:0] x_in;
+      logic signed [XW-1:0] y_in;
+      logic signed [15:0]   z_in;
+      logic                 first_negative;
+      logic                 second_negative;
+
+      assign x_in = x_q[s];
+      assign y_in = y_q[s];
+      assign z_in = z_q[s];
+      assign first_negative = z_in[15];
+      assign second_negative = second_turn_q[s];
+      assign z_next[s] = turned(turned(z_in, I), K);
+
+      if (s < STAGES - 1) begin : g_ahead
+        logic signed [15:0] next_turned;
+
+        assign next_turned = turned(z_next[s], K + 1);
+
+        always_ff @(posedge clk) begin
+          second_turn_q[s+1] <= next_turned[15];
+        end
+      end
+
+      // Shift the stage inputs
+      logic signed [XW-1:0] x_by_first;
+      logic signed [XW-1:0] y_by_first;
+      logic signed [XW-1:0] x_by_second;
+      logic signed [XW-1:0] y_by_second;
+      logic signed [XW-1:0] x_by_both;
+      logic signed [XW-1:0] y_by_both;
+
+      assign x_by_first = x_in >>> I;
+      assign y_by_first = y_in >>> I;
+      assign x_by_second = x_in >>> K;
+      assign y_by_second = y_in >>> K;
+      assign x_by_both = x_in >>> (I + K);
+      assign y_by_both = y_in >>> (I + K);
+
+      // Form the first step's operands, a subtraction as inverse and carry
+      logic [XW-1:0] x_first;
+      logic [XW-1:0] y_first;
+      logic          x_first_carry;
+      logic          y_first_carry;
+
+      assign x_first = y_by_first ^ {XW{!first_negative}};
+      assign y_first = x_by_first ^ {XW{first_negative}};
+      assign x_first_carry = !first_negative;
+      assign y_first_carry = first_negative;
+
+      // Carry out of the low K bits of the first step
+      logic [K:0] x_low;
+      logic [K:0] y_low;
+      logic       x_low_carry;
+      logic       y_low_carry;
+
+      assign x_low = {1'b0, x_in[K-1:0]} + {1'b0, x_first[K-1:0]} + (K+1)'(x_first_carry);
+      assign y_low = {1'b0, y_in[K-1:0]} + {1'b0, y_first[K-1:0]} + (K+1)'(y_first_carry);
+      assign x_low_carry = x_low[K];
+      assign y_low_carry = y_low[K];
+
+      // Form the second step's operands and the carries it adds
+      logic [XW-1:0] x_second;
+      logic [XW-1:0] x_second_first;
+      logic [XW-1:0] y_second;
+      logic [XW-1:0] y_second_first;
+      logic          x_extra_low;
+      logic          x_extra_high;
+      logic          y_extra_low;
+      logic          y_extra_high;
+
+      assign x_second = y_by_second ^ {XW{!second_negative}};
+      assign x_second_first = x_by_both ^ {XW{first_negative}} ^ {XW{!second_negative}};
+      assign y_second = x_by_second ^ {XW{second_negative}};
+      assign y_second_first = y_by_both ^ {XW{!first_negative}} ^ {XW{second_negative}};
+      assign x_extra_low = !second_negative || y_low_carry;
+      assign x_extra_high = !second_negative && !y_low_carry;
+      assign y_extra_low = second_negative || x_low_carry;
+      assign y_extra_high = second_negative && !x_low_carry;
+
+      // Compress four operands and three carries to two words
+      logic [XW-1:0] x_sum_a;
+      logic [XW-1:0] x_carry_a;
+      logic [XW-1:0] x_sum_b;
+      logic [XW-1:0] x_carry_b;
+      logic [XW-1:0] y_sum_a;
+      logic [XW-1:0] y_carry_a;
+      logic [XW-1:0] y_sum_b;
+      logic [XW-1:0] y_carry_b;
+      logic [XW-1:0] x_major_a;
+      logic [XW-1:0] x_major_b;
+      logic [XW-1:0] y_major_a;
+      logic [XW-1:0] y_major_b;
+
+      assign x_sum_a = x_in ^ x_first ^ x_second;
+      assign x_major_a = (x_in & x_first) | (x_in & x_second) | (x_first & x_second);
+      assign x_carry_a = {x_major_a[XW-2:0], x_first_carry};
+      assign x_sum_b = x_sum_a ^ x_carry_a ^ x_second_first;
+      assign x_major_b = (x_sum_a & x_carry_a) | (x_sum_a & x_second_first) | (x_carry_a & x_second_first);
+      assign x_carry_b = {x_major_b[XW-2:0], x_extra_low};
+
+      assign y_sum_a = y_in ^ y_first ^ y_second;
+      assign y_major_a = (y_in & y_first) | (y_in & y_second) | (y_first & y_second);
+      assign y_carry_a = {y_major_a[XW-2:0], y_first_carry};
+      assign y_sum_b = y_sum_a ^ y_carry_a ^ y_second_first;
+      assign y_major_b = (y_sum_a & y_carry_a) | (y_sum_a & y_second_first) | (y_carry_a & y_second_first);
+      assign y_carry_b = {y_major_b[XW-2:0], y_extra_low};
+
+      // Add the two words, the last carry entering below bit 0
+      logic [XW:0] x_total;
+      logic [XW:0] y_total;
+
+      assign x_total = {x_sum_b, 1'b1} + {x_carry_b, x_extra_high};
+      assign y_total = {y_sum_b, 1'b1} + {y_carry_b, y_extra_high};
+      assign x_next[s] = x_total[XW:1];
+      assign y_next[s] = y_total[XW:1];
+    end
+  end else begin : g_chained
+    for (genvar i = 0; i < 14; i++) begin : g_iteration
+      logic signed [XW-1:0] x_in;
+      logic signed [XW-1:0] y_in;
+      logic signed [15:0]   z_in;
+      logic signed [XW-1:0] x_out;
+      logic signed [XW-1:0] y_out;
+      logic signed [15:0]   z_out;
+
+      if (i % STEPS_PER_STAGE == 0) begin : g_from_register
+        assign x_in = x_q[i / STEPS_PER_STAGE];
+        assign y_in = y_q[i / STEPS_PER_STAGE];
+        assign z_in = z_q[i / STEPS_PER_STAGE];
+      end else begin : g_from_step
+        assign x_in = g_iteration[i-1].x_out;
+        assign y_in = g_iteration[i-1].y_out;
+        assign z_in = g_iteration[i-1].z_out;
+      end
+
+      assign x_out = z_in[15] ? (x_in + (y_in >>> i)) : (x_in - (y_in >>> i));
+      assign y_out = z_in[15] ? (y_in - (x_in >>> i)) : (y_in + (x_in >>> i));
+      assign z_out = z_in[15] ? (z_in + angle_step(i)) : (z_in - angle_step(i));
+    end
+
+    for (genvar s = 0; s < STAGES; s++) begin : g_last
+      assign x_next[s] = g_iteration[(s+1)*STEPS_PER_STAGE-1].x_out;
+      assign y_next[s] = g_iteration[(s+1)*STEPS_PER_STAGE-1].y_out;
+      assign z_next[s] = g_iteration[(s+1)*STEPS_PER_STAGE-1].z_out;
+    end
   end
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
@@ -126,9 +279,9 @@ module cordic_rotate #(
     end
 
     always_ff @(posedge clk) begin
-      x_q[s+1] <= g_iteration[(s+1)*STEPS_PER_STAGE-1].x_out;
-      y_q[s+1] <= g_iteration[(s+1)*STEPS_PER_STAGE-1].y_out;
-      z_q[s+1] <= g_iteration[(s+1)*STEPS_PER_STAGE-1].z_out;
+      x_q[s+1] <= x_next[s];
+      y_q[s+1] <= y_next[s];
+      z_q[s+1] <= z_next[s];
     end
   end
 
