@@ -223,13 +223,27 @@ module pilot_estimator (
       stored_symbol <= '0;
       stored_trim <= '0;
       stored_select <= 1'b0;
-      status_completed <= '0;
     end else if (live_complete) begin
       stored_valid <= 1'b1;
       stored_symbol <= symbol_number;
       stored_trim <= symbol_trim;
       stored_select <= !stored_select;
-      status_completed <= status_completed + 16'd1;
+    end
+  end
+
+  // Count the complete symbols a cycle after each completes
+  // live_complete comes late in its cycle, so the counter takes a registered copy.
+  logic completed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed <= 1'b0;
+      status_completed <= '0;
+    end else begin
+      completed <= live_complete;
+      if (completed) begin
+        status_completed <= status_completed + 16'd1;
+      end
     end
   end
 
@@ -430,6 +444,8 @@ module pilot_estimator (
   logic        issue_continual;
   logic        read_issue;
   logic        first_issue;
+  logic        start_issue;
+  logic        next_issue;
   logic        scattered_credit;
   logic        continual_credit;
   logic [3:0]  inflight_scattered;
@@ -451,11 +467,13 @@ module pilot_estimator (
 
   assign scattered_credit = (4'(partner_count) + inflight_scattered < 4'(PARTNER_DEPTH));
   assign continual_credit = (4'(partner_continual_count) + inflight_continual < 4'(CONTINUAL_DEPTH));
-  assign first_issue = live_start && partner_found && scattered_credit;
+  // Decide both kinds of issue from flops, so that live_start only chooses
+  assign start_issue = partner_found && scattered_credit;
+  assign next_issue = reader_active && partner_position_valid
+                      && (partner_continual_next ? continual_credit : scattered_credit);
+  assign first_issue = live_start && start_issue;
   assign issue_continual = !live_start && partner_continual_next;
-  assign read_issue = first_issue
-                      || (!live_start && reader_active && partner_position_valid
-                          && (partner_continual_next ? continual_credit : scattered_credit));
+  assign read_issue = live_start ? start_issue : next_issue;
   assign read_delta = live_start ? (head_trim - stored_trim) : delta;
   assign issue_epoch = live_start ? (epoch + 2'd1) : read_epoch;
 
@@ -611,17 +629,24 @@ module pilot_estimator (
 
   assign rotated_keep = rotated_valid && tag_head_alive;
 
+  // Count the reads in flight, both sums formed before read_issue arrives
+  logic [3:0] scattered_kept;
+  logic [3:0] scattered_added;
+  logic [3:0] continual_kept;
+  logic [3:0] continual_added;
+
+  assign scattered_kept = inflight_scattered - 4'(rotated_valid && !tag_head_continual);
+  assign scattered_added = scattered_kept + 4'd1;
+  assign continual_kept = inflight_continual - 4'(rotated_valid && tag_head_continual);
+  assign continual_added = continual_kept + 4'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inflight_scattered <= '0;
       inflight_continual <= '0;
     end else begin
-      inflight_scattered <= inflight_scattered
-                            + 4'(read_issue && !issue_continual)
-                            - 4'(rotated_valid && !tag_head_continual);
-      inflight_continual <= inflight_continual
-                            + 4'(read_issue && issue_continual)
-                            - 4'(rotated_valid && tag_head_continual);
+      inflight_scattered <= (read_issue && !issue_continual) ? scattered_added : scattered_kept;
+      inflight_continual <= (read_issue && issue_continual) ? continual_added : continual_kept;
     end
   end
 
@@ -701,35 +726,52 @@ module pilot_estimator (
                                          || (partner_continual_epoch != engine_epoch)));
 
   // Multiply one operand by one byte of the other, eight steps per pair
+  // The operands of each step are selected and registered in the cycle before it,
+  // from the queue heads for a pair's first step, so that the multiply starts
+  // from flops.
+  logic               pair_start;
+  logic [2:0]         operand_step;
+  logic [31:0]        operand_own;
+  logic [31:0]        operand_partner;
   logic signed [15:0] step_x;
   logic signed [8:0]  step_digit;
+  logic signed [15:0] step_x_q;
+  logic signed [8:0]  step_digit_q;
   logic signed [24:0] step_product;
+  logic signed [39:0] step_term;
   logic               step_valid;
-  logic               step_upper;
   logic               step_imaginary;
   logic               step_subtract;
   logic               step_last;
 
+  assign pair_start = !live_start && !engine_busy && pair_ready;
+  assign operand_step = pair_start ? 3'd0 : engine_step + 3'd1;
+  assign operand_own = pair_start ? own_continual_value : own_pair;
+  assign operand_partner = pair_start ? partner_continual_value : partner_pair;
+
   always_comb begin
-    case (engine_step[2:1])
+    case (operand_step[2:1])
       2'd0: begin
-        step_x = signed'(own_pair[31:16]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[31:24])) : {1'b0, partner_pair[23:16]};
+        step_x = signed'(operand_own[31:16]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[31:24])) : {1'b0, operand_partner[23:16]};
       end
       2'd1: begin
-        step_x = signed'(own_pair[15:0]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[15:8])) : {1'b0, partner_pair[7:0]};
+        step_x = signed'(operand_own[15:0]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[15:8])) : {1'b0, operand_partner[7:0]};
       end
       2'd2: begin
-        step_x = signed'(own_pair[15:0]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[31:24])) : {1'b0, partner_pair[23:16]};
+        step_x = signed'(operand_own[15:0]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[31:24])) : {1'b0, operand_partner[23:16]};
       end
       default: begin
-        step_x = signed'(own_pair[31:16]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[15:8])) : {1'b0, partner_pair[7:0]};
+        step_x = signed'(operand_own[31:16]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[15:8])) : {1'b0, operand_partner[7:0]};
       end
     endcase
   end
+
+  // Multiply the registered operands
+  assign step_product = 25'(step_x_q) * 25'(step_digit_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -738,19 +780,21 @@ module pilot_estimator (
       engine_epoch <= '0;
       own_pair <= '0;
       partner_pair <= '0;
+      step_x_q <= '0;
+      step_digit_q <= '0;
       step_valid <= 1'b0;
-      step_upper <= 1'b0;
       step_imaginary <= 1'b0;
       step_subtract <= 1'b0;
       step_last <= 1'b0;
-      step_product <= '0;
+      step_term <= '0;
     end else begin
+      step_x_q <= step_x;
+      step_digit_q <= step_digit;
       step_valid <= engine_busy;
-      step_upper <= engine_step[0];
       step_imaginary <= engine_step[2];
       step_subtract <= (engine_step[2:1] == 2'd3);
       step_last <= (engine_step == 3'd7);
-      step_product <= 25'(step_x) * 25'(step_digit);
+      step_term <= engine_step[0] ? (40'(step_product) <<< 8) : 40'(step_product);
       if (live_start) begin
         engine_busy <= 1'b0;
         engine_step <= '0;
@@ -772,11 +816,9 @@ module pilot_estimator (
   // Accumulate the common-phase sum, 40 bits with wrap
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
-  logic signed [39:0] step_term;
   logic signed [39:0] step_base;
   logic signed [39:0] step_total;
 
-  assign step_term = step_upper ? (40'(step_product) <<< 8) : 40'(step_product);
   assign step_base = step_imaginary ? sum_im : sum_re;
   assign step_total = step_subtract ? (step_base - step_term) : (step_base + step_term);
 
