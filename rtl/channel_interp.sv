@@ -34,7 +34,7 @@ module channel_interp #(
   localparam int KEY_LIMIT = 64;
   localparam int SET_BITS = TAPS * 16;
 
-  // Stages count from the bin on the pins. Tags enter at stage 2, the window is
+  // Stages count from the bin on the pins. Tags enter at stage 3, the window is
   // read at stage 25 and the estimate leaves at stage 29.
   localparam int KEY_STAGE = 21;
   localparam int WRITE_STAGE = 24;
@@ -198,34 +198,34 @@ module channel_interp #(
   );
 
   // Delay the bin tags
-  logic       live_line [3:LAST_STAGE];
-  logic       start_line [3:LAST_STAGE];
-  logic [1:0] epoch_line [3:WRITE_STAGE];
-  logic       partner_line [3:WRITE_STAGE];
-  logic       odd_line [3:WRITE_STAGE];
+  logic       live_line [4:LAST_STAGE];
+  logic       start_line [4:LAST_STAGE];
+  logic [1:0] epoch_line [4:WRITE_STAGE];
+  logic       partner_line [4:WRITE_STAGE];
+  logic       odd_line [4:WRITE_STAGE];
 
   always_ff @(posedge interp_clock or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 3; s <= LAST_STAGE; s++) begin
+      for (int s = 4; s <= LAST_STAGE; s++) begin
         live_line[s] <= 1'b0;
         start_line[s] <= 1'b0;
       end
-      for (int s = 3; s <= WRITE_STAGE; s++) begin
+      for (int s = 4; s <= WRITE_STAGE; s++) begin
         epoch_line[s] <= '0;
         partner_line[s] <= 1'b0;
         odd_line[s] <= 1'b0;
       end
     end else begin
-      live_line[3] <= tag_live;
-      start_line[3] <= tag_start;
-      epoch_line[3] <= tag_epoch;
-      partner_line[3] <= tag_partner;
-      odd_line[3] <= tag_odd;
-      for (int s = 4; s <= LAST_STAGE; s++) begin
+      live_line[4] <= tag_live;
+      start_line[4] <= tag_start;
+      epoch_line[4] <= tag_epoch;
+      partner_line[4] <= tag_partner;
+      odd_line[4] <= tag_odd;
+      for (int s = 5; s <= LAST_STAGE; s++) begin
         live_line[s] <= live_line[s-1];
         start_line[s] <= start_line[s-1];
       end
-      for (int s = 4; s <= WRITE_STAGE; s++) begin
+      for (int s = 5; s <= WRITE_STAGE; s++) begin
         epoch_line[s] <= epoch_line[s-1];
         partner_line[s] <= partner_line[s-1];
         odd_line[s] <= odd_line[s-1];
@@ -587,7 +587,7 @@ module channel_interp #(
 
   always_comb begin
     line_busy = 1'b0;
-    for (int s = 3; s <= LAST_STAGE; s++) begin
+    for (int s = 4; s <= LAST_STAGE; s++) begin
       line_busy = line_busy | live_line[s];
     end
   end

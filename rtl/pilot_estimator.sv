@@ -50,8 +50,9 @@ module pilot_estimator (
   localparam int CONTINUAL_PILOTS = 82;
 
   // The abort reaches the queues after the bins accepted before it have taken their
-  // grid points and the partner reads in flight have left the rotator.
-  localparam int KILL_DELAY = 24;
+  // grid points and the partner reads in flight have left the rotator, 25 cycles
+  // after the bin that caused it arrived on the pins.
+  localparam int KILL_DELAY = 23;
 
   // Register the bin inputs
   logic               bin_valid_q;
@@ -70,6 +71,50 @@ module pilot_estimator (
       bin_index_q <= bin_index;
       bin_i_q <= bin_i;
       bin_q_q <= bin_q;
+    end
+  end
+
+  // Decode the bins a stage later
+  // Each bin is held for one more cycle with its index compares, so that the
+  // symbol controls, whose loads spread over the unit, start from flops. The
+  // interpolator's tag line is a stage shorter, so every estimate still leaves 29
+  // cycles after its bin.
+  logic               bin_valid_d;
+  logic [11:0]        bin_index_d;
+  logic signed [15:0] bin_i_d;
+  logic signed [15:0] bin_q_d;
+  logic               bin_zero_d;
+  logic               bin_last_d;
+  logic               bin_expected_d;
+  logic               index_is_one;
+  logic               index_is_following;
+  logic               index_is_expected;
+  logic               bin_start;
+  logic               bin_next;
+  logic [11:0]        expected_index;
+
+  // Compare the index with each value that expected_index can take next
+  assign index_is_one = (bin_index_q == 12'd1);
+  assign index_is_following = (bin_index_q == expected_index + 12'd1);
+  assign index_is_expected = (bin_index_q == expected_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid_d <= 1'b0;
+      bin_index_d <= '0;
+      bin_i_d <= '0;
+      bin_q_d <= '0;
+      bin_zero_d <= 1'b0;
+      bin_last_d <= 1'b0;
+      bin_expected_d <= 1'b0;
+    end else begin
+      bin_valid_d <= bin_valid_q;
+      bin_index_d <= bin_index_q;
+      bin_i_d <= bin_i_q;
+      bin_q_d <= bin_q_q;
+      bin_zero_d <= (bin_index_q == 12'd0);
+      bin_last_d <= (bin_index_q == 12'd4095);
+      bin_expected_d <= bin_start ? index_is_one : (bin_next ? index_is_following : index_is_expected);
     end
   end
 
@@ -154,7 +199,6 @@ module pilot_estimator (
   // Track the symbol on the bins
   logic        symbol_open;
   logic        symbol_live;
-  logic [11:0] expected_index;
   logic [1:0]  epoch;
   logic        symbol_partner;
   logic        symbol_odd;
@@ -165,19 +209,17 @@ module pilot_estimator (
   logic [5:0]  stored_symbol;
   logic [15:0] stored_trim;
   logic        stored_select;
-  logic        bin_start;
-  logic        bin_next;
   logic        live_start;
   logic        live_abort;
   logic        live_complete;
   logic        accept_live;
   logic        partner_found;
 
-  assign bin_start = bin_valid_q && (bin_index_q == 12'd0);
-  assign bin_next = bin_valid_q && symbol_open && (bin_index_q == expected_index);
+  assign bin_start = bin_valid_d && bin_zero_d;
+  assign bin_next = bin_valid_d && symbol_open && bin_expected_d;
   assign live_start = bin_start && queue_ready;
   assign live_abort = symbol_open && symbol_live && !bin_next;
-  assign live_complete = bin_next && symbol_live && (bin_index_q == 12'd4095);
+  assign live_complete = bin_next && symbol_live && bin_last_d;
   assign accept_live = live_start || (bin_next && symbol_live);
   assign marker_pop = live_start;
   assign partner_found = (head_symbol != 6'd0) && !head_first && stored_valid
@@ -208,7 +250,7 @@ module pilot_estimator (
       end
     end else if (bin_next) begin
       expected_index <= expected_index + 12'd1;
-      if (bin_index_q == 12'd4095) begin
+      if (bin_last_d) begin
         symbol_open <= 1'b0;
       end
     end else begin
@@ -276,7 +318,7 @@ module pilot_estimator (
     end else begin
       tag_live <= accept_live;
       tag_start <= live_start;
-      tag_index <= bin_index_q;
+      tag_index <= bin_index_d;
       tag_epoch <= live_start ? epoch + 2'd1 : epoch;
       tag_partner <= live_start ? partner_found : symbol_partner;
       tag_odd <= live_start ? head_symbol[0] : symbol_odd;
@@ -327,7 +369,7 @@ module pilot_estimator (
     .negate    (own_negate)
   );
 
-  assign pilot_hit = bin_next && symbol_live && own_valid_position && (bin_index_q == own_position);
+  assign pilot_hit = bin_next && symbol_live && own_valid_position && (bin_index_d == own_position);
 
   // Form the least-squares estimate, negated for a pilot value of -1
   function automatic logic signed [15:0] negate16(input logic signed [15:0] value);
@@ -338,8 +380,8 @@ module pilot_estimator (
     end
   endfunction
 
-  assign pilot_i = own_negate ? negate16(bin_i_q) : bin_i_q;
-  assign pilot_q = own_negate ? negate16(bin_q_q) : bin_q_q;
+  assign pilot_i = own_negate ? negate16(bin_i_d) : bin_i_d;
+  assign pilot_q = own_negate ? negate16(bin_q_d) : bin_q_d;
 
   // Write the pilot to the free store
   logic        pilot_valid;
