@@ -18,46 +18,51 @@ module pilot_queue #(
   output logic [$clog2(DEPTH+1)-1:0]   count
 );
 
-  localparam int PW = $clog2(DEPTH);
   localparam int CW = $clog2(DEPTH + 1);
 
+  // Keep the pointers one-hot, so that the head is an AND-OR of the entries and
+  // no binary decode lies between a pointer and the pop decision that reads it.
   logic [WIDTH-1:0] data [DEPTH];
   logic [1:0]       epoch [DEPTH];
   logic [DEPTH-1:0] alive;
-  logic [PW-1:0]    read_pointer;
-  logic [PW-1:0]    write_pointer;
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] write_select;
   logic             push_alive;
   logic             pop_now;
   logic             push_now;
+  logic             not_full;
 
-  assign head_valid = (count != '0);
-  assign head_alive = alive[read_pointer];
-  assign head_epoch = epoch[read_pointer];
-  assign head_data = data[read_pointer];
-  assign pop_now = pop & head_valid;
-  assign push_now = push & ((count != CW'(DEPTH)) | pop_now);
-  assign push_alive = !(kill && (kill_epoch == push_epoch));
-
-  function automatic logic [PW-1:0] next_pointer(input logic [PW-1:0] pointer);
-    if (pointer == PW'(DEPTH - 1)) begin
-      next_pointer = '0;
-    end else begin
-      next_pointer = pointer + 1'b1;
+  // Read the head
+  always_comb begin
+    head_alive = 1'b0;
+    head_epoch = '0;
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_alive = head_alive | (read_select[i] & alive[i]);
+      head_epoch = head_epoch | ({2{read_select[i]}} & epoch[i]);
+      head_data = head_data | ({WIDTH{read_select[i]}} & data[i]);
     end
-  endfunction
+  end
+
+  // A full queue has a head, so pop alone decides whether it takes a push
+  assign head_valid = (count != '0);
+  assign not_full = (count != CW'(DEPTH));
+  assign pop_now = pop & head_valid;
+  assign push_now = push & (not_full | pop);
+  assign push_alive = !(kill && (kill_epoch == push_epoch));
 
   // Move the pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
+      read_select <= DEPTH'(1);
+      write_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (pop_now) begin
-        read_pointer <= next_pointer(read_pointer);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       if (push_now) begin
-        write_pointer <= next_pointer(write_pointer);
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (push_now && !pop_now) begin
         count <= count + 1'b1;
@@ -73,7 +78,7 @@ module pilot_queue #(
       alive <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (push_now && (write_pointer == PW'(i))) begin
+        if (push_now && write_select[i]) begin
           alive[i] <= push_alive;
         end else if (kill && (epoch[i] == kill_epoch)) begin
           alive[i] <= 1'b0;
@@ -88,14 +93,20 @@ module pilot_queue #(
       for (int i = 0; i < DEPTH; i++) begin
         epoch[i] <= '0;
       end
-    end else if (push_now) begin
-      epoch[write_pointer] <= push_epoch;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_now && write_select[i]) begin
+          epoch[i] <= push_epoch;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_now) begin
-      data[write_pointer] <= push_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_now && write_select[i]) begin
+        data[i] <= push_data;
+      end
     end
   end
 
