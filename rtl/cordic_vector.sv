@@ -57,6 +57,7 @@ module cordic_vector #(
   logic signed [XW-1:0] y_operand;
   logic signed [XW-1:0] x_shifted;
   logic signed [XW-1:0] y_shifted;
+  logic        [15:0]   step_angle;
 
   assign last = (step == 4'd13);
   assign x_shifted = x_q >>> step;
@@ -83,9 +84,9 @@ module cordic_vector #(
             busy <= 1'b0;
             done <= 1'b1;
             if (!toward) begin
-              angle <= z_q + angle_step(step);
+              angle <= z_q + step_angle;
             end else begin
-              angle <= z_q - angle_step(step);
+              angle <= z_q - step_angle;
             end
           end
         end
@@ -94,9 +95,11 @@ module cordic_vector #(
   end
 
   // Turn toward the x axis
-
+  // The step's angle is looked up in the shift cycle, so that the add cycle starts
+  // from flops.
   always_ff @(posedge clk) begin
     if (busy && !add_phase) begin
+      step_angle <= angle_step(step);
       toward <= y_q[XW-1];
       x_operand <= x_shifted ^ {XW{!y_q[XW-1]}};
       y_operand <= y_shifted ^ {XW{y_q[XW-1]}};
@@ -118,9 +121,9 @@ module cordic_vector #(
       x_q <= x_q + y_operand + XW'(toward);
       y_q <= y_q + x_operand + XW'(!toward);
       if (!toward) begin
-        z_q <= z_q + angle_step(step);
+        z_q <= z_q + step_angle;
       end else begin
-        z_q <= z_q - angle_step(step);
+        z_q <= z_q - step_angle;
       end
     end
   end
