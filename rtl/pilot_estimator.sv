@@ -210,6 +210,8 @@ module pilot_estimator (
   logic [15:0] stored_trim;
   logic        stored_select;
   logic        live_start;
+  logic        live_start_q;
+  logic        ready_next;
   logic        live_abort;
   logic        live_complete;
   logic        accept_live;
@@ -217,13 +219,27 @@ module pilot_estimator (
 
   assign bin_start = bin_valid_d && bin_zero_d;
   assign bin_next = bin_valid_d && symbol_open && bin_expected_d;
-  assign live_start = bin_start && queue_ready;
+  assign live_start = live_start_q;
   assign live_abort = symbol_open && symbol_live && !bin_next;
   assign live_complete = bin_next && symbol_live && bin_last_d;
   assign accept_live = live_start || (bin_next && symbol_live);
   assign marker_pop = live_start;
   assign partner_found = (head_symbol != 6'd0) && !head_first && stored_valid
                          && (stored_symbol == head_symbol - 6'd1);
+
+  // Register live_start from the bin ahead
+  // live_start loads most of the unit, so it comes straight from a flop. The
+  // marker queue holds a marker in the next cycle unless this cycle's start takes
+  // its last one and no window finishes.
+  assign ready_next = window_done || (marker_pop ? (marker_count > 3'd1) : queue_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_start_q <= 1'b0;
+    end else begin
+      live_start_q <= bin_valid_q && (bin_index_q == 12'd0) && ready_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
