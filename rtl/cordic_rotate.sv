@@ -107,15 +107,22 @@ module cordic_rotate #(
     // y0 >>> k, the first operand shifted by k and the carry out of their low k
     // bits. Every stage then ends in one carry-propagate add. The split is exact
     // because the guard bits keep every sum inside XW bits.
-    // Find the direction of each stage's second step a stage early, so that both
-    // directions of a stage come from flops.
-    logic               second_turn_q [STAGES];
+    // Find the directions of each stage's two steps a stage early
+    // Each direction is registered twice, inverted for the y half, so that each
+    // flop drives the operand masks of one half only.
+    logic               first_negative_x_q [STAGES];
+    logic               first_positive_y_q [STAGES];
+    logic               second_negative_x_q [STAGES];
+    logic               second_positive_y_q [STAGES];
     logic signed [15:0] quadrant_turned;
 
     assign quadrant_turned = turned(16'(signed'(in_angle[13:0])), 0);
 
     always_ff @(posedge clk) begin
-      second_turn_q[0] <= quadrant_turned[15];
+      first_negative_x_q[0] <= in_angle[13];
+      first_positive_y_q[0] <= !in_angle[13];
+      second_negative_x_q[0] <= quadrant_turned[15];
+      second_positive_y_q[0] <= !quadrant_turned[15];
     end
 
     for (genvar s = 0; s < STAGES; s++) begin : g_pair
@@ -125,14 +132,18 @@ module cordic_rotate #(
       logic signed [XW-1:0] x_in;
       logic signed [XW-1:0] y_in;
       logic signed [15:0]   z_in;
-      logic                 first_negative;
-      logic                 second_negative;
+      logic                 x_first_negative;
+      logic                 x_second_negative;
+      logic                 y_first_negative;
+      logic                 y_second_negative;
 
       assign x_in = x_q[s];
       assign y_in = y_q[s];
       assign z_in = z_q[s];
-      assign first_negative = z_in[15];
-      assign second_negative = second_turn_q[s];
+      assign x_first_negative = first_negative_x_q[s];
+      assign x_second_negative = second_negative_x_q[s];
+      assign y_first_negative = !first_positive_y_q[s];
+      assign y_second_negative = !second_positive_y_q[s];
       assign z_next[s] = turned(turned(z_in, I), K);
 
       if (s < STAGES - 1) begin : g_ahead
@@ -141,7 +152,10 @@ module cordic_rotate #(
         assign next_turned = turned(z_next[s], K + 1);
 
         always_ff @(posedge clk) begin
-          second_turn_q[s+1] <= next_turned[15];
+          first_negative_x_q[s+1] <= z_next[s][15];
+          first_positive_y_q[s+1] <= !z_next[s][15];
+          second_negative_x_q[s+1] <= next_turned[15];
+          second_positive_y_q[s+1] <= !next_turned[15];
         end
       end
 
@@ -166,10 +180,10 @@ module cordic_rotate #(
       logic          x_first_carry;
       logic          y_first_carry;
 
-      assign x_first = y_by_first ^ {XW{!first_negative}};
-      assign y_first = x_by_first ^ {XW{first_negative}};
-      assign x_first_carry = !first_negative;
-      assign y_first_carry = first_negative;
+      assign x_first = y_by_first ^ {XW{!x_first_negative}};
+      assign y_first = x_by_first ^ {XW{y_first_negative}};
+      assign x_first_carry = !x_first_negative;
+      assign y_first_carry = y_first_negative;
 
       // Carry out of the low K bits of the first step
       logic [K:0] x_low;
@@ -192,14 +206,14 @@ module cordic_rotate #(
       logic          y_extra_low;
       logic          y_extra_high;
 
-      assign x_second = y_by_second ^ {XW{!second_negative}};
-      assign x_second_first = x_by_both ^ {XW{first_negative}} ^ {XW{!second_negative}};
-      assign y_second = x_by_second ^ {XW{second_negative}};
-      assign y_second_first = y_by_both ^ {XW{!first_negative}} ^ {XW{second_negative}};
-      assign x_extra_low = !second_negative || y_low_carry;
-      assign x_extra_high = !second_negative && !y_low_carry;
-      assign y_extra_low = second_negative || x_low_carry;
-      assign y_extra_high = second_negative && !x_low_carry;
+      assign x_second = y_by_second ^ {XW{!x_second_negative}};
+      assign x_second_first = x_by_both ^ {XW{x_first_negative}} ^ {XW{!x_second_negative}};
+      assign y_second = x_by_second ^ {XW{y_second_negative}};
+      assign y_second_first = y_by_both ^ {XW{!y_first_negative}} ^ {XW{y_second_negative}};
+      assign x_extra_low = !x_second_negative || y_low_carry;
+      assign x_extra_high = !x_second_negative && !y_low_carry;
+      assign y_extra_low = y_second_negative || x_low_carry;
+      assign y_extra_high = y_second_negative && !x_low_carry;
 
       // Compress four operands and three carries to two words
       logic [XW-1:0] x_sum_a;
