@@ -50,8 +50,9 @@ module pilot_estimator (
   localparam int CONTINUAL_PILOTS = 82;
 
   // The abort reaches the queues after the bins accepted before it have taken their
-  // grid points and the partner reads in flight have left the rotator.
-  localparam int KILL_DELAY = 24;
+  // grid points and the partner reads in flight have left the rotator, 25 cycles
+  // after the bin that caused it arrived on the pins.
+  localparam int KILL_DELAY = 23;
 
   // Register the bin inputs
   logic               bin_valid_q;
@@ -70,6 +71,50 @@ module pilot_estimator (
       bin_index_q <= bin_index;
       bin_i_q <= bin_i;
       bin_q_q <= bin_q;
+    end
+  end
+
+  // Decode the bins a stage later
+  // Each bin is held for one more cycle with its index compares, so that the
+  // symbol controls, whose loads spread over the unit, start from flops. The
+  // interpolator's tag line is a stage shorter, so every estimate still leaves 29
+  // cycles after its bin.
+  logic               bin_valid_d;
+  logic [11:0]        bin_index_d;
+  logic signed [15:0] bin_i_d;
+  logic signed [15:0] bin_q_d;
+  logic               bin_zero_d;
+  logic               bin_last_d;
+  logic               bin_expected_d;
+  logic               index_is_one;
+  logic               index_is_following;
+  logic               index_is_expected;
+  logic               bin_start;
+  logic               bin_next;
+  logic [11:0]        expected_index;
+
+  // Compare the index with each value that expected_index can take next
+  assign index_is_one = (bin_index_q == 12'd1);
+  assign index_is_following = (bin_index_q == expected_index + 12'd1);
+  assign index_is_expected = (bin_index_q == expected_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid_d <= 1'b0;
+      bin_index_d <= '0;
+      bin_i_d <= '0;
+      bin_q_d <= '0;
+      bin_zero_d <= 1'b0;
+      bin_last_d <= 1'b0;
+      bin_expected_d <= 1'b0;
+    end else begin
+      bin_valid_d <= bin_valid_q;
+      bin_index_d <= bin_index_q;
+      bin_i_d <= bin_i_q;
+      bin_q_d <= bin_q_q;
+      bin_zero_d <= (bin_index_q == 12'd0);
+      bin_last_d <= (bin_index_q == 12'd4095);
+      bin_expected_d <= bin_start ? index_is_one : (bin_next ? index_is_following : index_is_expected);
     end
   end
 
@@ -154,7 +199,6 @@ module pilot_estimator (
   // Track the symbol on the bins
   logic        symbol_open;
   logic        symbol_live;
-  logic [11:0] expected_index;
   logic [1:0]  epoch;
   logic        symbol_partner;
   logic        symbol_odd;
@@ -165,23 +209,37 @@ module pilot_estimator (
   logic [5:0]  stored_symbol;
   logic [15:0] stored_trim;
   logic        stored_select;
-  logic        bin_start;
-  logic        bin_next;
   logic        live_start;
+  logic        live_start_q;
+  logic        ready_next;
   logic        live_abort;
   logic        live_complete;
   logic        accept_live;
   logic        partner_found;
 
-  assign bin_start = bin_valid_q && (bin_index_q == 12'd0);
-  assign bin_next = bin_valid_q && symbol_open && (bin_index_q == expected_index);
-  assign live_start = bin_start && queue_ready;
+  assign bin_start = bin_valid_d && bin_zero_d;
+  assign bin_next = bin_valid_d && symbol_open && bin_expected_d;
+  assign live_start = live_start_q;
   assign live_abort = symbol_open && symbol_live && !bin_next;
-  assign live_complete = bin_next && symbol_live && (bin_index_q == 12'd4095);
+  assign live_complete = bin_next && symbol_live && bin_last_d;
   assign accept_live = live_start || (bin_next && symbol_live);
   assign marker_pop = live_start;
   assign partner_found = (head_symbol != 6'd0) && !head_first && stored_valid
                          && (stored_symbol == head_symbol - 6'd1);
+
+  // Register live_start from the bin ahead
+  // live_start loads most of the unit, so it comes straight from a flop. The
+  // marker queue holds a marker in the next cycle unless this cycle's start takes
+  // its last one and no window finishes.
+  assign ready_next = window_done || (marker_pop ? (marker_count > 3'd1) : queue_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_start_q <= 1'b0;
+    end else begin
+      live_start_q <= bin_valid_q && (bin_index_q == 12'd0) && ready_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,7 +266,7 @@ module pilot_estimator (
       end
     end else if (bin_next) begin
       expected_index <= expected_index + 12'd1;
-      if (bin_index_q == 12'd4095) begin
+      if (bin_last_d) begin
         symbol_open <= 1'b0;
       end
     end else begin
@@ -223,13 +281,27 @@ module pilot_estimator (
       stored_symbol <= '0;
       stored_trim <= '0;
       stored_select <= 1'b0;
-      status_completed <= '0;
     end else if (live_complete) begin
       stored_valid <= 1'b1;
       stored_symbol <= symbol_number;
       stored_trim <= symbol_trim;
       stored_select <= !stored_select;
-      status_completed <= status_completed + 16'd1;
+    end
+  end
+
+  // Count the complete symbols a cycle after each completes
+  // live_complete comes late in its cycle, so the counter takes a registered copy.
+  logic completed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed <= 1'b0;
+      status_completed <= '0;
+    end else begin
+      completed <= live_complete;
+      if (completed) begin
+        status_completed <= status_completed + 16'd1;
+      end
     end
   end
 
@@ -262,7 +334,7 @@ module pilot_estimator (
     end else begin
       tag_live <= accept_live;
       tag_start <= live_start;
-      tag_index <= bin_index_q;
+      tag_index <= bin_index_d;
       tag_epoch <= live_start ? epoch + 2'd1 : epoch;
       tag_partner <= live_start ? partner_found : symbol_partner;
       tag_odd <= live_start ? head_symbol[0] : symbol_odd;
@@ -313,7 +385,7 @@ module pilot_estimator (
     .negate    (own_negate)
   );
 
-  assign pilot_hit = bin_next && symbol_live && own_valid_position && (bin_index_q == own_position);
+  assign pilot_hit = bin_next && symbol_live && own_valid_position && (bin_index_d == own_position);
 
   // Form the least-squares estimate, negated for a pilot value of -1
   function automatic logic signed [15:0] negate16(input logic signed [15:0] value);
@@ -324,8 +396,8 @@ module pilot_estimator (
     end
   endfunction
 
-  assign pilot_i = own_negate ? negate16(bin_i_q) : bin_i_q;
-  assign pilot_q = own_negate ? negate16(bin_q_q) : bin_q_q;
+  assign pilot_i = own_negate ? negate16(bin_i_d) : bin_i_d;
+  assign pilot_q = own_negate ? negate16(bin_q_d) : bin_q_d;
 
   // Write the pilot to the free store
   logic        pilot_valid;
@@ -430,6 +502,8 @@ module pilot_estimator (
   logic        issue_continual;
   logic        read_issue;
   logic        first_issue;
+  logic        start_issue;
+  logic        next_issue;
   logic        scattered_credit;
   logic        continual_credit;
   logic [3:0]  inflight_scattered;
@@ -451,11 +525,13 @@ module pilot_estimator (
 
   assign scattered_credit = (4'(partner_count) + inflight_scattered < 4'(PARTNER_DEPTH));
   assign continual_credit = (4'(partner_continual_count) + inflight_continual < 4'(CONTINUAL_DEPTH));
-  assign first_issue = live_start && partner_found && scattered_credit;
+  // Decide both kinds of issue from flops, so that live_start only chooses
+  assign start_issue = partner_found && scattered_credit;
+  assign next_issue = reader_active && partner_position_valid
+                      && (partner_continual_next ? continual_credit : scattered_credit);
+  assign first_issue = live_start && start_issue;
   assign issue_continual = !live_start && partner_continual_next;
-  assign read_issue = first_issue
-                      || (!live_start && reader_active && partner_position_valid
-                          && (partner_continual_next ? continual_credit : scattered_credit));
+  assign read_issue = live_start ? start_issue : next_issue;
   assign read_delta = live_start ? (head_trim - stored_trim) : delta;
   assign issue_epoch = live_start ? (epoch + 2'd1) : read_epoch;
 
@@ -611,17 +687,24 @@ module pilot_estimator (
 
   assign rotated_keep = rotated_valid && tag_head_alive;
 
+  // Count the reads in flight, both sums formed before read_issue arrives
+  logic [3:0] scattered_kept;
+  logic [3:0] scattered_added;
+  logic [3:0] continual_kept;
+  logic [3:0] continual_added;
+
+  assign scattered_kept = inflight_scattered - 4'(rotated_valid && !tag_head_continual);
+  assign scattered_added = scattered_kept + 4'd1;
+  assign continual_kept = inflight_continual - 4'(rotated_valid && tag_head_continual);
+  assign continual_added = continual_kept + 4'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inflight_scattered <= '0;
       inflight_continual <= '0;
     end else begin
-      inflight_scattered <= inflight_scattered
-                            + 4'(read_issue && !issue_continual)
-                            - 4'(rotated_valid && !tag_head_continual);
-      inflight_continual <= inflight_continual
-                            + 4'(read_issue && issue_continual)
-                            - 4'(rotated_valid && tag_head_continual);
+      inflight_scattered <= (read_issue && !issue_continual) ? scattered_added : scattered_kept;
+      inflight_continual <= (read_issue && issue_continual) ? continual_added : continual_kept;
     end
   end
 
@@ -701,35 +784,52 @@ module pilot_estimator (
                                          || (partner_continual_epoch != engine_epoch)));
 
   // Multiply one operand by one byte of the other, eight steps per pair
+  // The operands of each step are selected and registered in the cycle before it,
+  // from the queue heads for a pair's first step, so that the multiply starts
+  // from flops.
+  logic               pair_start;
+  logic [2:0]         operand_step;
+  logic [31:0]        operand_own;
+  logic [31:0]        operand_partner;
   logic signed [15:0] step_x;
   logic signed [8:0]  step_digit;
+  logic signed [15:0] step_x_q;
+  logic signed [8:0]  step_digit_q;
   logic signed [24:0] step_product;
+  logic signed [39:0] step_term;
   logic               step_valid;
-  logic               step_upper;
   logic               step_imaginary;
   logic               step_subtract;
   logic               step_last;
 
+  assign pair_start = !live_start && !engine_busy && pair_ready;
+  assign operand_step = pair_start ? 3'd0 : engine_step + 3'd1;
+  assign operand_own = pair_start ? own_continual_value : own_pair;
+  assign operand_partner = pair_start ? partner_continual_value : partner_pair;
+
   always_comb begin
-    case (engine_step[2:1])
+    case (operand_step[2:1])
       2'd0: begin
-        step_x = signed'(own_pair[31:16]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[31:24])) : {1'b0, partner_pair[23:16]};
+        step_x = signed'(operand_own[31:16]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[31:24])) : {1'b0, operand_partner[23:16]};
       end
       2'd1: begin
-        step_x = signed'(own_pair[15:0]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[15:8])) : {1'b0, partner_pair[7:0]};
+        step_x = signed'(operand_own[15:0]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[15:8])) : {1'b0, operand_partner[7:0]};
       end
       2'd2: begin
-        step_x = signed'(own_pair[15:0]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[31:24])) : {1'b0, partner_pair[23:16]};
+        step_x = signed'(operand_own[15:0]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[31:24])) : {1'b0, operand_partner[23:16]};
       end
       default: begin
-        step_x = signed'(own_pair[31:16]);
-        step_digit = engine_step[0] ? 9'(signed'(partner_pair[15:8])) : {1'b0, partner_pair[7:0]};
+        step_x = signed'(operand_own[31:16]);
+        step_digit = operand_step[0] ? 9'(signed'(operand_partner[15:8])) : {1'b0, operand_partner[7:0]};
       end
     endcase
   end
+
+  // Multiply the registered operands
+  assign step_product = 25'(step_x_q) * 25'(step_digit_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -738,19 +838,21 @@ module pilot_estimator (
       engine_epoch <= '0;
       own_pair <= '0;
       partner_pair <= '0;
+      step_x_q <= '0;
+      step_digit_q <= '0;
       step_valid <= 1'b0;
-      step_upper <= 1'b0;
       step_imaginary <= 1'b0;
       step_subtract <= 1'b0;
       step_last <= 1'b0;
-      step_product <= '0;
+      step_term <= '0;
     end else begin
+      step_x_q <= step_x;
+      step_digit_q <= step_digit;
       step_valid <= engine_busy;
-      step_upper <= engine_step[0];
       step_imaginary <= engine_step[2];
       step_subtract <= (engine_step[2:1] == 2'd3);
       step_last <= (engine_step == 3'd7);
-      step_product <= 25'(step_x) * 25'(step_digit);
+      step_term <= engine_step[0] ? (40'(step_product) <<< 8) : 40'(step_product);
       if (live_start) begin
         engine_busy <= 1'b0;
         engine_step <= '0;
@@ -772,11 +874,9 @@ module pilot_estimator (
   // Accumulate the common-phase sum, 40 bits with wrap
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
-  logic signed [39:0] step_term;
   logic signed [39:0] step_base;
   logic signed [39:0] step_total;
 
-  assign step_term = step_upper ? (40'(step_product) <<< 8) : 40'(step_product);
   assign step_base = step_imaginary ? sum_im : sum_re;
   assign step_total = step_subtract ? (step_base - step_term) : (step_base + step_term);
 
@@ -839,25 +939,43 @@ module pilot_estimator (
     end
   end
 
+  // Fold the sum into the right half plane a cycle ahead of the vector
+  // The negation would otherwise lie on the vector's load path. The sum has held
+  // since the cycle before vector_start, so the folded copy is current there. The
+  // sum stays within 2^38, so its negation fits.
+  logic               fold_left;
+  logic signed [39:0] fold_re;
+  logic signed [39:0] fold_im;
+
+  always_ff @(posedge clk) begin
+    fold_left <= sum_re[39];
+    fold_re <= sum_re[39] ? -sum_re : sum_re;
+    fold_im <= sum_re[39] ? -sum_im : sum_im;
+  end
+
   cordic_vector #(
-    .W (40)
+    .W    (40),
+    .FOLD (1'b0)
   ) u_vector (
     .clk   (clk),
     .rst_n (rst_n),
     .start (vector_start),
-    .in_x  (sum_re),
-    .in_y  (sum_im),
+    .in_x  (fold_re),
+    .in_y  (fold_im),
     .busy  (),
     .done  (vector_done),
     .angle (vector_angle)
   );
 
   // Hold the update, then toggle
+  // A folded sum lies half a turn from its angle.
   logic [1:0] vector_seq;
+  logic       vector_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vector_seq <= '0;
+      vector_left <= 1'b0;
       cpe_seq <= '0;
       cpe_d <= '0;
       cpe_toggle <= 1'b0;
@@ -865,11 +983,12 @@ module pilot_estimator (
     end else begin
       if (vector_start) begin
         vector_seq <= update_seq;
+        vector_left <= fold_left;
       end
       send_pending <= vector_done;
       if (vector_done) begin
         cpe_seq <= vector_seq;
-        cpe_d <= vector_angle;
+        cpe_d <= {vector_angle[15] ^ vector_left, vector_angle[14:0]};
       end
       if (send_pending) begin
         cpe_toggle <= !cpe_toggle;
