@@ -6,12 +6,13 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
 
-# Leave a routing channel above both columns
-# With both SRAM ports in use, one data or control edge of the upper macros
-# faces north, and flush with the core top its nets crossed the macro in global
-# routing. The column tops sit at least 41.4 um (six 6.9 um routing cells) below
-# the core top.
+# Leave a routing channel above the ring column and below the pilot column
+# With both SRAM ports in use, one data or control edge of the outer macros
+# faces the core edge, and flush with the core top its nets crossed the macro in
+# global routing. The ring column's top and the pilot column's bottom sit at
+# least 41.4 um (six 6.9 um routing cells) inside the core.
 # Put the column tops exactly on the 6.9 um global routing grid.
 # The global router copies the SRAM's met3 obstruction strip, 0.62 to 0.76 um
 # below its top edge, onto met2 and met4, and where that strip lies alone in the
@@ -19,7 +20,8 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 # row. With the top edge 0.8 um or more above a grid line, the cells placed
 # above the SRAM in that row had no vertical capacity.
 set macro_grid 6.9
-set column_top [expr {$macro_grid * floor(($core_top - 41.4) / $macro_grid)}]
+set edge_channel 41.4
+set column_top [expr {$macro_grid * floor(($core_top - $edge_channel) / $macro_grid)}]
 
 # Find the SRAMs by master and instance path
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -49,11 +51,14 @@ set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
 # Space macro tops by whole multiples of 6.9 um
-# Each pitch is the least multiple that leaves at least the channel width.
+# Each pitch is the least multiple that leaves at least the channel or gap.
+# The pilot gap holds the pilot estimator, its read-capture registers and the
+# interpolator, with all 118 east pins on its east side, so that no core_clk
+# path between registers runs round a pilot store.
 set ring_channel 60.0
-set pilot_channel 100.0
+set pilot_gap 880.0
 set ring_pitch [expr {$macro_grid * ceil(($sram_height + $ring_channel) / $macro_grid)}]
-set pilot_pitch [expr {$macro_grid * ceil(($sram_height + $pilot_channel) / $macro_grid)}]
+set pilot_pitch [expr {$macro_grid * ceil(($sram_height + $pilot_gap) / $macro_grid)}]
 
 # Place one SRAM, fixed, with its box reported
 proc place_sram {name x y orientation} {
@@ -97,19 +102,24 @@ foreach bank [lsort [dict keys $ring_banks]] {
     [expr {$column_top - $bank * $ring_pitch - $sram_height}] MY
 }
 
-# Place the pilot SRAMs flush east from the column top
-# The two stores face their read data edges across the channel, with the read
-# address pins to the west, so that each read lands in a register beside the
-# macro within half a core_clk cycle.
+# Place the pilot SRAMs flush east, one above and one below the gap
+# The column stands at the south end of the east edge, level with the sample
+# domain, the sample FIFO and the register port, so that the pilot logic meets
+# them at the gap's west side and not round a store. The two stores face their
+# read data edges across the gap, with the read address pins to the west, so
+# that each read lands in a register beside the macro within half a core_clk
+# cycle and goes on into the logic between them. Their write ports face away
+# from the gap, toward the open rows above the upper store and the south channel.
 if {$pilot_port == 0} {
   lassign {R0 MX} upper_orientation lower_orientation
 } else {
   lassign {R180 MY} upper_orientation lower_orientation
 }
 set pilot_left [expr {$core_right - $sram_width}]
-place_sram [dict get $pilot_stores 0] $pilot_left [expr {$column_top - $sram_height}] $upper_orientation
-place_sram [dict get $pilot_stores 1] $pilot_left [expr {$column_top - $pilot_pitch - $sram_height}] \
-  $lower_orientation
+set lower_top [expr {$macro_grid * ceil(($core_bottom + $edge_channel + $sram_height) / $macro_grid)}]
+place_sram [dict get $pilot_stores 1] $pilot_left [expr {$lower_top - $sram_height}] $lower_orientation
+place_sram [dict get $pilot_stores 0] $pilot_left [expr {$lower_top + $pilot_pitch - $sram_height}] \
+  $upper_orientation
 
 # Block placement in the ring channels
 # Each channel keeps open rows under the data edge of the SRAM above it, for
@@ -122,7 +132,7 @@ for {set bank 1} {$bank < [dict size $ring_banks]} {incr bank} {
     [expr {[$above yMin] - round($open_rows * $dbu)}]]
   $blockage setSoft
 }
-puts [format "floorplan: ring pitch %.2f um (channel %.2f), pilot pitch %.2f um (channel %.2f)" \
+puts [format "floorplan: ring pitch %.2f um (channel %.2f), pilot pitch %.2f um (gap %.2f)" \
   $ring_pitch [expr {$ring_pitch - $sram_height}] $pilot_pitch [expr {$pilot_pitch - $sram_height}]]
 
 source $::env(FLOW_DIR)/pins.tcl

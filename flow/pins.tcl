@@ -56,20 +56,24 @@ proc bits {args} {
   return $names
 }
 
-# Find the bottoms of the two SRAM columns
+# Find the bottom of the ring column and the gap between the pilot stores
 set ring_bottom Inf
-set pilot_bottom Inf
+set pilot_tops {}
+set pilot_bottoms {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
+  set box [$inst getBBox]
   if {[string match u_sample_ring/* [$inst getName]]} {
-    set ring_bottom [expr {min($ring_bottom, $bottom)}]
+    set ring_bottom [expr {min($ring_bottom, double([$box yMin]) / $dbu)}]
   } else {
-    set pilot_bottom [expr {min($pilot_bottom, $bottom)}]
+    lappend pilot_tops [expr {double([$box yMax]) / $dbu}]
+    lappend pilot_bottoms [expr {double([$box yMin]) / $dbu}]
   }
 }
+set gap_north [tcl::mathfunc::max {*}$pilot_bottoms]
+set gap_south [tcl::mathfunc::min {*}$pilot_tops]
 
 # Front-end samples, west below the ring column
 set front_end [bits smp_clk smp_rst_n fe_valid fe_i fe_q]
@@ -77,13 +81,20 @@ set pitch 4.08
 set start [expr {($ring_bottom + $core_bottom + [llength $front_end] * $pitch) / 2}]
 place_edge_pins west $front_end $start $pitch
 
-# FFT interface, east below the pilot column, north to south
+# FFT interface, east in the pilot gap, north to south
+# The groups face the pilot estimator and interpolator between the stores,
+# centered in the gap.
 set gap 30.0
-set position [expr {$pilot_bottom - 40.0}]
-set position [place_edge_pins east [bits bin_valid bin_index bin_i bin_q] $position $pitch]
-set position [place_edge_pins east [bits core_clk core_rst_n] [expr {$position - $gap}] $pitch]
-set position [place_edge_pins east [bits est_valid est_index est_i est_q] [expr {$position - $gap}] $pitch]
-place_edge_pins east [bits fft_valid fft_start fft_i fft_q] [expr {$position - $gap}] $pitch
+set east_groups [list [bits bin_valid bin_index bin_i bin_q] [bits core_clk core_rst_n] \
+  [bits est_valid est_index est_i est_q] [bits fft_valid fft_start fft_i fft_q]]
+set span [expr {[llength [concat {*}$east_groups]] * $pitch + ([llength $east_groups] - 1) * $gap}]
+if {$span > $gap_north - $gap_south} {
+  error [format "pins: east pins need %.2f um, the pilot gap has %.2f um" $span [expr {$gap_north - $gap_south}]]
+}
+set position [expr {($gap_north + $gap_south + $span) / 2}]
+foreach group $east_groups {
+  set position [expr {[place_edge_pins east $group $position $pitch] - $gap}]
+}
 
 # Register port and test, south center, west to east
 set register [bits reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata reg_irq]
