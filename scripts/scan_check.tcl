@@ -243,13 +243,27 @@ dict for {domain lengths} $domain_lengths {
 }
 
 # Check that every scan flop is on a chain
-set missing [lmap inst [dict keys $scan_flops] {
-  if {[dict exists $on_chain $inst]} continue
-  $inst getName
-}]
+# Spare flops stay scan flops off the chains, so that a later change can
+# stitch them in. They are known by their spare_ names alone and counted apart.
+set missing {}
+set spares {}
+foreach inst [dict keys $scan_flops] {
+  if {[dict exists $on_chain $inst]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
+  } else {
+    lappend missing [$inst getName]
+  }
+}
 if {[llength $missing] > 0} {
   lappend failures "[llength $missing] scan flops are on no chain: [lrange $missing 0 4]"
 }
+foreach name [lsort $spares] {
+  puts "scan_check: spare $name off the chains"
+}
+puts "scan_check: [llength $spares] spare scan flops off the chains"
 
 # Give the verdict
 if {[llength $failures] > 0} {
@@ -261,4 +275,4 @@ if {[llength $failures] > 0} {
 }
 puts "SCAN CHECK PASS: $chain_count chains of [dict size $on_chain] flops, one clock each, as planned and within 10% in each domain;\
   $synchronizers synchronizers whose first stages feed only their second; $off_chain synchronizer,\
-  reset_sync and OCC flops off the chains"
+  reset_sync and OCC flops and [llength $spares] spare flops off the chains"
