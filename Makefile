@@ -27,7 +27,7 @@ synth_inputs = $(wildcard $(dir $(SDC))*.sdc)
 floorplan_inputs = flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/tapcell.tcl \
   flow/pdn.tcl flow/pdn_pins.tcl flow/supplies.tcl
 global_place_inputs = flow/place.mk flow/post_global_place.tcl flow/buffer_scope.tcl flow/supplies.tcl
-place_inputs = flow/padding.tcl flow/pre_resize.tcl flow/sram_capture.tcl flow/post_resize.tcl flow/scan_stitch.tcl scripts/scan_check.tcl
+place_inputs = flow/padding.tcl flow/pre_resize.tcl flow/sram_capture.tcl flow/post_resize.tcl flow/scan_stitch.tcl flow/spare_cells.tcl scripts/scan_check.tcl
 
 define stamp
 	@mkdir -p $(STAMPS)

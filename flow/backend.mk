@@ -11,7 +11,7 @@ ROUTE_CORES ?= 12
 BACKEND_ORFS = $(ORFS) NUM_CORES=$(BACKEND_CORES) FLOW_SDC=$(abspath $(SDC)) SKIP_REPORT_METRICS=1
 ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_SDC=$(abspath $(SDC)) SKIP_REPORT_METRICS=1
 
-.PHONY: cts global-route route finish gds eco eco-gds final-image clock-report sram-read power-sources signoff
+.PHONY: cts global-route route finish gds eco eco-gds final-image clock-report spare-report sram-read power-sources signoff
 
 # Hash the inputs of each stage
 cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_walk.tcl flow/stage_timing.tcl flow/supplies.tcl
@@ -83,6 +83,12 @@ clock-report: $(FLOW_BUILD)/clock_report.rst
 $(FLOW_BUILD)/clock_report.rst: $(FINAL)/6_final.odb flow/clock_report.tcl flow/clock_walk.tcl scripts/clock_report.sh
 	CLOCK_OUT=$(FLOW_BUILD)/clock_report FLOW_VIEWS=$(FLOW_BUILD)/views \
 	  scripts/clock_report.sh $(FINAL)/6_final.odb $(FINAL)/6_final.spef
+
+# Spare cell groups of the final layout: place, nearest domain, ties and loads
+spare-report: $(FLOW_BUILD)/spare_cells.rpt
+$(FLOW_BUILD)/spare_cells.rpt: $(FINAL)/6_final.odb scripts/spare_report.tcl
+	SPARE_DB=$(abspath $<) SPARE_SDC=$(abspath $(SDC)) SPARE_VIEWS=$(abspath $(FLOW_BUILD))/views SPARE_RPT=$(abspath $@) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/spare_report.tcl
 
 # SRAM read slack at the slow corner, an estimate on the SRAMs' typical view
 sram-read: $(FLOW_BUILD)/sram_read.txt

@@ -46,7 +46,7 @@ if {![regexp {Chip area for top module '\\galatia_sync': ([0-9.]+)} $text -> syn
 set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
 check {$utilization >= 44.0 && $utilization <= 48.0} [format "starting utilization %.2f%% (44 to 48%%)" $utilization]
 
-# Macros: ring column flush west, pilot column flush east, both below a north channel
+# Macros: ring column flush west below a north channel, pilot stores flush east above a south channel
 set ring {}
 set pilot {}
 foreach inst [$block getInsts] {
@@ -115,14 +115,14 @@ foreach store {0 1} {
   lassign [pin_center $inst "dout$port*"] data_x data_y
   lassign [pin_center $inst "csb$port"] control_x control_y
   set facing [expr {$store == 0 ? [$box yMin] : [$box yMax]}]
-  check {abs($data_y - $facing) <= $edge} "pilot store $store read data (port $port) faces the pilot channel"
+  check {abs($data_y - $facing) <= $edge} "pilot store $store read data (port $port) faces the pilot gap"
   check {abs($control_x - [$box xMin]) <= $edge} "pilot store $store read control on its west edge"
 }
 check {[$upper xMax] == [$core xMax] && [$lower xMax] == [$core xMax]} "pilot stores flush with the east core edge"
-set ring_top [[[dict get $ring 0] getBBox] yMax]
-check {[$upper yMax] == $ring_top} "upper pilot store level with the ring column"
-set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
-check {$channel >= 95.0 && $channel <= 110.0} [format "pilot channel %.2f um (about 100)" $channel]
+set channel [microns [expr {[$lower yMin] - [$core yMin]}]]
+check {$channel >= 41.4 && $channel < 41.4 + 6.9} [format "lower pilot store %.2f um above the core bottom (41.4 to 48.3)" $channel]
+set gap [microns [expr {[$upper yMin] - [$lower yMax]}]]
+check {$gap >= 860.0 && $gap <= 900.0} [format "pilot gap %.2f um (860 to 900)" $gap]
 foreach inst [concat [dict values $ring] [dict values $pilot]] {
   set offset [expr {fmod([microns [[$inst getBBox] yMax]] + 0.005, 6.9) - 0.005}]
   check {abs($offset) <= 0.005} [format "%s top edge %.3f um off the 6.9 um routing grid (0)" [$inst getName] $offset]
@@ -162,7 +162,7 @@ foreach blockage [$block getBlockages] {
     set pilot_blocked 1
   }
 }
-check {!$pilot_blocked} "pilot channel open for the read-capture registers"
+check {!$pilot_blocked} "pilot gap open for the read-capture registers and the pilot logic"
 
 # Pins: each port on the edge that the interface specification gives
 set spec [open $::env(PROJECT_DIR)/doc/interface.rst r]
@@ -221,13 +221,234 @@ foreach bterm [$block getBTerms] {
 }
 check {[llength $wrong] == 0} "every port on its specified edge ([llength $wrong] wrong: [lrange $wrong 0 4])"
 set ring_bottom [microns [[[dict get $ring 3] getBBox] yMin]]
-set pilot_bottom [microns [$lower yMin]]
 check {[lindex [dict get $span fe] 1] < $ring_bottom} "front-end pins below the ring column"
-check {[lindex [dict get $span bin] 1] < $pilot_bottom} "bin pins below the pilot column"
+set gap_bottom [microns [$lower yMax]]
+set gap_top [microns [$upper yMin]]
+set outside {}
+foreach group {bin core est fft} {
+  lassign [dict get $span $group] low high
+  if {$low < $gap_bottom || $high > $gap_top} {
+    lappend outside $group
+  }
+}
+check {[llength $outside] == 0} "east pins in the pilot gap ([llength $outside] groups outside: $outside)"
 check {[lindex [dict get $span bin] 0] > [lindex [dict get $span core] 1] &&
        [lindex [dict get $span core] 0] > [lindex [dict get $span est] 1] &&
        [lindex [dict get $span est] 0] > [lindex [dict get $span fft] 1]} \
   "east groups north to south: bins, core clock and reset, estimates, time samples"
+
+# Pilot logic: core_clk paths between the pilot stores, none round a macro
+# A core_clk path cell is a register clocked from the core_clk port, or a gate
+# that such registers drive and that drives such a register, with no other
+# register in its fan-in. A net between two path cells needs a detour when both
+# L-shaped routes from driver to load enter a macro. Asynchronous resets are
+# left out, since repair buffers them. Global placement leaves some cells a few
+# microns inside a macro's edge, so each macro counts 10 um smaller on every
+# side, and the few repair buffers that it leaves deeper inside, which detailed
+# placement moves out, are counted apart.
+set macro_boxes {}
+set tolerance [expr {round(10.0 * $dbu)}]
+foreach inst [concat [dict values $ring] [dict values $pilot]] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] + $tolerance}] [expr {[$box yMin] + $tolerance}] \
+    [expr {[$box xMax] - $tolerance}] [expr {[$box yMax] - $tolerance}]]
+}
+
+# Report whether a horizontal or vertical leg enters a macro
+proc leg_blocked {x1 y1 x2 y2 boxes} {
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach box $boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$high_x > $box_left && $low_x < $box_right && $high_y > $box_bottom && $low_y < $box_top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc term_center {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc signal_nets {inst output} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal] &&
+        [[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {RESET_B SET_B}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Find the registers clocked from the core_clk port
+# The walk passes buffers, inverters, clock gates and the OCC's clock mux.
+set pass_through {__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp|dlclkp|mux2|mux2i)_\d+$}
+set core_registers {}
+set front [list [[$block findBTerm core_clk] getNet]]
+while {[llength $front]} {
+  set front [lassign $front net]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[regexp $pass_through [$master getName]]} {
+      lappend front {*}[signal_nets $inst 1]
+    } elseif {[$master isSequential] && ![$master isBlock] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+      dict set core_registers [$inst getName] $inst
+    }
+  }
+}
+
+# Mark the gates that a set of registers reaches, forward or backward
+proc mark_cone {sources mark forward} {
+  upvar cone cone
+  set front {}
+  foreach inst $sources {
+    lappend front {*}[signal_nets $inst $forward]
+  }
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {($forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]) ||
+          [$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      set name [$inst getName]
+      if {![dict exists $cone $name] || $mark ni [dict get $cone $name]} {
+        dict lappend cone $name $mark
+        lappend front {*}[signal_nets $inst $forward]
+      }
+    }
+  }
+}
+set cone [dict create]
+set other_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![dict exists $core_registers [$inst getName]]} {
+    lappend other_registers $inst
+  }
+}
+mark_cone [dict values $core_registers] core 1
+mark_cone $other_registers other 1
+mark_cone [dict values $core_registers] feeds_core 0
+set core_cells $core_registers
+dict for {name marks} $cone {
+  if {"core" in $marks && "other" ni $marks && "feeds_core" in $marks} {
+    dict set core_cells $name [$block findInst $name]
+  }
+}
+
+# Count the core_clk path cells between the pilot stores and inside macros
+set between 0
+set buried {}
+dict for {name inst} $core_cells {
+  lassign [term_center $inst] x y
+  if {$y >= [$lower yMax] && $y <= [$upper yMin]} {
+    incr between
+  }
+  if {[leg_blocked $x $y $x $y $macro_boxes]} {
+    dict set buried $name 1
+  }
+}
+set share [expr {100.0 * $between / [dict size $core_cells]}]
+check {$share >= 90.0} [format "%d of %d core_clk path cells (%.1f%%) between the pilot stores (at least 90%%)" \
+  $between [dict size $core_cells] $share]
+check {[dict size $buried] <= 20} "[dict size $buried] core_clk path cells inside a macro after global placement (at most 20)"
+
+# Count core_clk connections that need a detour round a macro
+set detours 0
+set worst {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $core_cells $name] || [dict exists $buried $name]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } elseif {[[$iterm getMTerm] getName] ni {RESET_B SET_B} && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^bin_} [$bterm getName]]} {
+      lappend drivers $bterm
+    } elseif {[regexp {^(est|fft)_} [$bterm getName]]} {
+      lappend loads $bterm
+    }
+  }
+  foreach driver $drivers {
+    lassign [term_center $driver] x1 y1
+    foreach load $loads {
+      lassign [term_center $load] x2 y2
+      if {([leg_blocked $x1 $y1 $x2 $y1 $macro_boxes] || [leg_blocked $x2 $y1 $x2 $y2 $macro_boxes]) &&
+          ([leg_blocked $x1 $y1 $x1 $y2 $macro_boxes] || [leg_blocked $x1 $y2 $x2 $y2 $macro_boxes])} {
+        incr detours
+        if {[llength $worst] < 5} {
+          lappend worst [$net getName]
+        }
+      }
+    }
+  }
+}
+check {$detours == 0} "no core_clk connection runs round a macro ($detours found: $worst)"
+
+# Port flops: every bin_* input and est_* output flop within 100 um of its pin
+# The walk passes the port buffers, from the pin to the loads of an input and
+# to the driver of an output.
+set far {}
+set port_flops {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(bin|est)_} [$bterm getName]]} {
+    continue
+  }
+  incr pins
+  set input [string match bin_* [$bterm getName]]
+  lassign [term_center $bterm] pin_x pin_y
+  set front [list [$bterm getNet]]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      if {!($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set port_flops [$inst getName] 1
+        lassign [term_center $inst] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > 100 * $dbu} {
+          lappend far [$bterm getName]
+        }
+      } elseif {[regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+        lappend front {*}[signal_nets $inst $input]
+      } else {
+        lappend far [$bterm getName]
+      }
+    }
+  }
+}
+check {$pins == 90 && [llength $far] == 0} \
+  "[dict size $port_flops] port flops behind the $pins bin_* and est_* pins, [llength $far] over 100 um from the pin or behind logic: [lrange $far 0 4]"
 
 # Layers: signals on met1 to met4, grid on met1, met4 and met5
 # Via stacks leave small patches on met2 and met3, which are not straps.

@@ -80,6 +80,8 @@ signoff_pid=$!
 run_check check_floorplan make --no-print-directory -o $results/3_3_place_gp.odb check-floorplan FLOW_BUILD=$build
 run_check clock_report env CLOCK_OUT=$out/own/clock_report FLOW_VIEWS=$build/views \
   scripts/clock_report.sh $final/6_final.odb
+run_check spare_report env SPARE_DB=$final/6_final.odb SPARE_SDC=constraints/flow.sdc SPARE_VIEWS=$build/views \
+  SPARE_RPT=$out/own/spare_cells.rpt openroad -no_init -no_splash -threads 1 -exit scripts/spare_report.tcl
 run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results SCAN_SYNTH=$synth FLOW_VIEWS=$build/views \
   scripts/scan_shift_sim.sh $final/6_final.odb $chains
 run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse DESIGN_JSON=$design scripts/occ_pulse_sim.sh
