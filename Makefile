@@ -15,7 +15,7 @@ RESULTS = $(FLOW_BUILD)/results/sky130hd/galatia_sync/base
 LOGS = $(FLOW_BUILD)/logs/sky130hd/galatia_sync/base
 STAMPS = $(FLOW_BUILD)/stamps
 
-.PHONY: all synth floorplan global-place place image check-floorplan check-design ci-flow clean-flow FORCE
+.PHONY: all synth floorplan global-place place image port-timing check-floorplan check-design ci-flow clean-flow FORCE
 all: place
 
 # Hash the inputs of each stage
@@ -78,6 +78,11 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/3_3_place_gp.odb
 $(FLOW_BUILD)/place_timing.rpt: $(RESULTS)/3_place.odb flow/timing.tcl
 	TIMING_DB=$(abspath $<) TIMING_SDC=$(abspath $(SDC)) TIMING_RPT=$(abspath $@) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+# East port timing at ss, tt and ff on the placed design, ideal clocks
+port-timing: $(FLOW_BUILD)/port_timing.rpt
+$(FLOW_BUILD)/port_timing.rpt: $(RESULTS)/3_place.odb flow/port_timing.tcl scripts/port_timing.sh
+	scripts/port_timing.sh $< $(FLOW_BUILD)/views $@
 
 # Layout picture of the placed design
 image: $(FLOW_BUILD)/place.png
