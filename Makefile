@@ -15,7 +15,7 @@ RESULTS = $(FLOW_BUILD)/results/sky130hd/galatia_sync/base
 LOGS = $(FLOW_BUILD)/logs/sky130hd/galatia_sync/base
 STAMPS = $(FLOW_BUILD)/stamps
 
-.PHONY: all synth floorplan global-place place image port-timing check-floorplan check-design ci-flow clean-flow FORCE
+.PHONY: all synth floorplan global-place place image image-spares port-timing check-floorplan check-design ci-flow clean-flow FORCE
 all: place
 
 # Hash the inputs of each stage
@@ -88,6 +88,10 @@ $(FLOW_BUILD)/port_timing.rpt: $(RESULTS)/3_place.odb flow/port_timing.tcl scrip
 image: $(FLOW_BUILD)/place.png
 $(FLOW_BUILD)/place.png: $(RESULTS)/3_place.odb flow/image.tcl flow/image_view.tcl
 	FLOW_DIR=$(CURDIR)/flow IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
+image-spares: $(FLOW_BUILD)/place_spares.png
+$(FLOW_BUILD)/place_spares.png: $(RESULTS)/3_place.odb flow/image.tcl flow/image_view.tcl
+	FLOW_DIR=$(CURDIR)/flow IMAGE_SPARES=1 IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
 
 # Checks on the globally placed design

@@ -11,7 +11,7 @@ ROUTE_CORES ?= 12
 BACKEND_ORFS = $(ORFS) NUM_CORES=$(BACKEND_CORES) FLOW_SDC=$(abspath $(SDC)) SKIP_REPORT_METRICS=1
 ROUTE_ORFS = $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_SDC=$(abspath $(SDC)) SKIP_REPORT_METRICS=1
 
-.PHONY: cts global-route route finish gds eco eco-gds final-image clock-report spare-report sram-read power-sources signoff
+.PHONY: cts global-route route finish gds eco eco-gds final-image final-image-spares clock-report spare-report sram-read power-sources signoff
 
 # Hash the inputs of each stage
 cts_inputs = flow/cts.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_walk.tcl flow/stage_timing.tcl flow/supplies.tcl
@@ -76,6 +76,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 final-image: $(FLOW_BUILD)/final.png
 $(FLOW_BUILD)/final.png: $(FINAL)/6_final.odb flow/image.tcl flow/image_view.tcl
 	FLOW_DIR=$(CURDIR)/flow IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
+final-image-spares: $(FLOW_BUILD)/final_spares.png
+$(FLOW_BUILD)/final_spares.png: $(FINAL)/6_final.odb flow/image.tcl flow/image_view.tcl
+	FLOW_DIR=$(CURDIR)/flow IMAGE_SPARES=1 IMAGE_DB=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
 
 # Insertion delay and skew of the routed trees at every corner
