@@ -34,3 +34,13 @@ release-1.1:
 	$(call build_release,1.1,$(RELEASE_1.1_COMMIT),eco/6_final.odb base/6_final.odb error_irq/6_final.odb,\
 	  eco/6_final.odb e26e30905f13a8c1bf63f45c9d48bdbb base/6_final.odb 7513b01bcb11b8f9428941c538d28e81 \
 	  error_irq/6_final.odb 2e0fc68af612daba3fa8550c786c0afa)
+
+# Pin moves from release 1.1 to the main line, for the integration guide
+# Reads release 1.1's floorplan from make release-1.1's build.
+RELEASE_1.1_FLOORPLAN = $(RELEASES_DIR)/1.1-build/flow/results/sky130hd/galatia_sync/base/2_floorplan.odb
+.PHONY: pin-moves
+pin-moves: $(RESULTS)/2_floorplan.odb
+	@test -f $(RELEASE_1.1_FLOORPLAN) || { echo "pin-moves: no $(RELEASE_1.1_FLOORPLAN), run make release-1.1"; exit 1; }
+	PIN_DB=$(RELEASE_1.1_FLOORPLAN) PIN_OUT=$(FLOW_BUILD)/pins_1.1.txt openroad -no_init -no_splash -threads 1 -exit scripts/pin_dump.tcl
+	PIN_DB=$(RESULTS)/2_floorplan.odb PIN_OUT=$(FLOW_BUILD)/pins.txt openroad -no_init -no_splash -threads 1 -exit scripts/pin_dump.tcl
+	python3 scripts/pin_moves.py $(FLOW_BUILD)/pins_1.1.txt $(FLOW_BUILD)/pins.txt "Release 1.1" "Release 2.0" doc/pin_moves.inc
