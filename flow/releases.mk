@@ -7,7 +7,7 @@ RELEASE_1.0_COMMIT = a2de82e
 RELEASE_1.1_COMMIT = 77d8b6e
 
 # Check out a release and run its sign-off
-# Arguments: release, commit, then each database and its recorded md5 sum
+# Arguments: release, commit
 define build_release
 	@echo "release-$(1): commit $(2) in $(RELEASES_DIR)/$(1)"
 	rm -rf $(RELEASES_DIR)/$(1)
@@ -16,24 +16,37 @@ define build_release
 	mkdir -p $(RELEASES_DIR)/$(1)-build
 	ln -sfn $(abspath $(RELEASES_DIR)/$(1)-build) $(RELEASES_DIR)/$(1)/build
 	cd $(RELEASES_DIR)/$(1) && $(MAKE) --no-print-directory signoff
-	@cd $(RELEASES_DIR)/$(1)/build/flow/results/sky130hd/galatia_sync && md5sum $(3) | tee $(abspath $(RELEASES_DIR))/$(1).md5
-	@echo "$(4)" | tr ' ' '\n' | paste - - | while read file sum; do \
-	  got=$$(grep " $$file$$" $(RELEASES_DIR)/$(1).md5 | cut -d' ' -f1); \
-	  if [ "$$got" = "$$sum" ]; then echo "release-$(1): $$file $$got, as recorded"; \
-	  else echo "release-$(1): $$file $$got, recorded $$sum"; exit 1; fi; \
-	done
 endef
 
-.PHONY: release-1.0 release-1.1
-release-1.0:
-	$(call build_release,1.0,$(RELEASE_1.0_COMMIT),eco/6_final.odb base/6_final.odb,\
-	  eco/6_final.odb e26e30905f13a8c1bf63f45c9d48bdbb base/6_final.odb 7513b01bcb11b8f9428941c538d28e81)
+# Compare a release's final databases with its records
+# Arguments: release, then one database=md5 word for each database
+define compare_release
+	@cd $(RELEASES_DIR)/$(1)-build/flow/results/sky130hd/galatia_sync && failed=0; \
+	for pair in $(2); do \
+	  file=$${pair%%=*}; sum=$${pair#*=}; \
+	  got=$$(md5sum $$file 2>/dev/null | cut -d' ' -f1); \
+	  if [ "$$got" = "$$sum" ]; then echo "release-$(1): $$file $$got, as recorded"; \
+	  else echo "release-$(1): $$file $${got:-missing}, recorded $$sum"; failed=1; fi; \
+	done; exit $$failed
+endef
 
+RELEASE_1.0_SUMS = eco/6_final.odb=e26e30905f13a8c1bf63f45c9d48bdbb base/6_final.odb=7513b01bcb11b8f9428941c538d28e81
 # Release 1.1's sign-off builds release 1.0 first, then the change on it
+RELEASE_1.1_SUMS = $(RELEASE_1.0_SUMS) error_irq/6_final.odb=2e0fc68af612daba3fa8550c786c0afa
+
+.PHONY: release-1.0 release-1.1 release-1.0-sums release-1.1-sums
+release-1.0:
+	$(call build_release,1.0,$(RELEASE_1.0_COMMIT))
+	$(call compare_release,1.0,$(RELEASE_1.0_SUMS))
 release-1.1:
-	$(call build_release,1.1,$(RELEASE_1.1_COMMIT),eco/6_final.odb base/6_final.odb error_irq/6_final.odb,\
-	  eco/6_final.odb e26e30905f13a8c1bf63f45c9d48bdbb base/6_final.odb 7513b01bcb11b8f9428941c538d28e81 \
-	  error_irq/6_final.odb 2e0fc68af612daba3fa8550c786c0afa)
+	$(call build_release,1.1,$(RELEASE_1.1_COMMIT))
+	$(call compare_release,1.1,$(RELEASE_1.1_SUMS))
+
+# Compare an existing release build alone
+release-1.0-sums:
+	$(call compare_release,1.0,$(RELEASE_1.0_SUMS))
+release-1.1-sums:
+	$(call compare_release,1.1,$(RELEASE_1.1_SUMS))
 
 # Pin moves from release 1.1 to the main line, for the integration guide
 # Reads release 1.1's floorplan from make release-1.1's build.
