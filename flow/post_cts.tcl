@@ -719,6 +719,39 @@ set split [split_slow_leaves $split]
 puts "post_cts: split $split clock leaves in all"
 detailed_placement
 
+# Drive scan_clk from a buffer at its pin, with a feed to each mux
+# The pin sits on the south edge, and the port would otherwise drive one net
+# from there to the core mux on the east edge and the smp mux on the west edge,
+# which put scan_clk 1.9 ns late at the far muxes at the slow corner and its
+# mean 0.8 ns after core_clk's at the fast one. The shift-mode bin hold and the
+# east-edge budget need that offset within 0.47 ns. Each mux then gets a feed
+# of its own, as the taps do.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set inset [expr {15 * $dbu}]
+set pin_at [list [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}] \
+  [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend scan_loads $iterm
+  }
+}
+lassign [add_clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] scan_clk_buffer scan_clk_root \
+  $pin_at $scan_net] scan_buffer scan_root
+set feed 0
+foreach iterm $scan_loads {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  $iterm connect [lay_route scan_clk_feed_$feed $scan_root $pin_at [$inst getLocation]]
+  incr feed
+  puts "post_cts: scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName] through a feed of its own"
+}
+source $::env(FLOW_DIR)/supplies.tcl
+detailed_placement
+
 # Delay the register domain's tree to the mean of scan_clk
 # In shift mode scan_clk clocks every chained flop, and the register port's
 # delays count from scan_clk's mean arrival over all of them. The register
