@@ -6,9 +6,19 @@ set libraries {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80
 read_liberty $cells/[dict get $libraries $corner].lib
 read_liberty $::env(PORT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib
 read_db $::env(PORT_DB)
-read_sdc $::env(PORT_SDC)
+
+# Time a built tree on propagated clocks
+# The port delays then count from the mean arrival that the SDC measures when it
+# is read, so the parasitics come first.
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PORT_TREE)] && $::env(PORT_TREE)} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  read_sdc $::env(PORT_SDC)
+} else {
+  read_sdc $::env(PORT_SDC)
+  estimate_parasitics -placement
+}
 
 # Report the worst setup and hold path of each east group
 set out [open $::env(PORT_RPT) a]
