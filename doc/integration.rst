@@ -938,8 +938,8 @@ Changed layers
 ~~~~~~~~~~~~~~
 
 Release 1.0 has no spare cells, so the change is not metal-only.
-``scripts/gds_compare.py`` on the two final GDS files (release 1.0's and release
-1.1's, from the same build) found 25 of 57 layers changed: the cell layers (nwell,
+A layer comparison of the two final GDS files (release 1.0's and release 1.1's,
+from the same build, by a script of release 1.1's commit) found 25 of 57 layers changed: the cell layers (nwell,
 diffusion, poly, implants, licon, li1 and mcon), met1 to met4 with via to via3, and
 fill layers of datatype 28. met5 and via4 did not change, so the supply straps
 and pins are those of release 1.0.
@@ -957,3 +957,88 @@ table of this guide gives release 1.0's figures; the clock figures of release 1.
 differ from them by 2 ps at most at ss for core_clk and smp_clk (core_clk 3.342 /
 0.395 ns, smp_clk 3.354 / 0.562 ns), and the reg_clk tree has 192 sinks in place of
 182 (2.608 / 0.038 ns at ss).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 90 MHz grade: core_clk runs at 11.111 ns with release 1.1's
+function, registers and ports. It is a new layout from synthesis, so every figure of
+release 1.0 in the tables above is replaced by the grade's run records, and it is
+the first layout with spare cells. smp_clk, reg_clk, scan_clk, the modes, the
+outline, the layers, the supply pins, the pin edges, the pin order and pitch and the
+scan chain targets do not change.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+The pilot SRAMs moved to the south end of the east edge, flush with the core's east
+edge: ``u_pilot_estimator/u_store1`` (mirrored) at y 52.66 to 469.20 um and
+``u_pilot_estimator/u_store0`` (rotated by 180 degrees) at y 1,349.86 to 1,766.40 um,
+with the pilot logic in the 880.66 um gap between them. The ring SRAMs stay where
+they were. The 118 east pins moved into that gap, each 321.64 um further south, in
+the same order and on the same 4.08 um pitch. No west or south pin moved.
+
+.. include:: pin_moves.inc
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_clk crossing bounds and the reset pin bounds are 11.111 ns, with clock
+latency ignored and no hold or removal check at the pin. In capture mode the paths
+from ``scan_en`` to the core domain's scan enables, clock-gate test pins and OCC
+synchronizer are bounded to 38.2 ns, inside the OCC's window of 16 + 2 x 11.111 =
+38.222 ns, and those to the smp domain stay at one scan_clk period (40 ns, inside
+66 ns). The error interrupt of the core domain now reaches ``STATUS`` within 85.2 ns
+and ``reg_irq`` within 122.2 ns (Galatia-SYNC interface, section Error interrupts).
+
+The port budgets at the east edge keep their values and still count from the mean
+core_clk arrival at the port registers. The bins' window is narrow at ff: with the
+neighbor's 3.5 ns latency, setup and hold of a bin bit at ff share about 0.14 ns
+before margins. The plan's budget needs the mean core_clk arrival at 1.15 ns or later at ff
+(Galatia-SYNC plan, section East-edge budget). The first full pass's tree gives
+0.959 ns, so the bins miss at ff there. A neighbor whose clock latency
+differs from 3.5 ns moves the bins' window by the difference.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups for metal-only changes sit over each clock domain's logic, one group per
+195 um square that holds logic of the domain. Each group holds an ``sdfrtp_1``, two
+``nand2_1``, two ``nor2_1``, two ``inv_2``, a ``mux2_1``, an ``xor2_1``, a ``buf_2``
+and a ``conb_1`` that ties every input. Names run ``spare_<domain>_<group>_<cell>``
+(for example ``spare_smp_12_flop``). Outputs are open, the flops' clocks are tied low
+and the flops are on no chain. ``make spare-report`` lists each group's place and
+nearest domain.
+
+.. list-table:: Spare groups (own spare report on the final database)
+   :header-rows: 1
+
+   * - Domain
+     - Groups
+     - Cells
+     - Area (um2)
+   * - core_clk
+     - 28
+     - 308
+     - 2,312.2
+   * - smp_clk
+     - 26
+     - 286
+     - 2,147.1
+   * - reg_clk
+     - 2
+     - 22
+     - 165.2
+
+The chains hold 5,864 scan flops: four core_clk chains of 807 or 808 flops, three
+smp_clk chains of 819 or 820 and one reg_clk chain of 176.
+
+Sign-off
+~~~~~~~~
+
+Release 2.0 is not signed off. The sign-off of its first full pass (Release 2.0 first
+full pass record) passes every check but three: the bins miss setup and hold at ff
+by up to 0.065 ns, one net of the slot synchronizer misses the slew limit at ss, and
+no recorded row exists yet. The figures of the tables above stay those of release
+1.0 until the grade is signed off. The grade's clock figures at ss are 2.841 / 0.383
+ns (core_clk insertion and skew) and 3.241 / 0.364 ns (smp_clk).

@@ -376,3 +376,48 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 498,045 (sign-off's figure)
      - error-irq
+   * - Grade trial: release 1.1 RTL, release 1.0 floorplan, 11.111 ns
+     - placement
+     - +0.664
+     - 0.000
+     - +0.086
+     - not routed
+     - not routed
+     - -
+     - grade-rtl-retiming
+   * - Grade first full pass (3bc2935): retimed RTL, grade floorplan, spare cells
+     - placement
+     - +1.474
+     - 0.000
+     - +0.076
+     - not routed
+     - not routed
+     - 403,404
+     - grade-first-pass
+   * - Grade first full pass (3bc2935)
+     - GDS (eco variant), sign-off
+     - -0.036 (bins at ff); +0.764 at ss
+     - -1.001 (ff)
+     - -0.065
+     - 0
+     - 0
+     - 510,640 (sign-off's figure)
+     - grade-first-pass
+   * - Grade second pass (649ddbe): region-tap tree, slowed bin buffers
+     - placement
+     - +1.451
+     - 0.000
+     - +0.138
+     - not routed
+     - not routed
+     - 403,404
+     - grade-clock-tree
+   * - Grade second pass (649ddbe)
+     - GDS (eco variant), sign-off
+     - -0.054 (bins at ff)
+     - -1.73 (ff)
+     - -0.036 (shift)
+     - 0
+     - 0
+     - 516,710 (sign-off's figure)
+     - grade-clock-tree
