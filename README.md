@@ -155,8 +155,8 @@ command-line variables, so a variable there rebuilds every stage.
 | flow through global placement, design and floorplan checks | `make ci-flow` |
 | early sign-off on the placed database | `signoff run signoff/galatia_sync_90.toml --early ...` |
 
-`.ci/run` passed in a fresh clone of commit 649ddbe with an empty HOME
-(`2 passed, 0 failed`), test step 529 s, with the flow on 4 threads and a release
+`.ci/run` passed in fresh clones of commits 649ddbe and 3b08fb9 with an empty HOME
+(`2 passed, 0 failed`), test step 529 s and 532 s, each with a flow or a release
 build beside it. CI does not route or sign off the layout: that is `make signoff`.
 The four-state reset simulation, the scan shift simulation and the mutant probe of
 the error interrupt logic run there too, not in CI.
