@@ -205,18 +205,20 @@ pin, inside the 3.5 ns insertion budget.
 Clock trees
 -----------
 
-The tree builder gives each domain an H-tree down to clusters of up to 40 sinks
-within 150 um, and the flow then reshapes it at the slow corner. A branch buffer that
-drives more than five clock buffers over more than 300 um hands groups of them to
-copies beside it, so that no single wire spans the block. Leaves whose sinks see more
-than 0.15 ns split into two groups by location, which keeps the clock-pin slew under
-the 150 ps limit at the typical corner once routed. Clock gates and SRAM clock pins
-move up the tree until they meet their domain's mean arrival, and any leaf more than
-0.30 ns ahead of its domain's latest sink gets a small pad buffer. These steps held
-core_clk's skew within 0.5 ns in release 1.0 without adding insertion delay. The grade's
-core tree must also place its mean arrival where the east-edge budget needs it
-(section East-edge budget), which sets a lower bound at the fast corner as well as the
-3.5 ns cap at the slow one.
+Each domain is split into regions of at most 450 um width plus height and 300 sinks,
+and each region gets a clkbuf_16 tap at its centroid. The port flop groups get taps of
+their own, and every SRAM clock pin joins the region nearest it. The tree builder works
+below the taps only. Above them the flow lays a trunk from the mux to a split point,
+which lies late on the core path so that the 5% derate acts on a short uncommon part,
+and a feed of its own from there to each tap, with a repeater every 900 um. A unit clock
+gate sits beside the trunk's last buffer and drives its own wire to the split point, so
+its registers have the same depth as the free ones. Taps are balanced by delay cells at
+the start of their feeds: core_clk's to its latest tap, smp_clk's to within 0.30 ns of
+it. Delay cells at the core mux then set the mean core_clk arrival, which the east-edge
+budget needs at 1.15 ns or later at ff (section East-edge budget), against the 3.5 ns cap
+at ss. Pad buffers on early leaves come only as a last step. scan_clk is buffered at its
+pin on the south edge with a feed to each mux, so that its mean stays within 0.47 ns of
+core_clk's. The grade's figures are in the run record of its clock trees.
 
 Data path timing
 ----------------

@@ -22,21 +22,62 @@ read_liberty $cell_lib/[dict get $libraries $corner].lib
 read_liberty $::env(CLOCK_SRAM_LIB)
 read_db $::env(CLOCK_DB)
 
-# Read the functional constraints with the tree built, without derates
-# The figures are the tree's own, so the 5% derates of the sign-off constraints
-# are taken off.
+# Read the functional constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the corner's own extraction
-# A missing SPEF stops the report, so that no corner falls back to estimated wires.
-if {![info exists ::env(CLOCK_SPEF)] || ![file readable $::env(CLOCK_SPEF)]} {
-  error "clock_report: no extraction given for the $corner corner (CLOCK_SPEF)"
+# A missing SPEF stops the report, so that no corner falls back to estimated
+# wires. A tree database before routing is measured on placement parasitics
+# only when CLOCK_SPEF says placement.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) eq "placement"} {
+  estimate_parasitics -placement
+  puts "clock_report: $corner corner, cells [dict get $libraries $corner], parasitics estimated from placement"
+} else {
+  if {![info exists ::env(CLOCK_SPEF)] || ![file readable $::env(CLOCK_SPEF)]} {
+    error "clock_report: no extraction given for the $corner corner (CLOCK_SPEF)"
+  }
+  read_spef $::env(CLOCK_SPEF)
+  puts "clock_report: $corner corner, cells [dict get $libraries $corner], parasitics extracted ($::env(CLOCK_SPEF))"
 }
-read_spef $::env(CLOCK_SPEF)
-puts "clock_report: $corner corner, cells [dict get $libraries $corner], parasitics extracted ($::env(CLOCK_SPEF))"
+
+# Report the east-edge port paths with the sign-off derates
+# Each group's worst setup and hold path is printed in full, with the capture
+# or launch register's clock against the mean. The spread is the range of the
+# group's own slacks.
+if {[info exists ::env(CLOCK_PORTS)] && $::env(CLOCK_PORTS)} {
+  set mean [mean_clock_arrival core_clk]
+  set reference [lindex [array get ::clock_arrival::chosen core_clk,*] 1]
+  puts [format "clock_report: ports %s mean core_clk arrival %.3f ns, bin lag %.3f ns, reference %s at %.3f (late) / %.3f (early)" \
+    $corner $mean [expr {max(0.0, 3.5 - $mean)}] [get_full_name $reference] \
+    [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
+  foreach {group direction} {bin_* in est_* out fft_* out} {
+    foreach {check side} {setup max hold min} {
+      set ports [expr {$direction eq "in" ? [list -from [get_ports $group]] : [list -to [get_ports $group]]}]
+      set ends [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 {*}$ports]
+      if {![llength $ends]} {
+        error "clock_report: no $check path found for $group"
+      }
+      set slacks [lsort -real [lmap end $ends {get_property $end slack}]]
+      set registers {}
+      foreach end $ends {
+        set pin [expr {$direction eq "in" ? [get_property $end endpoint] : [get_property $end startpoint]}]
+        lappend registers [get_full_name [get_cells -of_objects $pin]]
+      }
+      set offsets [lmap register [lsort -unique $registers] {
+        expr {[get_property [get_pins $register/CLK] arrival_max_rise] - $mean}
+      }]
+      puts [format "clock_report: ports %s %s %-5s worst %+.3f ns, %d paths from %+.3f to %+.3f, registers' late clock %+.3f to %+.3f ns on the mean" \
+        $corner $group $check [lindex $slacks 0] [llength $slacks] [lindex $slacks 0] [lindex $slacks end] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      report_checks -path_delay $side {*}$ports -group_path_count 1 -format full_clock_expanded -digits 3
+    }
+  }
+}
+
+# Take the derates off for the tree's own figures
+unset_timing_derate
 
 set block [ord::get_db_block]
 set failures 0

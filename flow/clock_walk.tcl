@@ -51,3 +51,81 @@ proc leaf_arrivals {mux} {
   }
   return $leaves
 }
+
+# Sort {key x y} items by distance from a point, farthest first
+proc farthest_first {items x0 y0} {
+  return [lsort -decreasing -command [list apply {{x0 y0 a b} {
+    expr {(abs([lindex $a 1] - $x0) + abs([lindex $a 2] - $y0)) - (abs([lindex $b 1] - $x0) + abs([lindex $b 2] - $y0))}
+  }} $x0 $y0] $items]
+}
+
+# Group {key x y} items into count groups by location
+# k-means from centers picked farthest first, so that an outlying group of
+# items gets a center of its own. Returns the keys of each non-empty group.
+proc location_groups {items count} {
+  set centers {}
+  lappend centers [lrange [lindex $items 0] 1 2]
+  while {[llength $centers] < $count} {
+    set best ""
+    foreach item $items {
+      lassign $item key x y
+      set near ""
+      foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$near eq "" || $distance < $near} {
+          set near $distance
+        }
+      }
+      if {$best eq "" || $near > $best_distance} {
+        set best [list $x $y]
+        set best_distance $near
+      }
+    }
+    lappend centers $best
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach item $items {
+      lassign $item key x y
+      set nearest 0
+      set near ""
+      set index 0
+      foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$near eq "" || $distance < $near} {
+          set near $distance
+          set nearest $index
+        }
+        incr index
+      }
+      lset groups $nearest [concat [lindex $groups $nearest] [list $item]]
+    }
+    set moved_centers {}
+    foreach group $groups center $centers {
+      if {![llength $group]} {
+        lappend moved_centers $center
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach item $group {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+      }
+      lappend moved_centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$moved_centers eq $centers} {
+      break
+    }
+    set centers $moved_centers
+  }
+  set result {}
+  foreach group $groups {
+    if {[llength $group]} {
+      lappend result [lmap item $group {lindex $item 0}]
+    }
+  }
+  return $result
+}

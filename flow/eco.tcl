@@ -47,7 +47,7 @@ foreach line [split $report "\n"] {
     set strongest sky130_fd_sc_hd__clkbuf_16
   } elseif {[regexp {__(?:clk)?buf_\d+$} $master]} {
     set strongest sky130_fd_sc_hd__buf_16
-  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i)\w*)_[12]$} $master -> base]
+  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i)\w*)_[012]$} $master -> base]
       && [[ord::get_db] findMaster ${base}_4] ne "NULL"} {
     set strongest ${base}_4
   }

@@ -30,13 +30,6 @@ proc clock_buffer_nets {} {
   return $pairs
 }
 
-# Sort {key x y} items by distance from a point, farthest first
-proc farthest_first {items x0 y0} {
-  return [lsort -decreasing -command [list apply {{x0 y0 a b} {
-    expr {(abs([lindex $a 1] - $x0) + abs([lindex $a 2] - $y0)) - (abs([lindex $b 1] - $x0) + abs([lindex $b 2] - $y0))}
-  }} $x0 $y0] $items]
-}
-
 # Move clock pins to the nearest of a list of leaf buffers
 # Distance is measured between instance origins; of equal distances the first
 # leaf in the list wins. Returns the number of pins moved, none for an empty
@@ -98,27 +91,40 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Move each tree's first buffer beside its mux
-# The tree builder puts its first buffer at the middle of the sinks, so the weak
-# mux would drive the long wire to it. Beside the mux, the clkbuf_16 drives that
-# wire instead.
-foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
-  set inst [$block findInst $mux]
-  set net [[$inst findITerm X] getNet]
-  set roots {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {__clkbuf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
-      lappend roots [$iterm getInst]
+# Fold the tree builder's root buffer into its tap
+# The builder puts a root buffer at the middle of each tap's sinks, next to the
+# tap, so the tap drives the root's loads itself and the level goes.
+set folded 0
+foreach {domain taps} $::clock_taps {
+  foreach tap $taps {
+    set inst [$block findInst [lindex $tap 0]]
+    if {[lindex $tap 1] ni {region port}} {
+      continue
     }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clkbuf_0_* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    set root_buffer [[lindex $loads 0] getInst]
+    set root_net [[$root_buffer findITerm X] getNet]
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $root_buffer
+    odb::dbNet_destroy $root_net
+    incr folded
   }
-  if {[llength $roots] != 1} {
-    error "post_cts: $mux drives [llength $roots] clock buffers, one expected"
-  }
-  set root [lindex $roots 0]
-  lassign [$inst getLocation] x y
-  $root setLocation $x $y
-  puts "post_cts: [$root getName] moves beside $mux"
 }
+puts "post_cts: $folded root buffers folded into their taps"
 
 # Drive the tree's wide branch nets from parallel copies
 # The tree builder stops dividing its H-tree once a branch holds fewer than 15
@@ -127,78 +133,18 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
 # Each buffer that drives at least six clock buffers over more than 300 um keeps
 # one group of them, split by location, and gives every other group of up to
 # five to a copy of itself placed beside it, so the depth of the tree stays as
-# it was and each wire is driven alone.
-proc location_groups {items count} {
-  # items: {key x y} triples; returns count groups of keys by k-means
-  set centers {}
-  lappend centers [lrange [lindex $items 0] 1 2]
-  while {[llength $centers] < $count} {
-    set best ""
-    foreach item $items {
-      lassign $item key x y
-      set near ""
-      foreach center $centers {
-        lassign $center cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$near eq "" || $distance < $near} {
-          set near $distance
-        }
-      }
-      if {$best eq "" || $near > $best_distance} {
-        set best [list $x $y]
-        set best_distance $near
-      }
-    }
-    lappend centers $best
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set groups [lrepeat $count {}]
-    foreach item $items {
-      lassign $item key x y
-      set nearest 0
-      set near ""
-      set index 0
-      foreach center $centers {
-        lassign $center cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$near eq "" || $distance < $near} {
-          set near $distance
-          set nearest $index
-        }
-        incr index
-      }
-      lset groups $nearest [concat [lindex $groups $nearest] [list $item]]
-    }
-    set moved_centers {}
-    foreach group $groups center $centers {
-      if {![llength $group]} {
-        lappend moved_centers $center
-        continue
-      }
-      set sx 0.0
-      set sy 0.0
-      foreach item $group {
-        set sx [expr {$sx + [lindex $item 1]}]
-        set sy [expr {$sy + [lindex $item 2]}]
-      }
-      lappend moved_centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-    }
-    if {$moved_centers eq $centers} {
-      break
-    }
-    set centers $moved_centers
-  }
-  set result {}
-  foreach group $groups {
-    if {[llength $group]} {
-      lappend result [lmap item $group {lindex $item 0}]
-    }
-  }
-  return $result
-}
+# it was and each wire is driven alone. The taps are left alone, since their
+# feeds come later and a copy would stay on the old net.
 set wide_dbu [expr {300 * [$block getDbUnitsPerMicron]}]
 set copies 0
+set tap_names {}
+foreach {domain taps} $::clock_taps {
+  lappend tap_names {*}[lmap tap $taps {lindex $tap 0}]
+}
 foreach {inst net} [clock_buffer_nets] {
+  if {[$inst getName] in $tap_names} {
+    continue
+  }
   set items {}
   lassign [$inst getLocation] x0 y0
   set xmin $x0
@@ -238,8 +184,9 @@ foreach {inst net} [clock_buffer_nets] {
 puts "post_cts: $copies copies drive wide branch nets"
 
 # Give each SRAM clock pin a leaf buffer of its own
-# pre_cts.tcl took these pins off the domain nets. A clkbuf_16 beside the
-# nearest upright leaf buffer of the domain's tree, fed from the same net,
+# pre_cts.tcl took these pins off the domain nets and gave each to a region. A
+# clkbuf_16 beside the nearest upright leaf buffer of the region's tree, fed
+# from the same net,
 # drives the pin alone, so the SRAM is clocked at the registers' depth and the
 # wire to it loads no other branch. A leaf net would carry the far pins' long
 # wires, and a copy beside the pin would put that wire on the branch above.
@@ -247,50 +194,57 @@ set dbu [$block getDbUnitsPerMicron]
 set sram_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set sram_repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set count 0
-dict for {net_name pins} $::sram_clock_nets {
-  set leaves [clock_leaves [$block findNet $net_name]]
-  if {![llength $leaves]} {
-    error "post_cts: no leaf of the $net_name tree found"
-  }
-  foreach pin $pins {
-    lassign $pin inst_name pin_name
-    set sram [$block findInst $inst_name]
-    set iterm [$sram findITerm $pin_name]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set pin_location [list $x $y]
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf leaf_inst inverted
-      lassign [$leaf_inst getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {!$inverted && ($best eq "" || $distance < $best_distance)} {
-        set best $leaf_inst
-        set best_distance $distance
+foreach {domain taps} $::clock_taps {
+  foreach tap $taps {
+    lassign $tap tap_name kind root_name pins
+    if {![llength $pins]} {
+      continue
+    }
+    set leaves [clock_leaves [$block findNet $tap_name]]
+    if {![llength $leaves]} {
+      error "post_cts: no leaf of the $tap_name tree found"
+    }
+    foreach pin $pins {
+      set inst_name [file dirname $pin]
+      set pin_name [file tail $pin]
+      set sram [$block findInst $inst_name]
+      set iterm [$sram findITerm $pin_name]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set pin_location [list $x $y]
+      set best ""
+      foreach leaf $leaves {
+        lassign $leaf leaf_inst inverted
+        lassign [$leaf_inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {!$inverted && ($best eq "" || $distance < $best_distance)} {
+          set best $leaf_inst
+          set best_distance $distance
+        }
       }
-    }
 
-    # Copy the leaf buffer beside itself for the pin
-    lassign [$best getLocation] x y
-    lassign [add_clock_buffer $sram_clock_master sram_clock_buffer_$count sram_clock_$count \
-      [list $x $y] [[$best findITerm A] getNet]] buffer net
-    $iterm connect $net
-    puts [format "post_cts: %s/%s gets a copy of %s, %.1f um away" $inst_name $pin_name \
-      [$best getName] [expr {double($best_distance) / $dbu}]]
+      # Copy the leaf buffer beside itself for the pin
+      lassign [$best getLocation] x y
+      lassign [add_clock_buffer $sram_clock_master sram_clock_buffer_$count sram_clock_$count \
+        [list $x $y] [[$best findITerm A] getNet]] buffer net
+      $iterm connect $net
+      puts [format "post_cts: %s/%s gets a copy of %s, %.1f um away" $inst_name $pin_name \
+        [$best getName] [expr {double($best_distance) / $dbu}]]
 
-    # Repeat a long wire beside the pin
-    # Even a clkbuf_16 leaves too slow an edge at the end of several hundred
-    # microns, so a clkbuf_8 beside the pin drives the pin alone. Its delay is
-    # taken back below, where late SRAM clocks move up the tree.
-    if {$best_distance > 200 * $dbu} {
-      lassign [add_clock_buffer $sram_repeater_master sram_clock_repeater_$count sram_clock_pin_$count \
-        $pin_location $net] repeater pin_net
-      $iterm disconnect
-      $iterm connect $pin_net
-      puts "post_cts: $inst_name/$pin_name gets a repeater beside it"
+      # Repeat a long wire beside the pin
+      # Even a clkbuf_16 leaves too slow an edge at the end of several hundred
+      # microns, so a clkbuf_8 beside the pin drives the pin alone. Its delay is
+      # taken back below, where late SRAM clocks move up the tree.
+      if {$best_distance > 200 * $dbu} {
+        lassign [add_clock_buffer $sram_repeater_master sram_clock_repeater_$count sram_clock_pin_$count \
+          $pin_location $net] repeater pin_net
+        $iterm disconnect
+        $iterm connect $pin_net
+        puts "post_cts: $inst_name/$pin_name gets a repeater beside it"
+      }
+      incr count
     }
-    incr count
   }
 }
 source $::env(FLOW_DIR)/supplies.tcl
@@ -467,207 +421,270 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Move each clock gate up its domain's tree
-# The tree builder clocks a gate like a register, so its registers come a gate
-# and a subtree later than the rest. Each gate's clock pin moves to the latest
-# ancestor net that still leaves its registers early on the mean of the ungated
-# ones, and clock buffers ahead of the gate take up the rest. A level of the
-# tree is about 0.5 ns at the slow corner. The mux's own net is never chosen,
-# since the gates' wires there would delay the mux and so every sink of the
-# domain. Functional case analysis keeps the selects' input delays out of the
-# arrivals, where they would stand in for the clock's own arrival.
+# Take the arrivals of the sinks of one tap
+# A clock gate's sinks are those of its own taps, less those of a port tap
+# among them.
+proc tap_arrivals {tap_name} {
+  set inst [[ord::get_db_block] findInst $tap_name]
+  set output [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+  lassign [clock_walk [get_pins $tap_name/$output]] sinks
+  set nested {}
+  foreach {domain taps} $::clock_taps {
+    foreach tap $taps {
+      if {[lindex $tap 1] eq "port" && [lindex $tap 2] eq [[[$inst findITerm $output] getNet] getName]} {
+        lappend nested {*}[lindex [clock_walk [get_pins [lindex $tap 0]/X]] 0]
+      }
+    }
+  }
+  set arrivals {}
+  foreach sink $sinks {
+    if {[lsearch -exact $nested $sink] < 0} {
+      lappend arrivals [get_property $sink arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Lay a chain of clock buffers from one point to another
+# The first buffer sits at the start and one more every 900 um along an L
+# route, horizontal first, since a clkbuf_16 drives 900 um of clock wire with
+# an edge well inside the slew limit. Returns the last net, which reaches the
+# end.
+proc lay_route {prefix input from to} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set step [expr {900 * [$block getDbUnitsPerMicron]}]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net $input
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set distance [expr {$length * $stage / $stages}]
+    if {$distance <= abs($dx)} {
+      set point [list [expr {$x0 + ($dx < 0 ? -$distance : $distance)}] $y0]
+    } else {
+      set rest [expr {$distance - abs($dx)}]
+      set point [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+    }
+    lassign [add_clock_buffer $master ${prefix}_$stage ${prefix}_$stage $point $net] buffer net
+  }
+  return $net
+}
+
+proc tap_input {tap_name} {
+  set inst [[ord::get_db_block] findInst $tap_name]
+  return [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Choose where a domain's tree splits
+# Of the points on a 50 um grid, those whose longest path from the mux through
+# the point to a tap is within 150 um of the shortest such path are kept, and
+# the one farthest from the mux is taken, so the path common to every register
+# is as long as the longest path allows.
+proc split_point {from locations} {
+  set step [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set margin [expr {150 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set xs [concat [lindex $from 0] [lmap location $locations {lindex $location 0}]]
+  set ys [concat [lindex $from 1] [lmap location $locations {lindex $location 1}]]
+  set candidates {}
+  for {set x [tcl::mathfunc::min {*}$xs]} {$x <= [tcl::mathfunc::max {*}$xs]} {incr x $step} {
+    for {set y [tcl::mathfunc::min {*}$ys]} {$y <= [tcl::mathfunc::max {*}$ys]} {incr y $step} {
+      set trunk [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+      set longest 0
+      foreach location $locations {
+        set longest [expr {max($longest, $trunk + abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]))}]
+      }
+      lappend candidates [list $x $y $trunk $longest]
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 3}]]
+  set best ""
+  foreach candidate $candidates {
+    if {[lindex $candidate 3] <= $shortest + $margin && ($best eq "" || [lindex $candidate 2] > [lindex $best 2])} {
+      set best $candidate
+    }
+  }
+  return [lrange $best 0 1]
+}
+
+# Build each domain's tree from the mux down to its taps
+# A trunk of clkbuf_16 repeaters carries the clock from the mux to the split
+# point, and each tap has a feed of its own from there, a clkbuf_16 beside the
+# split point and repeaters every 900 um, so no region's wire loads another's.
+# A clock gate stands in for the trunk's last buffer: it sits beside that
+# buffer, takes the same input and drives its own wire to the split point,
+# where its taps' feeds start. The gated registers then have as many stages as
+# the others, where a gate below the split point would make them a gate later.
+# smp_clk's registers spread over the whole width from a pin on the west edge,
+# so a longer trunk would add a level to every path there, and its tree splits
+# beside its mux.
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-estimate_parasitics -placement
-set count 0
-foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
-  lassign [tree_below [get_pins $mux/X]] ungated gates
-  set target [mean $ungated]
-  foreach gate $gates {
-    set gate_name [get_full_name [get_cells -of_objects $gate]]
-    set gated_mean [mean [lindex [tree_below [get_pins $gate_name/GCLK]] 0]]
-    set start [get_property $gate arrival_max_rise]
-    set best ""
-    set pin $gate
-    while {1} {
-      set net [get_nets -of_objects $pin]
-      set driver [get_pins -of_objects $net -filter "direction==output"]
-      set driver_cell [get_cells -of_objects $driver]
-      if {![regexp {__clkbuf_\d+$} [get_property $driver_cell ref_name]]} {
-        break
+set split_points {}
+foreach {domain mux} {core u_occ_core/u_mux/u_cell smp u_occ_smp/u_mux/u_cell} {
+  set root [[[$block findInst $mux] findITerm X] getNet]
+  set parents [dict create [$root getName] {}]
+  foreach tap [dict get $::clock_taps $domain] {
+    dict lappend parents [lindex $tap 2] [lindex $tap 0]
+  }
+  set from [[$block findInst $mux] getLocation]
+  dict for {parent tap_names} $parents {
+    if {$parent eq [$root getName]} {
+      set locations [lmap tap_name $tap_names {[$block findInst $tap_name] getLocation}]
+      set split_at [expr {$domain eq "core" ? [split_point $from $locations] : $from}]
+      dict set split_points $domain $split_at
+      set split_net [lay_route ${domain}_trunk $root $from $split_at]
+      set last_trunk [[$split_net getFirstOutput] getInst]
+      set above [[$last_trunk findITerm A] getNet]
+    } else {
+      set split_at [dict get $split_points $domain]
+      set split_net [$block findNet $parent]
+    }
+    foreach tap_name $tap_names {
+      set inst [$block findInst $tap_name]
+      set input [tap_input $tap_name]
+      $input disconnect
+      if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        $inst setLocation {*}[$last_trunk getLocation]
+        $input connect $above
+        continue
       }
-      set predicted [expr {$gated_mean - $start + [get_property $driver arrival_max_rise]}]
-      if {$best eq "" || ($predicted <= $target && ($best_predicted > $target || $predicted > $best_predicted))
-          || ($predicted > $target && $best_predicted > $target && $predicted < $best_predicted)} {
-        set best [get_full_name $net]
-        set best_predicted $predicted
-      }
-      set pin [get_pins -of_objects $driver_cell -filter "direction==input"]
+      $input connect [lay_route ${tap_name}_feed $split_net $split_at [$inst getLocation]]
     }
-    if {$best eq ""} {
-      set best [get_full_name [get_nets -of_objects $gate]]
-    }
-    set iterm [[$block findInst $gate_name] findITerm CLK]
-    $iterm disconnect
-    $iterm connect [$block findNet $best]
-    estimate_parasitics -placement
-    set offset [expr {[mean [lindex [tree_below [get_pins $gate_name/GCLK]] 0]] - $target}]
-    puts [format "post_cts: %s moves to %s, its registers %+.3f ns from the ungated mean (were %+.3f)" \
-      $gate_name $best $offset [expr {$gated_mean - $target}]]
-
-    # Feed a gate that stays late from the mux through a buffer of its own
-    # The gated subtree has a level more than the ungated one below the first
-    # buffer, so the gate takes a clkbuf_16 beside the mux in its place,
-    # where it does not load the mux with its wire. The buffer stays only if it
-    # brings the registers nearer the mean.
-    if {$offset > 0.15} {
-      set iterm [[$block findInst $gate_name] findITerm CLK]
-      $iterm disconnect
-      $iterm connect [[[$block findInst $mux] findITerm X] getNet]
-      estimate_parasitics -placement
-      lassign [[$block findInst $mux] getLocation] mux_x mux_y
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $gate_name/CLK] \
-        -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
-        -buffer_name gate_root_buffer_$count -net_name gate_root_$count
-      estimate_parasitics -placement
-      set root_offset [expr {[mean [lindex [tree_below [get_pins $gate_name/GCLK]] 0]] - $target}]
-      if {abs($root_offset) < abs($offset)} {
-        puts [format "post_cts: %s takes a buffer beside %s, its registers %+.3f ns from the ungated mean" \
-          $gate_name $mux $root_offset]
-        set offset $root_offset
-      } else {
-        set buffer [$block findInst gate_root_buffer_$count]
-        set buffer_net [[$buffer findITerm X] getNet]
-        $iterm disconnect
-        $iterm connect [$block findNet $best]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffer_net
-        estimate_parasitics -placement
-        puts [format "post_cts: %s stays on %s, a buffer beside %s gave %+.3f ns" $gate_name $best $mux $root_offset]
-      }
-      incr count
-    }
-    set location [[$block findInst $gate_name] getLocation]
-    while {$offset < -0.15 && $count < 12} {
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $gate_name/CLK] \
-        -location [lmap coordinate $location {expr {double($coordinate) / $dbu}}] \
-        -buffer_name gate_clock_buffer_$count -net_name gate_clock_$count
-      incr count
-      estimate_parasitics -placement
-      set offset [expr {[mean [lindex [tree_below [get_pins $gate_name/GCLK]] 0]] - $target}]
-      puts [format "post_cts: %s gets a clock buffer, its registers %+.3f ns from the ungated mean" $gate_name $offset]
-    }
+    puts [format "post_cts: %s splits at (%.1f, %.1f) into %d taps" $parent \
+      {*}[lmap coordinate $split_at {expr {double($coordinate) / $dbu}}] [llength $tap_names]]
   }
 }
+source $::env(FLOW_DIR)/supplies.tcl
+detailed_placement
 
-unset_case_analysis [get_ports {test_mode scan_en}]
-
-# Feed late SRAM clock buffers from one level up the tree
-# A copy of a leaf buffer clocks its SRAM a buffer and a long wire after the
-# leaf's input, which can put a far SRAM after the latest register. Where a pin
-# comes more than 0.15 ns after its domain's mean, its buffer moves to the net
-# above its leaf, beside the leaf's parent so that the wire to it does not slow
-# that net, and clkbuf_2 pad buffers ahead of it bring the pin back to within
-# 0.15 ns before the mean, since without them the SRAM would come a level early.
-# Functional case analysis keeps the selects' input delays out of the arrivals.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-estimate_parasitics -placement
-set pad_count 0
-foreach {mux domain} {u_occ_core/u_mux/u_cell core u_occ_smp/u_mux/u_cell smp} {
-  lassign [tree_below [get_pins $mux/X]] ungated
-  set target [mean $ungated]
-  foreach sram_buffer [$block getInsts] {
-    if {![string match sram_clock_buffer_* [$sram_buffer getName]]} {
-      continue
-    }
-    set sram_pin ""
-    set front [list [[$sram_buffer findITerm X] getNet]]
-    while {[llength $front]} {
-      set front [lassign $front output]
-      foreach iterm [$output getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock]} {
-          set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        } elseif {[$iterm isInputSignal] && [regexp {__clkbuf_\d+$} [$master getName]]} {
-          lappend front [[[$iterm getInst] findITerm X] getNet]
+# Balance the taps
+# The taps of each split are brought to the mean of its latest tap by delay
+# cells at the start of their feeds, beside the split point, where they load
+# no other tap, or at the clock pin of a gate without a feed. The gates' splits
+# are balanced first, and the domain's own split then takes each gate at the
+# mean of its taps. A port tap aims at the domain's mean plus the offset of its
+# group. Every offset is zero, since the east-edge budget takes the port flops
+# at the mean and leaves the split between setup and hold to the data path.
+# smp_clk's skew limit is 0.8 ns, so its taps are brought only to within
+# 0.30 ns of its latest, which keeps the delay cells off most of them, and its
+# port tap aims at the middle of that range.
+set port_offsets {bin 0.0 est 0.0 fft 0.0 fe 0.0}
+set tolerances {core 0.0 smp 0.30}
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 sky130_fd_sc_hd__clkbuf_2 0.20}
+set delays 0
+foreach level {gate root} {
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    foreach {domain mux} {core u_occ_core/u_mux/u_cell smp u_occ_smp/u_mux/u_cell} {
+      set root_name [get_full_name [get_nets -of_objects [get_pins $mux/X]]]
+      set means {}
+      set targets {}
+      foreach tap [dict get $::clock_taps $domain] {
+        lassign $tap tap_name kind parent
+        set arrivals [tap_arrivals $tap_name]
+        if {![llength $arrivals]} {
+          continue
+        }
+        dict set means $tap_name [mean $arrivals]
+        if {$kind ne "port"} {
+          dict set targets $parent [expr {[dict exists $targets $parent] ?
+            max([dict get $targets $parent], [mean $arrivals]) : [mean $arrivals]}]
         }
       }
-    }
-    if {$sram_pin eq ""} {
-      error "post_cts: [$sram_buffer getName] drives no SRAM pin"
-    }
-    set arrival [get_property [get_pins $sram_pin] arrival_max_rise]
-    # Skip buffers of the other domain, found by walking up to the mux
-    set input [[$sram_buffer findITerm A] getNet]
-    set parent [$input getFirstOutput]
-    if {$parent eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$parent getInst] getMaster] getName]]} {
-      continue
-    }
-    set up [[[$parent getInst] findITerm A] getNet]
-    set domain_root [get_full_name [get_nets -of_objects [get_pins $mux/X]]]
-    set walk $input
-    set in_domain 0
-    while {$walk ne "NULL"} {
-      if {[$walk getName] eq $domain_root} {
-        set in_domain 1
-        break
+      foreach tap [dict get $::clock_taps $domain] {
+        lassign $tap tap_name kind parent
+        if {![dict exists $means $tap_name] || ($level eq "root") != ($kind eq "port" || $parent eq $root_name)} {
+          continue
+        }
+        if {$kind eq "port"} {
+          set offset [dict get $port_offsets [lindex $tap 4]]
+          set deficit [expr {[dict get $targets $root_name] - [dict get $tolerances $domain] / 2 + $offset - [dict get $means $tap_name]}]
+        } else {
+          set deficit [expr {[dict get $targets $parent] - [dict get $tolerances $domain] - [dict get $means $tap_name]}]
+        }
+        set cell ""
+        foreach {master delay} $delay_cells {
+          if {$deficit >= 0.08 && $delay <= $deficit + 0.05} {
+            set cell $master
+            break
+          }
+        }
+        if {$cell eq ""} {
+          continue
+        }
+        set feed [$block findInst ${tap_name}_feed_0]
+        set input [expr {$feed eq "NULL" ? [tap_input $tap_name] : [$feed findITerm A]}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] \
+          -location [lmap coordinate [[$input getInst] getLocation] {expr {double($coordinate) / $dbu}}] \
+          -buffer_name tap_delay_$delays -net_name tap_delay_$delays
+        incr delays
+        incr inserted
       }
-      set driver [$walk getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set walk [[[$driver getInst] findITerm A] getNet]
+      puts [format "post_cts: %s round %d, %s tap means %s, targets %s" $level $round $domain \
+        [join [lmap {name value} $means {format "%s %.3f" $name $value}] ", "] \
+        [join [lmap {name value} $targets {format "%s %.3f" $name $value}] ", "]]
     }
-    if {!$in_domain || $arrival - $target <= 0.15} {
-      continue
-    }
-    # Climb further while the pin stays late, short of the mux's own net
-    while {1} {
-      [$sram_buffer findITerm A] disconnect
-      [$sram_buffer findITerm A] connect $up
-      $sram_buffer setLocation {*}[[$parent getInst] getLocation]
-      estimate_parasitics -placement
-      set moved [get_property [get_pins $sram_pin] arrival_max_rise]
-      set next [$up getFirstOutput]
-      if {$moved - $target <= 0.15 || $next eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$next getInst] getMaster] getName]]} {
-        break
-      }
-      set next_up [[[$next getInst] findITerm A] getNet]
-      set above [$next_up getFirstOutput]
-      if {$above eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$above getInst] getMaster] getName]]} {
-        break
-      }
-      set parent $next
-      set up $next_up
-    }
-    set pads 0
-    while {$moved < $target - 0.15 && $pads < 3} {
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$sram_buffer getName]/A] \
-        -location [lmap coordinate [$sram_buffer getLocation] {expr {double($coordinate) / $dbu}}] \
-        -buffer_name sram_clock_pad_$pad_count -net_name sram_clock_pad_$pad_count
-      incr pad_count
-      incr pads
-      estimate_parasitics -placement
-      set moved [get_property [get_pins $sram_pin] arrival_max_rise]
-    }
-    if {abs($moved - $target) < abs($arrival - $target)} {
-      puts [format "post_cts: %s moves up to %s with %d pad buffers, %+.3f ns from the %s mean (was %+.3f)" \
-        $sram_pin [$up getName] $pads [expr {$moved - $target}] $domain [expr {$arrival - $target}]]
-    } else {
-      puts [format "post_cts: %s moves up to %s with %d pad buffers and ends %+.3f ns from the %s mean, no nearer than at its leaf (%+.3f)" \
-        $sram_pin [$up getName] $pads [expr {$moved - $target}] $domain [expr {$arrival - $target}]]
+    if {!$inserted} {
+      break
     }
   }
 }
+puts "post_cts: $delays tap delay cells"
+source $::env(FLOW_DIR)/supplies.tcl
+detailed_placement
 
-# Pad the early leaves of each domain
-# Gated branches, SRAM feeds and leaves of few sinks leave the domain's earliest
-# registers well before its latest, and routing widens that spread. A leaf whose
-# sinks all come more than 0.30 ns before the domain's latest sink takes a
-# clkbuf_2 ahead of its input, at most two, which leaves insertion delay as it
-# is.
+# Delay the core tree's root to its mean arrival at the fast corner
+# The bins' window at ff grows with the mean core_clk arrival, and the east-edge
+# budget needs 1.15 ns there. Delay cells at the mux output make up what the
+# balanced tree lacks, on the path common to every register. The target keeps
+# 0.02 ns over the budget, since routed wires read later than this placement
+# estimate. The fast-corner delays in the table are
+# first guesses, and each round measures again.
+source /opt/signoff/sdc.tcl
+set root_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.34 sky130_fd_sc_hd__clkdlybuf4s25_2 0.20 sky130_fd_sc_hd__clkbuf_2 0.07}
+set core_mean_target 1.17
+set root_delays 0
+lassign [[$block findInst u_occ_core/u_mux/u_cell] getLocation] mux_x mux_y
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set fast_mean [mean_clock_arrival core_clk fast]
+  set slow_mean [mean_clock_arrival core_clk slow]
+  puts [format "post_cts: core_clk mean arrival %.3f ns at fast, %.3f ns at slow, after %d root delay cells" \
+    $fast_mean $slow_mean $root_delays]
+  set deficit [expr {$core_mean_target - $fast_mean}]
+  set cell ""
+  foreach {master delay} $root_cells {
+    if {$deficit > 0.01 && $delay <= $deficit + 0.02} {
+      set cell $master
+      break
+    }
+  }
+  if {$cell eq ""} {
+    break
+  }
+  set root_net [get_nets -of_objects [get_pins u_occ_core/u_mux/u_cell/X]]
+  insert_buffer -buffer_cell $cell -net [get_full_name $root_net] \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name core_root_delay_$root_delays -net_name core_root_delay_$root_delays
+  incr root_delays
+}
+source $::env(FLOW_DIR)/supplies.tcl
+detailed_placement
+
+# Pad the early leaves of each domain, as the last step
+# The taps are balanced on their means, so a few leaves inside a region's tree
+# can still come early. A leaf whose sinks all come more than 0.40 ns (core)
+# or 0.65 ns (smp) before the domain's latest sink takes a clkbuf_2 ahead of
+# its input, in at most two rounds, which leaves insertion delay as it is.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
 set leaf_pads 0
-foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
+foreach {mux window} {u_occ_core/u_mux/u_cell 0.40 u_occ_smp/u_mux/u_cell 0.65} {
   for {set round 0} {$round < 2} {incr round} {
     set leaves [leaf_arrivals $mux]
     set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
@@ -675,7 +692,7 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
     dict for {leaf arrivals} $leaves {
       set cell [get_cells $leaf]
       if {![regexp {__clkbuf_\d+$} [get_property $cell ref_name]]
-          || [tcl::mathfunc::max {*}$arrivals] >= $latest - 0.30} {
+          || [tcl::mathfunc::max {*}$arrivals] >= $latest - $window} {
         continue
       }
       set location [[sta::sta_to_db_inst $cell] getLocation]
@@ -692,6 +709,7 @@ foreach mux {u_occ_core/u_mux/u_cell u_occ_smp/u_mux/u_cell} {
     estimate_parasitics -placement
   }
 }
+puts "post_cts: $leaf_pads leaf pad buffers"
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Split the leaves that the later steps left slow
@@ -699,6 +717,39 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # so the split runs again on the final tree.
 set split [split_slow_leaves $split]
 puts "post_cts: split $split clock leaves in all"
+detailed_placement
+
+# Drive scan_clk from a buffer at its pin, with a feed to each mux
+# The pin sits on the south edge, and the port would otherwise drive one net
+# from there to the core mux on the east edge and the smp mux on the west edge,
+# which put scan_clk 1.9 ns late at the far muxes at the slow corner and its
+# mean 0.8 ns after core_clk's at the fast one. The shift-mode bin hold and the
+# east-edge budget need that offset within 0.47 ns. Each mux then gets a feed
+# of its own, as the taps do.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set inset [expr {15 * $dbu}]
+set pin_at [list [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}] \
+  [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend scan_loads $iterm
+  }
+}
+lassign [add_clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] scan_clk_buffer scan_clk_root \
+  $pin_at $scan_net] scan_buffer scan_root
+set feed 0
+foreach iterm $scan_loads {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  $iterm connect [lay_route scan_clk_feed_$feed $scan_root $pin_at [$inst getLocation]]
+  incr feed
+  puts "post_cts: scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName] through a feed of its own"
+}
+source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement
 
 # Delay the register domain's tree to the mean of scan_clk

@@ -50,3 +50,39 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "post_global_place: $moved port flops and buffers moved beside their pins"
+
+# Slow the bin port buffers to the middle of the fast-corner window
+# At ff the bins' setup and hold share about 0.07 ns, and a buf_2 beside the
+# flop leaves the data 0.1 ns too early for hold while setup has that much to
+# spare. clkdlybuf4s18_1 adds about 0.06 ns at ff with equal rising and falling
+# delays (East-edge budget in the plan). The buffer and its two nets are
+# dont_touch, because the flow's repairs time the fast corner's bins with the
+# slow corner's lag and would upset the split.
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s18_1]
+set slowed 0
+foreach bterm [$block getBTerms] {
+  if {![string match bin_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {__buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "post_global_place: [$bterm getName] does not drive a single port buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  $buffer swapMaster $delay_master
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr slowed
+}
+puts "post_global_place: $slowed bin port buffers are clkdlybuf4s18_1, dont_touch"

@@ -1,11 +1,14 @@
 #!/bin/sh
 # Clock tree insertion delay and skew at every corner
-# Usage: scripts/clock_report.sh DATABASE [SLOW_SPEF]
+# Usage: scripts/clock_report.sh DATABASE [SLOW_SPEF | placement]
 # Each corner reads its own extraction of the routed database: the kit's maximum
 # rules at slow, nominal at typical and minimum at fast. The script always
 # extracts typical and fast. A SLOW_SPEF, which must be the maximum-rule
 # extraction of the same database, is reused for slow, and without it slow is
-# extracted too.
+# extracted too. With placement, a tree database before routing is measured at
+# every corner on parasitics estimated from placement, and the record says so.
+# The east-edge port paths are reported with the sign-off derates unless
+# CLOCK_PORTS=0.
 # The extractions and logs go to CLOCK_OUT and the record to CLOCK_OUT.rst
 # (default build/flow/clock_report).
 set -u
@@ -27,6 +30,11 @@ fail() {
 for tool in openroad tclsh timeout; do
   command -v $tool > /dev/null || fail "no $tool on the path"
 done
+placement=0
+if [ "$slow_spef" = placement ]; then
+  placement=1
+  slow_spef=
+fi
 for file in $database $views/${sram_name}_slow.lib $views/${sram_name}_fast.lib $kit_sram_lib ${slow_spef:-$database}; do
   [ -f $file ] || fail "missing $file"
 done
@@ -54,7 +62,11 @@ status=0
 for corner in slow typical fast; do
   rules=$(corner_rules $corner)
   rm -f $out/$corner.txt $out/$corner.log $out/$corner.source
-  if [ $corner = slow ] && [ -n "$slow_spef" ]; then
+  if [ $placement = 1 ]; then
+    spef=placement
+    echo "clock_report: the $corner corner estimates its parasitics from placement"
+    echo "estimated from placement, no extraction" > $out/$corner.source
+  elif [ $corner = slow ] && [ -n "$slow_spef" ]; then
     spef=$slow_spef
     echo "clock_report: the $corner corner reuses $spef as its $rules-rule extraction"
     echo "$spef (given, the $rules-rule extraction of the database)" > $out/$corner.source
@@ -75,13 +87,21 @@ for corner in slow typical fast; do
   fi
 
   echo "clock_report: measuring the $corner corner"
-  CLOCK_CORNER=$corner CLOCK_DB=$database CLOCK_SPEF=$spef CLOCK_SDC=constraints/func.sdc \
+  CLOCK_CORNER=$corner CLOCK_DB=$database CLOCK_SPEF=$spef CLOCK_SDC=constraints/func.sdc CLOCK_PORTS=${CLOCK_PORTS:-1} \
     CLOCK_SRAM_LIB=$(corner_sram $corner) CLOCK_OUT=$out/$corner.txt PLATFORM_DIR=$FLOW_HOME/platforms/sky130hd \
     timeout 1200 openroad -threads 1 -no_init -no_splash -exit flow/clock_report.tcl > $out/$corner.log 2>&1
   [ $? -eq 0 ] || status=1
   grep "^clock_report:" $out/$corner.log
-  grep -q "^clock_report: $corner corner, cells sky130_fd_sc_hd__[A-Za-z0-9_]*, parasitics extracted ($spef)$" $out/$corner.log || { tail -5 $out/$corner.log; status=1; }
+  if [ $placement = 1 ]; then
+    grep -q "^clock_report: $corner corner, cells sky130_fd_sc_hd__[A-Za-z0-9_]*, parasitics estimated from placement$" $out/$corner.log || { tail -5 $out/$corner.log; status=1; }
+  else
+    grep -q "^clock_report: $corner corner, cells sky130_fd_sc_hd__[A-Za-z0-9_]*, parasitics extracted ($spef)$" $out/$corner.log || { tail -5 $out/$corner.log; status=1; }
+  fi
   [ $(grep -c "^clock_report: \(pass\|FAIL\) " $out/$corner.log) -eq 3 ] || status=1
+  if [ "${CLOCK_PORTS:-1}" != 0 ] && [ $(grep -c "^clock_report: ports $corner .* worst " $out/$corner.log) -ne 6 ]; then
+    echo "clock_report: FAIL the $corner corner reported fewer than six port paths"
+    status=1
+  fi
   [ -f $out/$corner.txt ] && [ $(wc -l < $out/$corner.txt) -eq 3 ] || status=1
 done
 
@@ -91,8 +111,12 @@ done
   echo
   echo "Clock trees of $database"
   echo
-  echo "Each corner reads its own extraction of the routed database. Arrivals are rising"
-  echo "edges at the sinks behind each clock's mux, without derates."
+  if [ $placement = 1 ]; then
+    echo "Each corner estimates its parasitics from placement, before routing. Arrivals are"
+  else
+    echo "Each corner reads its own extraction of the routed database. Arrivals are"
+  fi
+  echo "rising edges at the sinks behind each clock's mux, without derates."
   echo
   echo ".. list-table:: Corners"
   echo "   :header-rows: 1"
