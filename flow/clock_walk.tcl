@@ -129,3 +129,43 @@ proc location_groups {items count} {
   }
   return $result
 }
+
+# Find the leaves of the east- and west-edge port register groups
+# Each port group has a tap of its own, whose arrival the tree sets against the
+# domain's mean for the edge's timing budget (post_cts.tcl). Returns the names
+# of the leaf cells that drive those registers' clock pins.
+proc port_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(core_(bin|est|fft)|smp_fe)_tap(_\d+)?$} [$inst getName]]} {
+      continue
+    }
+    lassign [clock_walk [get_pins [$inst getName]/X]] sinks
+    foreach sink $sinks {
+      set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction==output"]
+      lappend leaves [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+# Stop on a name that a net and a cell share
+# A Verilog netlist declares nets and cells in one scope, so the written netlist
+# of such a database cannot be read again, and every check on it fails.
+proc check_name_clashes {stage} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] 1
+  }
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[dict exists $cells [$net getName]]} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "$stage: [llength $clashes] names belong to a net and a cell: [lrange $clashes 0 9]"
+  }
+  puts "$stage: no name belongs to both a net and a cell"
+}

@@ -86,6 +86,7 @@ route_changed $rerouted $::env(RESULTS_DIR)/eco_placed.odb $::env(REPORTS_DIR)/e
 
 # Name new top-level buffers by scope
 source $::env(FLOW_DIR)/buffer_scope.tcl
+check_name_clashes eco
 
 # Put filler cells back and connect the supplies of every new cell
 filler_placement $::env(FILL_CELLS)

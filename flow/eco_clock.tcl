@@ -16,9 +16,14 @@ set ::eco_clock_pads 0
 # leaf has almost no wire, so each round is timed as it stands. Arrivals are
 # the slow corner's, with functional case analysis, so that the selects' input
 # delays do not stand in for the clock.
+# The leaves of the port register groups keep their place: the tree sets those
+# against the domain's mean for the edges' timing budgets, and a pad there took
+# the bins 0.14 ns late at the fast corner, past their shift-mode hold
+# (runs/grade-clock-tree.rst).
 proc balance_leaves {mux window} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   set block [ord::get_db_block]
+  set fixed [port_leaves]
   set pads 0
   set upsized 0
   set pad_rounds 0
@@ -33,7 +38,7 @@ proc balance_leaves {mux window} {
         set late_leaf $leaf
       }
     }
-    if {$latest - $percentile > 0.05} {
+    if {$latest - $percentile > 0.05 && $late_leaf ni $fixed} {
       set inst [$block findInst $late_leaf]
       set master [[$inst getMaster] getName]
       if {[regexp {^(.*__clkbuf_)(\d+)$} $master -> stem size] && $size < 16} {
@@ -47,7 +52,7 @@ proc balance_leaves {mux window} {
     }
     set early 0
     dict for {leaf arrivals} $leaves {
-      if {$latest - [tcl::mathfunc::min {*}$arrivals] <= $window} {
+      if {$latest - [tcl::mathfunc::min {*}$arrivals] <= $window || $leaf in $fixed} {
         continue
       }
       set inst [$block findInst $leaf]

@@ -200,7 +200,7 @@ foreach {domain taps} $::clock_taps {
     if {![llength $pins]} {
       continue
     }
-    set leaves [clock_leaves [$block findNet $tap_name]]
+    set leaves [clock_leaves [[[$block findInst $tap_name] findITerm X] getNet]]
     if {![llength $leaves]} {
       error "post_cts: no leaf of the $tap_name tree found"
     }
@@ -469,7 +469,7 @@ proc lay_route {prefix input from to} {
       set rest [expr {$distance - abs($dx)}]
       set point [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
     }
-    lassign [add_clock_buffer $master ${prefix}_$stage ${prefix}_$stage $point $net] buffer net
+    lassign [add_clock_buffer $master ${prefix}_$stage ${prefix}_${stage}_clock $point $net] buffer net
   }
   return $net
 }
@@ -681,9 +681,11 @@ detailed_placement
 # can still come early. A leaf whose sinks all come more than 0.40 ns (core)
 # or 0.65 ns (smp) before the domain's latest sink takes a clkbuf_2 ahead of
 # its input, in at most two rounds, which leaves insertion delay as it is.
+# The port groups' leaves keep the place that the tap balance gave them.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 set leaf_pads 0
+set fixed_leaves [port_leaves]
 foreach {mux window} {u_occ_core/u_mux/u_cell 0.40 u_occ_smp/u_mux/u_cell 0.65} {
   for {set round 0} {$round < 2} {incr round} {
     set leaves [leaf_arrivals $mux]
@@ -692,7 +694,7 @@ foreach {mux window} {u_occ_core/u_mux/u_cell 0.40 u_occ_smp/u_mux/u_cell 0.65} 
     dict for {leaf arrivals} $leaves {
       set cell [get_cells $leaf]
       if {![regexp {__clkbuf_\d+$} [get_property $cell ref_name]]
-          || [tcl::mathfunc::max {*}$arrivals] >= $latest - $window} {
+          || [tcl::mathfunc::max {*}$arrivals] >= $latest - $window || $leaf in $fixed_leaves} {
         continue
       }
       set location [[sta::sta_to_db_inst $cell] getLocation]
@@ -742,13 +744,72 @@ foreach iterm [$scan_net getITerms] {
 lassign [add_clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] scan_clk_buffer scan_clk_root \
   $pin_at $scan_net] scan_buffer scan_root
 set feed 0
+set scan_mux_pins {}
 foreach iterm $scan_loads {
   set inst [$iterm getInst]
   $iterm disconnect
   $iterm connect [lay_route scan_clk_feed_$feed $scan_root $pin_at [$inst getLocation]]
+  dict set scan_mux_pins [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
   incr feed
   puts "post_cts: scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName] through a feed of its own"
 }
+source $::env(FLOW_DIR)/supplies.tcl
+detailed_placement
+
+# The registers below a clock pin, through its gates, with their arrivals
+proc registers_below {pin} {
+  lassign [tree_below $pin] arrivals gates
+  foreach gate $gates {
+    set gate_name [get_full_name [get_cells -of_objects $gate]]
+    lappend arrivals {*}[registers_below [get_pins $gate_name/GCLK]]
+  }
+  return $arrivals
+}
+proc scan_arrivals {mux} {
+  return [registers_below [get_pins $mux/X]]
+}
+
+# Bring the two OCC domains to one mean under scan_clk
+# In shift mode the bins' hold counts from the mean of every register under
+# scan_clk, while their flops follow the core domain. The core tree carries the
+# root delay cells that the east-edge budget needs under core_clk, and its feed
+# runs further from the south pin, so under scan_clk the core registers came
+# after the smp ones and the bins missed shift hold at ff by 0.036 ns in the
+# second full pass. Delay cells at the scan_clk pin of the earlier domain's mux
+# bring its mean to within 0.05 ns of the other's; the functional clocks do not
+# pass them. Arrivals are the slow corner's, with test_mode and scan_en high.
+proc domain_scan_mean {mux} {
+  set arrivals [scan_arrivals $mux]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.85 sky130_fd_sc_hd__clkdlybuf4s25_2 0.50 sky130_fd_sc_hd__clkbuf_2 0.17}
+set scan_delays 0
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set core_mean [domain_scan_mean u_occ_core/u_mux/u_cell]
+  set smp_mean [domain_scan_mean u_occ_smp/u_mux/u_cell]
+  puts [format "post_cts: under scan_clk the core mean is %.3f ns and the smp mean %.3f ns, after %d delay cells" \
+    $core_mean $smp_mean $scan_delays]
+  set deficit [expr {abs($core_mean - $smp_mean)}]
+  set early [expr {$core_mean < $smp_mean ? "u_occ_core/u_mux/u_cell" : "u_occ_smp/u_mux/u_cell"}]
+  set cell ""
+  foreach {master delay} $scan_delay_cells {
+    if {$deficit > 0.05 && $delay <= $deficit + 0.05} {
+      set cell $master
+      break
+    }
+  }
+  if {$cell eq ""} {
+    break
+  }
+  set pin [dict get $scan_mux_pins $early]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -location [lmap coordinate [[$block findInst $early] getLocation] {expr {double($coordinate) / $dbu}}] \
+    -buffer_name scan_delay_$scan_delays -net_name scan_delay_net_$scan_delays
+  incr scan_delays
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
 source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement
 
@@ -763,17 +824,6 @@ detailed_placement
 # The arrivals are taken with test_mode and scan_en held high, as in shift:
 # left free, their input delays reach the clock pins through the muxes' selects
 # as data and mask the clock's own arrival.
-proc registers_below {pin} {
-  lassign [tree_below $pin] arrivals gates
-  foreach gate $gates {
-    set gate_name [get_full_name [get_cells -of_objects $gate]]
-    lappend arrivals {*}[registers_below [get_pins $gate_name/GCLK]]
-  }
-  return $arrivals
-}
-proc scan_arrivals {mux} {
-  return [registers_below [get_pins $mux/X]]
-}
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 set register_mux u_reg_clk_mux/u_cell
@@ -859,3 +909,4 @@ source $::env(FLOW_DIR)/supplies.tcl
 estimate_parasitics -placement
 report_cts
 source $::env(FLOW_DIR)/stage_timing.tcl
+check_name_clashes post_cts

@@ -185,7 +185,8 @@ proc add_tap {name location iterms} {
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
   $tap setLocation {*}$location
   $tap setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # Name the net apart from the cell, since a Verilog netlist cannot hold both
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   set input [[lindex $iterms 0] getNet]
   foreach iterm $iterms {
@@ -348,7 +349,7 @@ set tree_nets {}
 foreach {domain taps} $::clock_taps {
   foreach tap $taps {
     if {[lindex $tap 1] in {region port}} {
-      lappend tree_nets [lindex $tap 0]
+      lappend tree_nets [lindex $tap 0]_clock
     }
   }
 }
