@@ -20,8 +20,10 @@ global_route -start_incremental
 # Strengthen the drivers of nets still over the slew target
 # The first round's routes can push a net that it did not touch over the
 # target, beside its repeaters. Its driver takes the strongest buffer of its
-# kind, or a logic gate its size 4; a repeater here would be timed without its
-# wire (runs/eco-slew.rst).
+# kind, or a logic gate, mux or flop its size 4; a repeater here would be timed
+# without its wire (runs/eco-slew.rst). The first round repeats long nets only,
+# so a flop's short output net stays with its driver: in the second full pass
+# four such pins kept 0.803 ns at sign-off behind an sdfxtp_1.
 set_max_transition 0.70 [current_design]
 set report ""
 with_output_to_variable report {
@@ -47,7 +49,7 @@ foreach line [split $report "\n"] {
     set strongest sky130_fd_sc_hd__clkbuf_16
   } elseif {[regexp {__(?:clk)?buf_\d+$} $master]} {
     set strongest sky130_fd_sc_hd__buf_16
-  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i)\w*)_[012]$} $master -> base]
+  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i|m|s|d)\w*)_[012]$} $master -> base]
       && [[ord::get_db] findMaster ${base}_4] ne "NULL"} {
     set strongest ${base}_4
   }
