@@ -216,9 +216,14 @@ its registers have the same depth as the free ones. Taps are balanced by delay c
 the start of their feeds: core_clk's to its latest tap, smp_clk's to within 0.30 ns of
 it. Delay cells at the core mux then set the mean core_clk arrival, which the east-edge
 budget needs at 1.15 ns or later at ff (section East-edge budget), against the 3.5 ns cap
-at ss. Pad buffers on early leaves come only as a last step. scan_clk is buffered at its
+at ss. Pad buffers on early leaves come only as a last step, and never on the leaves of
+the port flop groups, whose place the east-edge budget sets. scan_clk is buffered at its
 pin on the south edge with a feed to each mux, so that its mean stays within 0.47 ns of
-core_clk's. The grade's figures are in the run record of its clock trees.
+core_clk's, and a delay cell at the scan_clk pin of the earlier OCC mux brings the core and
+smp means under scan_clk within 0.05 ns of each other, so that the bins' shift-mode hold
+counts from the core's mean as their functional hold does. Every net is named apart from
+every cell, since a Verilog netlist holds both in one scope. The grade's figures are in the
+run record of its clock trees.
 
 Data path timing
 ----------------
