@@ -23,40 +23,50 @@ global_route -start_incremental
 # kind, or a logic gate, mux or flop its size 4; a repeater here would be timed
 # without its wire (runs/eco-slew.rst). The first round repeats long nets only,
 # so a flop's short output net stays with its driver: in the second full pass
-# four such pins kept 0.803 ns at sign-off behind an sdfxtp_1.
+# four such pins kept 0.803 ns at sign-off behind an sdfxtp_1. A stronger
+# driver loads its own input net more, so the search runs again after each
+# round of swaps, four rounds at most: in the third attempt an xor2_1 made an
+# xor2_4 left the gate ahead of it at 0.977 ns at sign-off.
 set_max_transition 0.70 [current_design]
-set report ""
-with_output_to_variable report {
-  report_check_types -max_slew -violators -digits 3
-}
 set strengthened {}
-foreach line [split $report "\n"] {
-  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew] || $slew <= 0.70} {
-    continue
+for {set round 0} {$round < 4} {incr round} {
+  set report ""
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -digits 3
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-  if {![llength $net]} {
-    continue
+  set swapped 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew] || $slew <= 0.70} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {![llength $net]} {
+      continue
+    }
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $strengthened} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set strongest ""
+    if {[regexp {__clkbuf_\d+$} $master] && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      set strongest sky130_fd_sc_hd__clkbuf_16
+    } elseif {[regexp {__(?:clk)?buf_\d+$} $master]} {
+      set strongest sky130_fd_sc_hd__buf_16
+    } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i|m|s|d)\w*)_[012]$} $master -> base]
+        && [[ord::get_db] findMaster ${base}_4] ne "NULL"} {
+      set strongest ${base}_4
+    }
+    if {$strongest ne "" && $strongest ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $strongest]
+      lappend strengthened [$inst getName]
+      incr swapped
+      puts "eco: round $round, [get_full_name $net] at $slew ns on $pin_name, driver [$inst getName] $master now $strongest"
+    }
   }
-  set driver [[sta::sta_to_db_net $net] getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getName] in $strengthened} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  set strongest ""
-  if {[regexp {__clkbuf_\d+$} $master] && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    set strongest sky130_fd_sc_hd__clkbuf_16
-  } elseif {[regexp {__(?:clk)?buf_\d+$} $master]} {
-    set strongest sky130_fd_sc_hd__buf_16
-  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a|o|n|x|i|m|s|d)\w*)_[012]$} $master -> base]
-      && [[ord::get_db] findMaster ${base}_4] ne "NULL"} {
-    set strongest ${base}_4
-  }
-  if {$strongest ne "" && $strongest ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $strongest]
-    lappend strengthened [$inst getName]
-    puts "eco: [get_full_name $net] at $slew ns on $pin_name, driver [$inst getName] $master now $strongest"
+  if {!$swapped} {
+    break
   }
 }
 set_max_transition 0.75 [current_design]

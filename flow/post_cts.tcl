@@ -641,13 +641,17 @@ detailed_placement
 # Delay the core tree's root to its mean arrival at the fast corner
 # The bins' window at ff grows with the mean core_clk arrival, and the east-edge
 # budget needs 1.15 ns there. Delay cells at the mux output make up what the
-# balanced tree lacks, on the path common to every register. The target keeps
-# 0.02 ns over the budget, since routed wires read later than this placement
-# estimate. The fast-corner delays in the table are
-# first guesses, and each round measures again.
+# balanced tree lacks, on the path common to every register. The target is set
+# 0.04 ns above the 1.17 ns of the third attempt, whose routed mean came to 1.100
+# ns against 1.151 at this stage and left the bins +0.003 ns of setup at ff. Each
+# 0.01 ns at ff costs about 0.026 ns at ss, where the core's latest sink had
+# 3.215 ns against the 3.5 allowed, so the smallest cell that closes the gap is
+# taken. The fast-corner delays in the table are the third attempt's figures
+# (clkbuf_1 a first guess), and each round measures again.
 source /opt/signoff/sdc.tcl
-set root_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.34 sky130_fd_sc_hd__clkdlybuf4s25_2 0.20 sky130_fd_sc_hd__clkbuf_2 0.07}
-set core_mean_target 1.17
+set root_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.36 sky130_fd_sc_hd__clkdlybuf4s25_2 0.22 sky130_fd_sc_hd__clkbuf_2 0.09
+  sky130_fd_sc_hd__clkbuf_1 0.06}
+set core_mean_target 1.21
 set root_delays 0
 lassign [[$block findInst u_occ_core/u_mux/u_cell] getLocation] mux_x mux_y
 for {set round 0} {$round < 6} {incr round} {
