@@ -421,3 +421,21 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 516,710 (sign-off's figure)
      - grade-clock-tree
+   * - Grade third attempt, run a3 (bd5cfcb): names apart, no pads on port leaves, scan_clk means matched
+     - GDS (eco variant), sign-off
+     - +0.003 (bins at ff); +0.906 at ss
+     - 0.000
+     - +0.055 (func); -0.013 (shift, ff)
+     - 0
+     - 0
+     - 516,264 (sign-off's figure)
+     - grade-third-attempt
+   * - Grade third attempt, run a3b (f05eea2, 7 threads): flops in the driver swap
+     - GDS (eco variant), sign-off
+     - +0.007 (bins at ff); +0.919 at ss
+     - 0.000
+     - +0.052 (func); -0.017 (shift, ff)
+     - 0
+     - 0
+     - 516,165 (sign-off's figure)
+     - grade-third-attempt
