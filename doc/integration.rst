@@ -1030,6 +1030,20 @@ nearest domain.
      - 22
      - 165.2
 
+A metal-only change uses the spares in place: no base layer moves, so only the metal
+and via layers of the GDS change. The change disconnects a spare input from its
+group's tie net and connects it to the signal it needs, connects the spare output to
+the loads it takes over, and routes again only the nets whose pins changed: on the
+routed database, ``global_route -start_incremental``, the new connections,
+``odb::dbWire_destroy`` on each touched net, ``global_route -end_incremental`` and
+``detailed_route``, then a new GDS and a full sign-off. A spare flop used as a
+register takes its clock from the nearest leaf net of its domain's tree, where its
+clock pin adds one load, and its reset from the domain's reset net; it stays off
+the scan chains, so the scan check keeps counting it apart, and a flop that the
+tester must see needs a chain change, which is not a metal-only change. The spare
+report gives each group's cells, place and nearest domain, from which a change
+picks the group beside the logic it mends.
+
 The chains hold 5,864 scan flops: four core_clk chains of 807 or 808 flops, three
 smp_clk chains of 819 or 820 and one reg_clk chain of 176.
 

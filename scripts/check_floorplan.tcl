@@ -439,7 +439,7 @@ foreach bterm [$block getBTerms] {
         if {abs($x - $pin_x) + abs($y - $pin_y) > 100 * $dbu} {
           lappend far [$bterm getName]
         }
-      } elseif {[regexp {__(buf_\d+|clkdlybuf4s18_1)$} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {__(buf_\d+|clkdlybuf4s\d+_\d+)$} [[$inst getMaster] getName]]} {
         lappend front {*}[signal_nets $inst $input]
       } else {
         lappend far [$bterm getName]
