@@ -994,10 +994,44 @@ and ``reg_irq`` within 122.2 ns (Galatia-SYNC interface, section Error interrupt
 The port budgets at the east edge keep their values and still count from the mean
 core_clk arrival at the port registers. The bins' window is narrow at ff: with the
 neighbor's 3.5 ns latency, setup and hold of a bin bit at ff share about 0.14 ns
-before margins. The plan's budget needs the mean core_clk arrival at 1.15 ns or later at ff
-(Galatia-SYNC plan, section East-edge budget). The first full pass's tree gives
-0.959 ns, so the bins miss at ff there. A neighbor whose clock latency
-differs from 3.5 ns moves the bins' window by the difference.
+before margins, and in shift mode the derate on scan_clk's longer feed takes about
+0.05 ns more of it. The grade's tree puts the mean core_clk arrival at 1.179 ns at
+ff (3.262 at ss, 1.778 at tt), and each bin port buffer is a clkdlybuf4s25_1. A
+neighbor whose clock latency differs from 3.5 ns moves the bins' window by the
+difference.
+
+.. list-table:: East-edge slack as signed off (release 2.0, fourth attempt run a4, ns)
+   :header-rows: 1
+
+   * - Path
+     - ss
+     - tt
+     - ff
+   * - bins, setup (func and capture)
+     - +1.004
+     - +0.328
+     - +0.042
+   * - bins, hold (func and capture)
+     - +0.374
+     - +0.158
+     - +0.078
+   * - bins, hold (shift)
+     - +0.225
+     - +0.069
+     - +0.018
+   * - estimates, output setup (func)
+     - +1.506
+     - +2.234
+     - +2.494
+   * - estimates, output hold (func)
+     - at least +0.827
+     - +0.362
+     - +0.193
+
+At ss the worst output hold of any port, +0.827 ns, is a register port output, so
+the estimates have at least that. The LEF keeps
+the outline, layers, supply pins and pin shapes of release 1.1; only the places of
+the 118 east pins change (table above).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1050,9 +1084,10 @@ smp_clk chains of 819 or 820 and one reg_clk chain of 176.
 Sign-off
 ~~~~~~~~
 
-Release 2.0 is not signed off. The sign-off of its first full pass (Release 2.0 first
-full pass record) passes every check but three: the bins miss setup and hold at ff
-by up to 0.065 ns, one net of the slot synchronizer misses the slew limit at ss, and
-no recorded row exists yet. The figures of the tables above stay those of release
-1.0 until the grade is signed off. The grade's clock figures at ss are 2.841 / 0.383
-ns (core_clk insertion and skew) and 3.241 / 0.364 ns (smp_clk).
+Release 2.0 passes the sign-off command in every mode and corner
+(``SIGNOFF PASS galatia_sync_90: 28 passed``, Release 2.0 fourth attempt record),
+but one own check misses: smp_clk's insertion delay at ss is 3.522 ns against the
+3.5 ns of the specification. The grade's clock figures at ss are 3.430 / 0.353 ns
+(core_clk insertion and skew) and 3.522 / 0.661 ns (smp_clk); at ff 1.237 / 0.122
+and 1.296 / 0.250 ns. The figures of the release 1.0 tables above stay as they are
+until the grade is closed.

@@ -3,7 +3,7 @@ Hand-off views
 
 ``make views`` writes the views that chip integration takes from the final layout
 into ``build/flow/handoff``. It reads the variant that the sign-off configuration names
-as final (``final`` under ``[vars]``, the base variant at present), and every view is
+as final (``final`` under ``[vars]``, the eco variant for the grade), and every view is
 made again when ``6_final.odb`` or its script changes. Each OpenROAD session runs on one
 thread with its log in ``handoff/work``, so ``make -j 4 views`` uses four threads at
 most. ``scripts/check_views.py`` then compares the pins of every view, and the target
@@ -227,3 +227,13 @@ with the GDS by LVS. The difference between the flat files' reference registers 
 sign-off's at each corner was not measured. ``make views`` was not run in the main build
 folder. The views are those of a layout that is not signed off (the third full pass
 ended with ``SIGNOFF FAIL``).
+
+Release 2.0
+-----------
+
+``make -j 3 views`` ran on the build of the grade's fourth attempt (run a4, a fresh
+clone of 7ab2c4a) after its sign-off, from 18:35 to 18:39, and read the eco
+variant's ``6_final.odb``. It wrote the GDS, the LEF, both netlists, SPEF at ss, tt
+and ff, the SDC of func, shift and capture, and the func Liberty at each corner, and
+ended ``VIEWS CHECK PASS: 242 signal pins and VDD, VSS agree in the LEF, 2
+netlists, 3 timing models, 3 SPEF and the GDS labels``.

@@ -439,3 +439,12 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 516,165 (sign-off's figure)
      - grade-third-attempt
+   * - Grade fourth attempt, run a4 (7ab2c4a): mean 1.21 ns at ff, clkdlybuf4s25_1 bin buffers, repeated driver swap
+     - GDS (eco variant), sign-off: SIGNOFF PASS
+     - +0.042 (bins at ff); +1.004 at ss
+     - 0.000
+     - +0.078 (func); +0.018 (shift, ff)
+     - 0
+     - 0
+     - 517,347 (sign-off's figure)
+     - grade-fourth-attempt

@@ -13,7 +13,7 @@ smp_clk at 40 MHz behind another, reg_clk at 27 MHz) and scan_clk. Releases 1.0 
 
 ![Routed design of the grade](runs/grade-routed.png)
 
-The grade's routed design: four ring SRAMs on the west, the two pilot SRAMs on the
+The grade's routed design (fourth attempt, run a4): four ring SRAMs on the west, the two pilot SRAMs on the
 east with the pilot logic and all east pins in the gap between them, and the logic
 coloured by unit (pilot estimator green, interpolator purple, derotator cyan, slot
 synchronizer yellow, FIFO red, register port blue). The spare cell groups are marked
@@ -21,53 +21,60 @@ in `runs/grade-routed-spares.png`.
 
 ## Status
 
-Release 2.0, the 90 MHz grade, is **not signed off**. Its best routed database is
-that of the first full pass (`runs/grade-first-pass.rst`), which the main line's
-`make signoff` rebuilds: `signoff run signoff/galatia_sync_90.toml` ended
-`SIGNOFF FAIL galatia_sync_90 (not signed off): 27 passed; failed: slack,
-electrical, record`, and every own check passed. The misses stand in
-`signoff/pending`, with their figures and causes. A second pass with the region-tap
-clock tree signed off worse and was taken back (`runs/grade-clock-tree.rst`). The
-main line has not been built again since it went back to the first pass's stages,
-so that the stages are the same is known from their inputs, not from a run.
+Release 2.0, the 90 MHz grade, passes `signoff run signoff/galatia_sync_90.toml`:
+`make signoff` in a fresh clone of 7ab2c4a with an empty build folder (8 threads,
+`BACKEND_CORES=8 ROUTE_CORES=8`) ended `SIGNOFF PASS galatia_sync_90: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record`, and a second clone on 7
+threads gave the same verdict (`runs/grade-fourth-attempt.rst`). The grade is **not
+closed**: one own check misses. The own clock report gives smp_clk an insertion
+delay of 3.522 ns at ss against the 3.5 ns that the specification allows (3.521 ns on
+the 7-thread run). The floorplan check failed in that run on a fault of its own
+(its walk from a bin pin did not pass the clkdlybuf4s25_1 port buffers); fixed in
+34c1fc3, it passes on the same placement. Every other own check passed.
 
-| Target | Specification | First full pass (grade) |
+| Target | Specification | Grade, fourth attempt (a4, 7ab2c4a) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL: 27 passed; slack, electrical, record failed |
-| Setup, all modes and corners | no negative slack | -0.036 ns, bins at ff (func and capture); +0.764 ns at ss |
-| Worst core_clk register path at ss | positive | +1.292 ns (`u_vector/y_q[37]`), 0.182 ns below placement (release 1.0 lost 1.55 ns) |
-| Hold, all modes and corners | no negative slack | -0.065 ns, bins at ff (func); every other path met |
-| Slew at ss | at most 0.75 ns | 2 pins over, 1.076 ns |
-| Placed core_clk setup at ss, ideal clocks | at least +0.8 ns and the placement-to-sign-off loss | +1.474 ns against a loss of 0.182 ns |
+| Sign-off verdict | SIGNOFF PASS | PASS: 28 passed, none failed |
+| Setup, all modes and corners | no negative slack | +0.042 ns, bins at ff (func and capture); +1.004 ns at ss |
+| Hold, all modes and corners | no negative slack | +0.018 ns, bins at ff in shift; +0.078 ns at ff in func |
+| Slew at ss | at most 0.75 ns | 0 pins over, worst 0.689 ns |
+| Placed core_clk setup at ss, ideal clocks | at least +0.8 ns and the placement-to-sign-off loss | +1.474 ns against a loss of 0.182 ns (first full pass) |
 | Symbol throughput / estimate latency | at most 4,200 cycles / exactly 29 | 4,124 / 29 (bench) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.11% / 98.71%; 30 of 30 and 18 of 20 |
-| core_clk insertion / skew | 3.5 / 0.5 ns | 2.841 / 0.383 ns at ss, 1.563 / 0.201 at tt, 1.040 / 0.136 at ff |
-| smp_clk insertion / skew | 3.5 / 0.8 ns | 3.241 / 0.364 ns at ss, 1.803 / 0.219 at tt, 1.189 / 0.143 at ff |
-| Spare cells | about 1% of the cell area, one group per 150 to 200 um of each domain | 56 groups, 616 cells, 0.92% (`SPARE REPORT PASS`) |
+| core_clk insertion / skew | 3.5 / 0.5 ns | 3.430 / 0.353 ns at ss, 1.858 / 0.175 at tt, 1.237 / 0.122 at ff |
+| smp_clk insertion / skew | 3.5 / 0.8 ns | **3.522** / 0.661 ns at ss (misses), 1.962 / 0.385 at tt, 1.296 / 0.250 at ff |
+| Spare cells | about 1% of the cell area, one group per 150 to 200 um of each domain | 56 groups, 616 cells, 0.90% (`SPARE REPORT PASS`) |
 | Scan chains | 8, each in one domain, within 10% | 5,864 flops: 807 to 808 (core), 819 to 820 (smp), 176 (reg); shift simulation passes |
-| Floorplan | no core_clk path round a macro | 0 detours, 95.1% of core_clk path cells between the pilot stores |
-| DRC, LVS, antennas, routing, IR drop, crossings, equivalence, gate-level simulation | clean | pass |
+| Floorplan | no core_clk path round a macro | 0 detours (check run again at 34c1fc3 on a4's placement) |
+| DRC, LVS, antennas, routing, IR drop, crossings, equivalence, gate-level simulation | clean | pass; IR drop 0.157% |
+| Power at tt, workload | reported | 120.25 mW |
 | OCC pulses, four-state reset, interrupt mutant probe | pass | pass; 17 of 17 mutants killed |
+| Hand-off views | built, pin check passes | `make views` on a4's build: `VIEWS CHECK PASS` |
+
+The grade's row of `runs/signoff.csv` was written by a4's recording run. The
+`--release` run on a4's build is recorded in `runs/grade-fourth-attempt.rst`.
 
 Closed for the grade: the locked bench and limits (lock, design and bench at
 11.111 ns), the constraints derived again from 11.111 ns (DR-26), the retimed pilot
 estimator (`runs/grade-rtl-retiming.rst`), the floorplan with the pilot logic
 between the pilot stores and no core_clk path round a macro
 (`runs/grade-floorplan.rst`), the spare cell groups with their report and the scan
-check's own rule for them (`runs/grade-spare-cells.rst`), release 1.1 rebuilt from its
-commit, and release 1.0 from its own, each with its recorded sums (section Released versions).
+check's own rule for them (`runs/grade-spare-cells.rst`), the region-tap clock tree
+with the bins' fast-corner window closed in every mode (`runs/grade-clock-tree.rst`,
+`runs/grade-third-attempt.rst`, `runs/grade-fourth-attempt.rst`), release 1.1 rebuilt
+from its commit, and release 1.0 from its own, each with its recorded sums (section
+Released versions).
 
 Open for the grade:
 
-- The bins at ff. With release 1.0's tree code the mean core_clk arrival at ff is
-  0.959 ns, below the 1.15 ns that the plan's East-edge budget requires, and setup
-  and hold of a bin bit cannot both close. The region-tap tree reached 1.151 ns at the
-  tree stage but brought the defects of the second pass. Shift-mode hold at ff then
-  limited the bins (-0.036 ns).
-- One slew miss from the change's first round (`signoff/pending`).
-- No recorded sign-off row of the grade, and no `--release` run.
-- The hand-off views (`make views`) and the integration guide's figures were not
-  produced from the grade's database. The layout pictures are the first pass's.
+- smp_clk insertion at ss, 0.022 ns over the 3.5 ns limit (own clock report). Its
+  latest sinks lie in the smp regions farthest from the mux; the third attempt, with
+  the same tree code, had 3.468 ns.
+- A `make signoff` from a clean checkout with every own check passing has not been
+  run: the clean runs were of 7ab2c4a, before the floorplan check's fix.
+- Duplicated code: the port-flop walk stands in both `flow/post_global_place.tcl`
+  and `scripts/check_floorplan.tcl`, and the delay-cell choice in three loops of
+  `flow/post_cts.tcl`.
 - The comparisons of the retimed modules against their previous versions ran in
   harnesses that are not in the repository. A new surviving control mutant,
   `rtl/pilot_sequence.sv:91`, changes a flop only in the first cycle after reset.
@@ -123,7 +130,7 @@ installs the Debian and PyPI packages and checks for the rest.
 | `make ci` | the test command: the grade's function checks (lock, design, bench, coverage, mutants), model checks, OCC pulse simulation, flow through global placement with the design and floorplan checks, early sign-off |
 | `make place` | synthesis, floorplan, scan swap, global placement (with the east port flops moved beside their pins and the bin port buffers set), spare cell groups, repair and detailed placement, with a database after each stage under `build/flow` |
 | `make gds` | after `make place`: clock trees, global routing, detailed routing, fill and the GDS, with a database after each stage |
-| `make eco-gds` | after the base variant's routing: the engineering change on the routed database, in two rounds with a stamp each (`flow/eco.mk`). First round (`flow/eco_slew.tcl`): extraction at the kit's maximum and minimum rules, repeaters along the route of each net over the slew target, stronger drivers, the changed nets routed again, antennas repaired. Second round (`flow/eco.tcl`): extraction of that result, drivers of nets still over the target strengthened, clock balance, setup repair by sizing and pin swaps, hold repair, the changed nets routed again, antennas repaired; then fill, extraction at the kit's maximum rules and the GDS of the eco variant, which sign-off reads |
+| `make eco-gds` | after the base variant's routing: the engineering change on the routed database, in two rounds with a stamp each (`flow/eco.mk`). First round (`flow/eco_slew.tcl`): extraction at the kit's maximum and minimum rules, repeaters along the route of each net over the slew target, stronger drivers, the changed nets routed again, antennas repaired. Second round (`flow/eco.tcl`): extraction of that result, drivers (logic gates, muxes, flops, buffers) of nets still over the target strengthened in rounds until no new slow net appears, clock balance that leaves the port groups' leaves alone, setup repair by sizing and pin swaps, hold repair, the changed nets routed again, antennas repaired; then fill, extraction at the kit's maximum rules and the GDS of the eco variant, which sign-off reads |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/galatia_sync_90.toml` and the project's own checks (floorplan and scan targets, clock insertion and skew at each corner on its own extraction, spare cell report, scan shift, OCC pulses on the RTL and on the final netlist at ss, tt and ff, four-state reset, mutant probe of the error interrupt logic), each to its report under `build/signoff`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make release-1.0`, `make release-1.1` | a released version from its own commit, with its own sign-off and the comparison with its recorded sums (section Released versions) |
 | `make port-timing` | worst setup and hold of the bin, estimate and time-sample ports at ss, tt and ff on the placed design, one session a corner, ideal clocks; `PORT_TREE=1 scripts/port_timing.sh DATABASE VIEWS REPORT` times a built tree on propagated clocks |
