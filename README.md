@@ -73,8 +73,9 @@ Open for the grade:
 - A `make signoff` from a clean checkout with every own check passing has not been
   run: the clean runs were of 7ab2c4a, before the floorplan check's fix.
 - Duplicated code: the port-flop walk stands in both `flow/post_global_place.tcl`
-  and `scripts/check_floorplan.tcl`, and the delay-cell choice in three loops of
-  `flow/post_cts.tcl`.
+  and `scripts/check_floorplan.tcl`, the delay-cell choice in the root and scan_clk
+  loops of `flow/post_cts.tcl`, and two walks of `flow/pre_cts.tcl` (lines 120 to
+  144), as `duplicates` lists them.
 - The comparisons of the retimed modules against their previous versions ran in
   harnesses that are not in the repository. A new surviving control mutant,
   `rtl/pilot_sequence.sv:91`, changes a flop only in the first cycle after reset.
@@ -162,9 +163,9 @@ command-line variables, so a variable there rebuilds every stage.
 | flow through global placement, design and floorplan checks | `make ci-flow` |
 | early sign-off on the placed database | `signoff run signoff/galatia_sync_90.toml --early ...` |
 
-`.ci/run` passed in fresh clones of commits 649ddbe and 3b08fb9 with an empty HOME
-(`2 passed, 0 failed`), test step 529 s and 532 s, each with a flow or a release
-build beside it. CI does not route or sign off the layout: that is `make signoff`.
+`.ci/run` passed in a fresh clone of 34c1fc3 with an empty HOME (`2 passed, 0
+failed`, test step 697 s, beside the grade's `--release` run and its views), and
+before that in fresh clones of 649ddbe and 3b08fb9 (529 s and 532 s). CI does not route or sign off the layout: that is `make signoff`.
 The four-state reset simulation, the scan shift simulation and the mutant probe of
 the error interrupt logic run there too, not in CI.
 
