@@ -31,7 +31,10 @@ Sign-off (a4)
 ``signoff run signoff/galatia_sync_90.toml`` (with ``--record``, which wrote the
 grade's rows of ``runs/signoff.csv``) ended ``SIGNOFF PASS galatia_sync_90: 28
 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``. a4b ended
-with the same verdict. The ``--release`` run on a4's build is recorded below.
+with the same verdict. ``signoff run signoff/galatia_sync_90.toml --release`` then
+ran once on a4's build, from 18:33 to 18:52, and ended ``SIGNOFF PASS
+galatia_sync_90: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``,
+with the record check comparing 17 of 17 figures with the recorded rows.
 
 .. list-table:: Worst slack per mode and corner, a4 (ns)
    :header-rows: 1

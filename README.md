@@ -51,8 +51,11 @@ the 7-thread run). The floorplan check failed in that run on a fault of its own
 | OCC pulses, four-state reset, interrupt mutant probe | pass | pass; 17 of 17 mutants killed |
 | Hand-off views | built, pin check passes | `make views` on a4's build: `VIEWS CHECK PASS` |
 
-The grade's row of `runs/signoff.csv` was written by a4's recording run. The
-`--release` run on a4's build is recorded in `runs/grade-fourth-attempt.rst`.
+The grade's rows of `runs/signoff.csv` were written by a4's recording run. Then
+`signoff run signoff/galatia_sync_90.toml --release` ran once on a4's build and ended
+`SIGNOFF PASS galatia_sync_90: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults` (record: 17 of 17 figures within 2% of the recorded rows; lock is not
+applicable in a clone).
 
 Closed for the grade: the locked bench and limits (lock, design and bench at
 11.111 ns), the constraints derived again from 11.111 ns (DR-26), the retimed pilot
