@@ -293,7 +293,7 @@ here are those of the grade's configuration, ``galatia_sync_90``.
      - port slack of ``bin_*``, ``est_*`` and ``fft_*`` at ss, tt and ff (setup, and
        hold in func and shift) in the trial layout and in every later run record;
        sign-off ``slack`` of ``galatia_sync_90`` in the func, shift and capture modes;
-       passed in the fourth attempt (Release 2.0 fourth attempt record: bins +0.042 ns
+       passed in the fourth attempt (run record Fourth attempt at the grade: bins +0.042 ns
        setup, +0.078 ns func hold and +0.018 ns shift hold at ff)
    * - DR-26
      - The capture-mode bound on ``scan_en`` was kept at one scan_clk period, 40 ns,

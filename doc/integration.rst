@@ -1085,7 +1085,7 @@ Sign-off
 ~~~~~~~~
 
 Release 2.0 passes the sign-off command in every mode and corner
-(``SIGNOFF PASS galatia_sync_90: 28 passed``, Release 2.0 fourth attempt record),
+(``SIGNOFF PASS galatia_sync_90: 28 passed``, run record Fourth attempt at the grade),
 but one own check misses: smp_clk's insertion delay at ss is 3.522 ns against the
 3.5 ns of the specification. The grade's clock figures at ss are 3.430 / 0.353 ns
 (core_clk insertion and skew) and 3.522 / 0.661 ns (smp_clk); at ff 1.237 / 0.122
