@@ -97,10 +97,15 @@ failed in the run:
      - 1.296 / 0.250
      - 1.311
 
-smp_clk's latest sinks lie in the regions farthest from its mux on the west edge:
-at ss the mean is 2.982 ns and the latest 3.522. The third attempt had 3.468 ns with
-the same tree code and 155 leaf pads, against 237 here. The pads are meant to leave
-the latest sink where it is; why it came 0.054 ns later was not measured. The skew of
-0.661 ns is under the 0.8 ns limit, so the window of the smp pads (0.70 ns in flow
-units) could be wider. Not tried: faster feeds to the far smp regions (repeaters
-closer than 900 um), or a wider smp pad window.
+The latest smp_clk sinks are the 24 registers of one region, ``smp_region_tap_5``,
+in the north-west above the ring SRAMs: read on a4's database with the clock
+report's ss extraction and the flow's derates (``flow/clock_walk.tcl``), its two
+leaves come at 3.698 ns, and the next leaf of any other region at 3.356 ns. Its feed
+runs from the mux on the west edge up the column at x = 410.8 um beside the ring
+SRAMs, and its last two repeater stages take 0.732 and 0.742 ns at ss (arrivals at
+the repeaters' inputs 1.535, 2.267 and 3.009 ns), against 0.41 ns for the first stage.
+Every stage is a clkbuf_16 already, so the change's upsizing of a stray late leaf
+could do nothing, and the smp pads were set against that late region (237 pads). The
+tree stage had put the region's tap 0.14 ns before the latest tap, so the routed
+feed is slower than its placement estimate. A shorter repeater spacing on that feed
+is the fix; not tried.

@@ -70,9 +70,11 @@ Released versions).
 
 Open for the grade:
 
-- smp_clk insertion at ss, 0.022 ns over the 3.5 ns limit (own clock report). Its
-  latest sinks lie in the smp regions farthest from the mux; the third attempt, with
-  the same tree code, had 3.468 ns.
+- smp_clk insertion at ss, 0.022 ns over the 3.5 ns limit (own clock report). The
+  latest sinks are the 24 registers of one region above the ring SRAMs, whose routed
+  feed up the column beside the SRAMs takes 0.73 ns per 900 um repeater stage at ss;
+  the next region comes 0.34 ns earlier. A shorter repeater spacing on that feed was
+  not tried. The third attempt, with the same tree code, had 3.468 ns.
 - A `make signoff` from a clean checkout with every own check passing has not been
   run: the clean runs were of 7ab2c4a, before the floorplan check's fix.
 - Duplicated code: the port-flop walk stands in both `flow/post_global_place.tcl`
