@@ -13,27 +13,46 @@ set outside [at_mean_arrival $front_end_clock]
 set_input_delay {*}$outside -max 11.2 [get_ports fe_*]
 set_input_delay {*}$outside -min 0.0 [get_ports fe_*]
 
-# Time samples to the FFT, east edge
-set outside [at_mean_arrival $core_port_clock]
-set_output_delay {*}$outside -max 5.5 [get_ports fft_*]
-set_output_delay {*}$outside -min 0.0 [get_ports fft_*]
-
-# Bins from the FFT and channel estimates, east edge
-# The FFT launches the bins on the neighbor's clock, 3.5 ns late at its registers,
-# so the bins arrive later than the budget, which counts from this block's mean
-# arrival, by the difference. Add that lag to the bins' -max delay, measured at the
-# slow corner where the flow loads several. Before the tree the clocks are ideal and
-# the neighbor's tree is taken to match this one, so no lag is added.
-set neighbor_latency 3.5
-set lag_corner [expr {[sta::multi_scene] ? "slow" : ""}]
-set bin_lag 0.0
+# FFT/equalizer neighbor, east edge
+# The neighbor's registers launch the bins and capture the time samples and
+# estimates at its own clock latency, 3.5 ns at ss. Its tree is taken as built
+# of the same cells as this block's, so at tt and ff it is faster in the ratio
+# of this block's own tree means (1 : 0.545 : 0.361), rounded up.
+# The budgets count from this block's mean arrival, and each port delay adds
+# the neighbor's lag behind that mean where it makes the check harder: the
+# bins' -max and the outputs' -min. Where the neighbor would be earlier, only
+# the bins' -min and the outputs' -max would tighten, and the specification's
+# budgets hold those at 0 and at the delay itself.
+# Sessions with one corner take the neighbor at that corner. The flow loads
+# slow and fast, and a delay serves both, so setup takes the slow lag and hold
+# the fast one. Before the tree the clocks are ideal and no lag is added.
+set neighbor_latency {ss 3.5 tt 1.91 ff 1.27}
+set setup_lag 0.0
+set hold_lag 0.0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set bin_lag [expr {max(0.0, $neighbor_latency - [mean_clock_arrival $core_port_clock $lag_corner])}]
+  if {[sta::multi_scene]} {
+    set setup_lag [expr {[dict get $neighbor_latency ss] - [mean_clock_arrival $core_port_clock slow]}]
+    set hold_lag [expr {[dict get $neighbor_latency ff] - [mean_clock_arrival $core_port_clock fast]}]
+  } else {
+    set processes [lsort -unique [lmap library [get_libs sky130_fd_sc_hd__*] {
+      lindex [regexp -inline {__(ss|tt|ff)_} [get_name $library]] 1
+    }]]
+    if {[llength $processes] != 1 || $processes eq ""} {
+      error "ports.sdc: one sky130_fd_sc_hd corner must be loaded to place the neighbor clock, found '$processes'"
+    }
+    set setup_lag [expr {[dict get $neighbor_latency $processes] - [mean_clock_arrival $core_port_clock]}]
+    set hold_lag $setup_lag
+  }
 }
-set_input_delay {*}$outside -max [expr {7.9 + $bin_lag}] [get_ports bin_*]
+set setup_lag [expr {max(0.0, $setup_lag)}]
+set hold_lag [expr {max(0.0, $hold_lag)}]
+set outside [at_mean_arrival $core_port_clock]
+set_input_delay {*}$outside -max [expr {7.9 + $setup_lag}] [get_ports bin_*]
 set_input_delay {*}$outside -min 0.0 [get_ports bin_*]
 set_output_delay {*}$outside -max 7.9 [get_ports est_*]
-set_output_delay {*}$outside -min 0.0 [get_ports est_*]
+set_output_delay {*}$outside -min [expr {-$hold_lag}] [get_ports est_*]
+set_output_delay {*}$outside -max 5.5 [get_ports fft_*]
+set_output_delay {*}$outside -min [expr {-$hold_lag}] [get_ports fft_*]
 
 # Register port, south edge: 40% of its clock's period
 set outside [at_mean_arrival $register_clock]

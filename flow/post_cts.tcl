@@ -450,10 +450,10 @@ proc tap_arrivals {tap_name} {
 # route, horizontal first, since a clkbuf_16 drives 900 um of clock wire with
 # an edge well inside the slew limit. Returns the last net, which reaches the
 # end.
-proc lay_route {prefix input from to} {
+proc lay_route {prefix input from to {spacing 900}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set step [expr {900 * [$block getDbUnitsPerMicron]}]
+  set step [expr {$spacing * [$block getDbUnitsPerMicron]}]
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr {$x1 - $x0}]
@@ -513,14 +513,18 @@ proc split_point {from locations} {
 # Build each domain's tree from the mux down to its taps
 # A trunk of clkbuf_16 repeaters carries the clock from the mux to the split
 # point, and each tap has a feed of its own from there, a clkbuf_16 beside the
-# split point and repeaters every 900 um, so no region's wire loads another's.
+# split point and repeaters along it, so no region's wire loads another's.
 # A clock gate stands in for the trunk's last buffer: it sits beside that
 # buffer, takes the same input and drives its own wire to the split point,
 # where its taps' feeds start. The gated registers then have as many stages as
 # the others, where a gate below the split point would make them a gate later.
 # smp_clk's registers spread over the whole width from a pin on the west edge,
 # so a longer trunk would add a level to every path there, and its tree splits
-# beside its mux.
+# beside its mux. Its feeds to the regions above and below the ring SRAMs run
+# up the columns beside them, where a 900 um stage took 0.73 ns at ss and left
+# one region 0.34 ns after the rest, so they get a repeater every 600 um
+# where core_clk's get one every 900 um.
+set repeater_spacing {core 900 smp 600}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set split_points {}
@@ -552,7 +556,8 @@ foreach {domain mux} {core u_occ_core/u_mux/u_cell smp u_occ_smp/u_mux/u_cell} {
         $input connect $above
         continue
       }
-      $input connect [lay_route ${tap_name}_feed $split_net $split_at [$inst getLocation]]
+      $input connect [lay_route ${tap_name}_feed $split_net $split_at [$inst getLocation] \
+        [dict get $repeater_spacing $domain]]
     }
     puts [format "post_cts: %s splits at (%.1f, %.1f) into %d taps" $parent \
       {*}[lmap coordinate $split_at {expr {double($coordinate) / $dbu}}] [llength $tap_names]]

@@ -38,7 +38,8 @@ uncertainty_ns = [0.05, 0.75]
 name = ["reg_clk"]
 modes = ["func", "shift", "capture"]
 period_ns = 37.037
-uncertainty_ns = [0.05, 1.111]
+# 3% of 37.037 ns is 1.11111 ns, so 1.111 ns would lie under it: rounded up to the picosecond
+uncertainty_ns = [0.05, 1.112]
 
 [[timing.clock]]
 name = ["scan_clk"]
