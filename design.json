@@ -90,7 +90,8 @@
       "+test=resets",
       "+test=registers",
       "+test=occ",
-      "+test=error_irq"
+      "+test=error_irq",
+      "+test=repairs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -101,6 +101,7 @@ module derotator (
 
   // Discard every pending update at the first marker after a declaration. No marker comes
   // between a declaration and that marker, so this also discards what was pending at the declaration.
+  // Discard them too while the core is in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -108,7 +109,9 @@ module derotator (
     end else begin
       cpe_late <= at_marker & ~first & |(pending & stale);
       for (int t = 0; t < 4; t++) begin
-        if (capture & (capture_target == 2'(t))) begin
+        if (core_reset_sync) begin
+          pending[t] <= 1'b0;
+        end else if (capture & (capture_target == 2'(t))) begin
           pending[t] <= 1'b1;
         end else if (at_marker & (first | ~kept[t])) begin
           pending[t] <= 1'b0;

@@ -267,8 +267,6 @@ module galatia_sync #(
     .core_clk      (core_domain_clk),
     .core_rst_n    (core_domain_rst_n),
     .core_in_reset (core_in_reset),
-    .smp_pin_rst_n (smp_rst_n),
-    .test_mode     (test_mode),
     .fft_i         (fft_i),
     .fft_q         (fft_q),
     .fft_valid     (fft_valid),

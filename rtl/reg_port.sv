@@ -115,10 +115,19 @@ module reg_port (
 
   sync_bit u_declared_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (smp_declared),
     .q     (declared_sync)
   );
+
+  // Delay the declaration toggle
+  // The declaration synchronizer and these copies stay out of the reg reset,
+  // because copies cleared by it would take the toggle's level after the
+  // release and show a declaration that did not happen.
+  always_ff @(posedge clk) begin
+    declared_last <= declared_sync;
+    declared_seen <= declared_last;
+  end
 
   // Synchronize the far error summaries
   // Like the flag and answer synchronizers, these are left out of the reg
@@ -297,8 +306,6 @@ module reg_port (
       irq_enable  <= '0;
       irq_status  <= '0;
       scratch     <= '0;
-      declared_last <= 1'b0;
-      declared_seen <= 1'b0;
       far_error_last <= '0;
       reg_irq     <= 1'b0;
     end else begin
@@ -312,8 +319,6 @@ module reg_port (
       end
       irq_enable  <= irq_enable_next;
       irq_status  <= irq_status_next;
-      declared_last <= declared_sync;
-      declared_seen <= declared_last;
       far_error_last <= far_error_sync;
       reg_irq     <= |(irq_status_next & irq_enable_next);
     end

@@ -10,8 +10,6 @@ module sample_fifo (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_in_reset,
-  input  logic        smp_pin_rst_n,
-  input  logic        test_mode,
   output logic [11:0] fft_i,
   output logic [11:0] fft_q,
   output logic        fft_valid,
@@ -46,8 +44,6 @@ module sample_fifo (
   logic [3:0] read_gray;
   logic [49:0] read_word;
   logic [49:0] word;
-  logic        flush_n;
-  logic        valid_rst_n;
 
   // Synchronize the core flag and read pointer
   sync_bit #(.RESET_VALUE(1'b1)) u_core_flag_sync (
@@ -185,21 +181,11 @@ module sample_fifo (
     end
   end
 
-  // Words queued before an smp reset may still be read in the two or three
-  // core cycles that its flag takes to cross, which can outlast a short reset.
-  // The smp reset pin therefore also clears the valid flops directly, through
-  // a reset synchronizer that releases them in the core clock.
-  reset_sync u_flush_sync (
-    .clk       (core_clk),
-    .rst_n_in  (smp_pin_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (flush_n)
-  );
-
-  assign valid_rst_n = core_rst_n & flush_n;
-
-  always_ff @(posedge core_clk or negedge valid_rst_n) begin
-    if (!valid_rst_n) begin
+  // Words queued before an smp reset can still leave at the first three core
+  // edges after it, one at each, while the smp flag crosses. These flops stay
+  // off the smp reset, because the core domain keeps running through it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       fft_valid <= 1'b0;
       fft_start <= 1'b0;
     end else begin

@@ -59,7 +59,7 @@ def read_design(path):
     return design, rtl, period
 
 
-def build_and_run(name, design, rtl_files, period, out, file=None, old=None, new=None):
+def build_and_run(name, design, rtl_files, period, out, file=None, old=None, new=None, runs=RUNS):
     """Copy the design's RTL, apply one change, build and run. Returns (killed, text)."""
     work = os.path.join(out, name)
     shutil.rmtree(work, ignore_errors=True)
@@ -93,10 +93,10 @@ def build_and_run(name, design, rtl_files, period, out, file=None, old=None, new
         return None, "the bench did not build (build.log)"
 
     # Run until one run fails
-    for run in RUNS:
-        label = run.split("=")[1]
+    for run in runs:
+        label = run.split()[0].split("=")[1]
         try:
-            result = subprocess.run([os.path.join(work, "obj", "bench"), "+verilator+seed+1", run,
+            result = subprocess.run([os.path.join(work, "obj", "bench"), "+verilator+seed+1", *run.split(),
                                      f"+period_ns={period:g}"], cwd=ROOT, capture_output=True, text=True,
                                     timeout=RUN_SECONDS)
         except subprocess.TimeoutExpired:

@@ -39,7 +39,7 @@ reason = "Scan flops are swapped in and stitched after synthesis, so the synthes
 scheme = "reset"
 from = ["core_rst_n", "smp_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "Each reset pin is released through the reset_sync of its own domain. smp_rst_n also clears the FIFO's output valid flops through a reset_sync in core_clk."
+reason = "Each reset pin is released through the reset_sync of its own domain."
 
 [[crossing]]
 scheme = "other"

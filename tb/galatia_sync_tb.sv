@@ -928,6 +928,25 @@ module galatia_sync_tb;
   always @(negedge core_rst_n) if (judge) window_fill = WINDOW;
   always @(negedge smp_rst_n) if (judge) window_fill = WINDOW;
 
+  // fft_valid and fft_start change only at rising core_clk edges while the core runs
+  // The process wakes on every change of either port, so a clear between edges is seen at its own time.
+  bit edge_watch = 1'b0;
+  int edge_misses = 0;
+  logic watched_valid = 1'b0;
+  logic watched_start = 1'b0;
+
+  always @(fft_valid or fft_start) begin
+    if (fft_valid !== watched_valid || fft_start !== watched_start) begin
+      if (edge_watch && core_rst_n === 1'b1 && $realtime != core_edge) begin
+        edge_misses++;
+        fail($sformatf("fft_valid %0b fft_start %0b changed to %0b %0b at %0.3f ns, %0.3f ns after the last rising core_clk edge",
+                       watched_valid, watched_start, fft_valid, fft_start, $realtime, $realtime - core_edge));
+      end
+      watched_valid = fft_valid;
+      watched_start = fft_start;
+    end
+  end
+
   // Bins and estimates
 
   localparam int BINS_GENERATED = 0;
@@ -945,6 +964,10 @@ module galatia_sync_tb;
     int est_block;
     int symbol;
     bit own_grid;
+    bit partner_grid;
+    int partner_slot;
+    bit cut;
+    int idle_after;
   } symbol_t;
 
   symbol_t symbol_queue[$];
@@ -960,7 +983,11 @@ module galatia_sync_tb;
   // Partner store as the specification defines it, for generated bins
   bit stored_valid = 1'b0;
   int stored_symbol = 0;
+  int stored_slot = 0;
   int own_grid_symbols = 0;
+
+  // Generated bins with a partner are checked against the interpolation rule only when this is set
+  bit partner_check = 1'b0;
 
   // Expected estimates
   typedef struct {
@@ -980,6 +1007,9 @@ module galatia_sync_tb;
   int est_seen = 0;
   int est_errors = 0;
   int est_equal[int];
+  int est_differ[int];
+  int est_differ_first[int];
+  int est_differ_last[int];
   longint symbol_first_bin = 0;
   longint symbol_cycles_max = 0;
   longint symbol_cycles_min = 1 << 30;
@@ -1011,7 +1041,17 @@ module galatia_sync_tb;
 
   function automatic void symbol_sender();
     int b;
+    int reach;
     estimate_t entry;
+
+    // End a cut symbol at its missing bin, so that the next may start in this cycle
+    if (sending && current.cut && current_bin == current.gap_at) begin
+      sending = 1'b0;
+      symbols_sent++;
+      if (current.window >= 0) window_bins_done[current.window] = core_cycle;
+      if (symbol_queue.size() > 0) symbol_queue[0].due = core_cycle + current.idle_after;
+    end
+
     if (sending) begin
       b = current_bin;
       if (current.gap_at >= 0 && b >= current.gap_at) b = b + 1;
@@ -1037,6 +1077,13 @@ module galatia_sync_tb;
         end else if (current.own_grid && !entry.optional) begin
           own_grid_estimate(current.slot, b, current.symbol % 2 == 1, entry.value_i, entry.value_q);
           entry.check_values = 1'b1;
+        end else if (current.partner_grid) begin
+          // Before a missing bin, every estimate whose points all lie below it is due
+          // Runs that set partner_check apply no loop update, so the trims are equal and the partner turns by 0.
+          grid_estimate(current.slot, current.partner_slot, 1'b1, current.symbol % 2 == 1, b, taps, 0,
+                        entry.value_i, entry.value_q, reach);
+          entry.optional = current.gap_at >= 0 && reach >= current.gap_at;
+          entry.check_values = !entry.optional;
         end
         if (current.gap_at < 0 || b < current.gap_at) est_expect.push_back(entry);
       end
@@ -1047,6 +1094,7 @@ module galatia_sync_tb;
         if (current.symbol >= 0 && current.expect_estimates && current.gap_at < 0) begin
           stored_valid = 1'b1;
           stored_symbol = current.symbol;
+          stored_slot = current.slot;
         end
         if (current.window >= 0) window_bins_done[current.window] = core_cycle;
       end
@@ -1076,6 +1124,8 @@ module galatia_sync_tb;
         current.symbol = window_symbol[window];
         partner = stored_valid && !window_first[window] && current.symbol != 0 && stored_symbol == current.symbol - 1;
         current.own_grid = !partner;
+        current.partner_grid = partner && partner_check;
+        current.partner_slot = stored_slot;
         if (current.own_grid) begin
           own_grid_symbols++;
           progress($sformatf("bins of window %0d (symbol %0d) without a partner: estimates checked against the own grid",
@@ -1099,49 +1149,87 @@ module galatia_sync_tb;
   // Estimate from the symbol's own scattered pilots, two taps
   function automatic void own_grid_estimate(input int slot, input int b, input bit odd, output int value_i,
                                             output int value_q);
+    int reach;
+    grid_estimate(slot, slot, 1'b0, odd, b, OWN_TAPS, 0, value_i, value_q, reach);
+  endfunction
+
+  // Grid value at subcarrier m: an own pilot, or the partner's turned by delta
+  function automatic void grid_value(input int slot, input int partner_slot, input bit odd, input int m, input int delta,
+                                     output longint value_i, output longint value_q);
+    if (m % 8 == (odd ? 5 : 1)) begin
+      value_i = bin_slot_i[slot][subcarrier_bin(m)];
+      value_q = bin_slot_q[slot][subcarrier_bin(m)];
+    end else begin
+      rotate(bin_slot_i[partner_slot][subcarrier_bin(m)], bin_slot_q[partner_slot][subcarrier_bin(m)], delta & 'hffff,
+             16, value_i, value_q);
+    end
+  endfunction
+
+  // Estimate of bin b by the interpolation rule, and the highest bin that it reads
+  function automatic void grid_estimate(input int slot, input int partner_slot, input bit partner, input bit odd,
+                                        input int b, input int grid_taps, input int delta, output int value_i,
+                                        output int value_q, output int reach);
     int m;
     int low;
     int high;
+    int spacing;
     int residue;
     int g;
     int points[$];
     longint coefficient;
+    longint point_i;
+    longint point_q;
     longint sum_i;
     longint sum_q;
 
     m = b <= 1538 ? b + 1537 : b - 2558;
     low = m <= 1537 ? 0 : 1538;
     high = m <= 1537 ? 1537 : 3075;
-    residue = odd ? 5 : 1;
-    if (m % 8 == residue) begin
-      value_i = bin_slot_i[slot][b];
-      value_q = bin_slot_q[slot][b];
+    spacing = partner ? 4 : 8;
+    residue = (partner || !odd) ? 1 : 5;
+    reach = b;
+    if (m % spacing == residue) begin
+      grid_value(slot, partner_slot, odd, m, delta, point_i, point_q);
+      value_i = int'(point_i);
+      value_q = int'(point_q);
       return;
     end
 
     // Nearest points above, then below, within the half
     g = m + 1;
-    while (g % 8 != residue) g++;
-    while (g <= high && points.size() < OWN_TAPS / 2) begin
+    while (g % spacing != residue) g++;
+    while (g <= high && points.size() < grid_taps / 2) begin
       points.push_back(g);
-      g += 8;
+      if (subcarrier_bin(g) > reach) reach = subcarrier_bin(g);
+      g += spacing;
     end
     g = m - 1;
-    while (g >= low && g % 8 != residue) g--;
-    while (g >= low && points.size() < OWN_TAPS) begin
+    while (g >= low && g % spacing != residue) g--;
+    while (g >= low && points.size() < grid_taps) begin
       points.push_back(g);
-      g -= 8;
+      g -= spacing;
     end
 
     sum_i = 0;
     sum_q = 0;
     foreach (points[k]) begin
       coefficient = lagrange12(m, points, k);
-      sum_i += coefficient * bin_slot_i[slot][subcarrier_bin(points[k])];
-      sum_q += coefficient * bin_slot_q[slot][subcarrier_bin(points[k])];
+      grid_value(slot, partner_slot, odd, points[k], delta, point_i, point_q);
+      sum_i += coefficient * point_i;
+      sum_q += coefficient * point_q;
     end
     value_i = int'(saturate((sum_i + 2048) >>> 12, 16));
     value_q = int'(saturate((sum_q + 2048) >>> 12, 16));
+  endfunction
+
+  // Count the estimates of a window that differ from their expected values
+  function automatic void note_difference(input int window, input int b);
+    if (!est_differ.exists(window)) begin
+      est_differ[window] = 0;
+      est_differ_first[window] = b;
+    end
+    est_differ[window]++;
+    est_differ_last[window] = b;
   endfunction
 
   // Estimate checker
@@ -1162,11 +1250,12 @@ module galatia_sync_tb;
           if (est_expect[0].index != int'(est_index)) begin
             est_mismatch($sformatf("estimate index %0d, expected %0d", est_index, est_expect[0].index));
           end else if (est_expect[0].check_values) begin
-            if (est_expect[0].value_i != int'($signed(est_i)) || est_expect[0].value_q != int'($signed(est_q)))
+            if (est_expect[0].value_i != int'($signed(est_i)) || est_expect[0].value_q != int'($signed(est_q))) begin
               est_mismatch($sformatf("window %0d estimate for bin %0d: expected %0d %0d, got %0d %0d",
                                      est_expect[0].window, est_index, est_expect[0].value_i, est_expect[0].value_q,
                                      $signed(est_i), $signed(est_q)));
-            else if (est_equal.exists(est_expect[0].window)) est_equal[est_expect[0].window]++;
+              note_difference(est_expect[0].window, est_expect[0].index);
+            end else if (est_equal.exists(est_expect[0].window)) est_equal[est_expect[0].window]++;
             else est_equal[est_expect[0].window] = 1;
           end
           if (int'(est_index) == WINDOW - 1 && symbol_open) begin
@@ -1440,6 +1529,10 @@ module galatia_sync_tb;
     entry.look_ahead = 7;
     entry.symbol = -1;
     entry.own_grid = 1'b0;
+    entry.partner_grid = 1'b0;
+    entry.partner_slot = 0;
+    entry.cut = 1'b0;
+    entry.idle_after = 0;
     if (bins_policy != BINS_GENERATED && row_est[window] == 1) entry.est_block = row_est_block[window];
     if (bins_policy != BINS_GENERATED && row_partner[window] == 1) entry.look_ahead = taps * 2 - 1;
     symbol_queue.push_back(entry);
@@ -1460,6 +1553,10 @@ module galatia_sync_tb;
     entry.est_block = -1;
     entry.symbol = -1;
     entry.own_grid = 1'b0;
+    entry.partner_grid = 1'b0;
+    entry.partner_slot = 0;
+    entry.cut = 1'b0;
+    entry.idle_after = 0;
     bins_policy = saved_policy;
     symbol_queue.push_back(entry);
   endfunction
@@ -1608,6 +1705,7 @@ module galatia_sync_tb;
       "occ": run_occ();
       "overflow": run_overflow();
       "error_irq": run_error_irq();
+      "repairs": run_repairs();
       default: run_model_case(test_name);
     endcase
     finish_run();

@@ -2316,3 +2316,333 @@
     progress($sformatf("error_irq: %0d latency checks; worst STATUS read at +%0.3f ns (smp) and +%0.3f ns (core), worst reg_irq rise at +%0.3f ns (smp) and +%0.3f ns (core) after the latest error edge",
                        rise_checks, worst_status_ns[SMP], worst_status_ns[CORE], worst_irq_ns[SMP], worst_irq_ns[CORE]));
   endtask
+
+  // Repairs
+
+  string repair_verdicts[$];
+
+  // Start a case with its own budget of printed failures, and return the failure count
+  function automatic int begin_case();
+    print_failures();
+    printed_count = 0;
+    est_errors = 0;
+    fft_errors = 0;
+    return error_count;
+  endfunction
+
+  // Estimates of a window against their expected values
+  function automatic string window_result(input int window);
+    string result;
+    result = $sformatf("window %0d (symbol %0d): %0d estimates equal", window, window_symbol[window],
+                       est_equal.exists(window) ? est_equal[window] : 0);
+    if (est_differ.exists(window))
+      result = {result, $sformatf(", %0d differ (bins %0d to %0d)", est_differ[window], est_differ_first[window],
+                                  est_differ_last[window])};
+    return result;
+  endfunction
+
+  // Print a check's verdict from the failures counted since it began
+  function automatic void repair_verdict(input string what, input int errors_before);
+    string verdict;
+    print_failures();
+    verdict = error_count == errors_before ? "PASS" : $sformatf("FAIL (%0d failed checks)", error_count - errors_before);
+    progress($sformatf("repairs: %s: %s", what, verdict));
+    repair_verdicts.push_back({what, ": ", verdict});
+  endfunction
+
+  // Place a burst and wait for its declaration
+  task automatic acquire(input string what);
+    int declarations;
+    declarations = ref_declarations;
+    place_burst(40);
+    await_declaration(declarations, what);
+  endtask
+
+  task automatic await_window_start(input int window, input real limit_us);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while (window_count <= window && $realtime < limit) wait_ns(1000.0);
+    if (window_count <= window) fail($sformatf("window %0d did not start", window));
+  endtask
+
+  task automatic await_window_complete(input int window, input real limit_us);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while (!window_complete_edge.exists(window) && $realtime < limit) wait_ns(1000.0);
+    if (!window_complete_edge.exists(window)) fail($sformatf("window %0d did not complete", window));
+  endtask
+
+  // Wait until the bins of a window have been sent and their estimates judged
+  task automatic await_window_bins(input int window, input real limit_us);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while (!window_bins_done.exists(window) && $realtime < limit) wait_core(64);
+    if (!window_bins_done.exists(window)) fail($sformatf("the bins of window %0d were not sent", window));
+    await_bins_done(limit_us);
+  endtask
+
+  // Reset every domain and start the noise again, with no burst left from the last epoch
+  task automatic restart_domains();
+    while (sending) wait_core(16);
+    symbol_queue.delete();
+    burst_count = 0;
+    power_on_reset();
+    start_noise();
+    wait_flags_clear();
+  endtask
+
+  // A reg reset after a declaration leaves IRQ_STATUS.acquired clear
+  task automatic reg_reset_after_declaration(input int declaration);
+    real widths[3] = '{20.0, 120.0, 220.0};
+    logic [31:0] got;
+    logic [31:0] seen;
+    int rises;
+    int errors;
+    string what;
+    what = $sformatf("reg reset after declaration %0d", declaration);
+    errors = begin_case();
+    reg_expect_masked(IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS.acquired before the reset"});
+    clear_w1c(IRQ_STATUS, 32'h1, {what, ": IRQ_STATUS.acquired"});
+    foreach (widths[n]) begin
+      // Pulse the pin between reg_clk edges, the smp and core domains running on
+      @(negedge reg_clk);
+      #(reg_period / 8.0);
+      reg_rst_n = 1'b0;
+      wait_ns(widths[n]);
+      reg_rst_n = 1'b1;
+      wait_first_accepting(REG);
+
+      // Read IRQ_STATUS for 20 cycles with the acquired interrupt enabled
+      rises = irq_rises;
+      reg_write(IRQ_ENABLE, 32'h1);
+      seen = 32'h0;
+      for (int k = 0; k < 4; k++) begin
+        reg_read(IRQ_STATUS, got);
+        seen |= got;
+        wait_reg(4);
+      end
+      if (seen[0] !== 1'b0)
+        fail($sformatf("%s of %0.0f ns: IRQ_STATUS read 0x%0h with no declaration since the reset", what, widths[n], seen));
+      if (irq_rises != rises || reg_irq !== 1'b0)
+        fail($sformatf("%s of %0.0f ns: reg_irq rose with IRQ_ENABLE.acquired set and no declaration", what, widths[n]));
+      reg_write(IRQ_ENABLE, 32'h0);
+      progress($sformatf("%s: %0.0f ns pulse, IRQ_STATUS reads 0x%0h after it, reg_irq rose %0d times", what, widths[n], seen,
+                         irq_rises - rises));
+    end
+    repair_verdict($sformatf("IRQ_STATUS.acquired after reg resets, declaration %0d", declaration), errors);
+  endtask
+
+  // A core reset discards the loop update that waits in the sample domain
+  // Symbols 0 and 1 carry continual pilots of opposite sign, so symbol 1 sends
+  // d of about half a turn for the marker of symbol 3. The core reset comes in
+  // window 2, and the reference, which applies no update, must still match at symbol 3.
+  task automatic update_at_core_reset();
+    int first;
+    int d;
+    int errors;
+    int marker_k;
+    int want_i;
+    int want_q;
+    bit found;
+    realtime limit;
+    realtime reset_at;
+
+    first = window_count;
+    pilot_amplitude[first] = 9000;
+    pilot_amplitude[first + 1] = -9000;
+    d = generated_cpe(first + 1, first);
+    errors = begin_case();
+    if (d == 0) fail("loop update case: symbol 1 would send d = 0");
+
+    // Wait for the update of symbol 1
+    await_window_bins(first + 1, 1200.0);
+    reg_expect(CPE, 32'(d), "loop update case: CPE after symbol 1");
+    progress($sformatf("loop update case: window %0d (symbol 1) sent d = %0d for the marker of window %0d", first + 1, d,
+                       first + 3));
+
+    // Pulse the core reset inside window 2
+    await_window_start(first + 2, 600.0);
+    wait_ns(20000.0);
+    reset_at = $realtime;
+    core_rst_n = 1'b0;
+    wait_ns(50.0);
+    release_reset(CORE);
+    progress($sformatf("loop update case: core_rst_n low for %0.1f ns in window %0d", $realtime - reset_at, first + 2));
+    wait_flags_clear();
+
+    // Take the reference's marker sample of symbol 3
+    marker_k = ref_timing_p + BODY_OFFSET + 3 * SYMBOL_SAMPLES;
+    limit = $realtime + 600000.0;
+    while (fe_next <= marker_k && $realtime < limit) @(posedge smp_clk);
+    found = 1'b0;
+    foreach (fft_expect[n]) begin
+      if (fft_expect[n].k == marker_k && fft_expect[n].epoch == smp_epoch && fft_expect[n].start) begin
+        want_i = fft_expect[n].sample_i;
+        want_q = fft_expect[n].sample_q;
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("loop update case: the reference has no marker at k=%0d", marker_k));
+    end else begin
+      // Compare it with the sample that leaves with fft_start
+      while (!(fft_valid === 1'b1 && fft_start === 1'b1) && $realtime < limit) @(negedge core_clk);
+      if (int'($signed(fft_i)) != want_i || int'($signed(fft_q)) != want_q)
+        fail($sformatf("loop update case: the marker sample k=%0d left as (%0d, %0d), the reference without the update gives (%0d, %0d)",
+                       marker_k, $signed(fft_i), $signed(fft_q), want_i, want_q));
+      progress($sformatf("loop update case: marker of window %0d (symbol 3, k=%0d) left as (%0d, %0d), reference (%0d, %0d)",
+                         first + 3, marker_k, $signed(fft_i), $signed(fft_q), want_i, want_q));
+    end
+    reg_expect(PHASE_TRIM, 32'h0, "loop update case: PHASE_TRIM after the marker of symbol 3");
+    reg_expect(OFFSET_WORD, ref_new_offset, "loop update case: OFFSET_WORD after the marker of symbol 3");
+    repair_verdict("loop update pending at a core reset", errors);
+  endtask
+
+  // Send a window cut at a missing bin, then the next window from bin 0 after some idle cycles
+  task automatic cut_and_follow(input int window, input int gap, input int idle);
+    int errors;
+    await_window_complete(window + 1, 1000.0);
+    reg_write(CORE_ERROR, 32'h7);
+    errors = begin_case();
+    schedule_window(window, core_cycle + 4, gap);
+    symbol_queue[$].cut = 1'b1;
+    symbol_queue[$].idle_after = idle;
+    schedule_window(window + 1, core_cycle + 4, -1);
+    await_window_bins(window + 1, 200.0);
+    reg_expect_masked(CORE_ERROR, 32'h1, 32'h1, $sformatf("CORE_ERROR.bin_gap after window %0d was cut", window));
+    progress($sformatf("cut at bin %0d: %s", gap, window_result(window)));
+    progress($sformatf("bin 0 %0d cycles after the missing bin: %s", idle, window_result(window + 1)));
+    repair_verdict($sformatf("estimates around an abort at bin %0d followed by bin 0 after %0d idle cycles", gap, idle), errors);
+  endtask
+
+  // Send a whole window with its partner
+  task automatic whole_with_partner(input int window);
+    int errors;
+    await_window_complete(window, 1000.0);
+    errors = begin_case();
+    schedule_window(window, core_cycle + BIN_DELAY, -1);
+    await_window_bins(window, 200.0);
+    progress($sformatf("whole symbol with its partner: %s of %0d", window_result(window), USED_BINS));
+    if (!est_equal.exists(window) || est_equal[window] != USED_BINS) fail($sformatf("window %0d not checked in full", window));
+    repair_verdict($sformatf("estimates of a whole %0s symbol with a partner", window_symbol[window] % 2 ? "odd" : "even"),
+                   errors);
+  endtask
+
+  // Estimates of aborted symbols and of the symbols that follow them
+  // Windows with a partner are checked against the interpolation rule at the bench's TAPS.
+  task automatic interpolation_after_aborts();
+    int first;
+    int errors;
+    int errors_all;
+    errors_all = error_count;
+    first = window_count;
+    await_window_start(first, 200.0);
+    if (window_symbol[first] != 0 || !window_first[first]) fail($sformatf("window %0d is not the first symbol 0", first));
+
+    // Send symbol 0 whole
+    await_window_complete(first, 1000.0);
+    schedule_window(first, core_cycle + BIN_DELAY, -1);
+
+    // Cut odd symbol 1 at bin 900 with bin 0 of symbol 2, then send symbol 3 whole
+    cut_and_follow(first + 1, 900, 0);
+    whole_with_partner(first + 3);
+
+    // Cut even symbol 4 at bin 1500 with bin 0 of symbol 5 eleven cycles later, then send symbol 6 whole
+    cut_and_follow(first + 4, 1500, 11);
+    whole_with_partner(first + 6);
+
+    // Send odd symbol 7 up to bin 4, with no bin after it
+    await_window_complete(first + 7, 1000.0);
+    reg_write(CORE_ERROR, 32'h7);
+    errors = begin_case();
+    schedule_window(first + 7, core_cycle + BIN_DELAY, 5);
+    symbol_queue[$].cut = 1'b1;
+    await_window_bins(first + 7, 200.0);
+    progress($sformatf("bin 5 missing, bin 4 (m = 1541) a grid point: %s", window_result(first + 7)));
+    repair_verdict($sformatf("grid point at the start of the upper half with bin 5 missing, TAPS %0d", taps), errors);
+    repair_verdict("interpolator around aborted symbols", errors_all);
+  endtask
+
+  // Assert smp_rst_n at a time after the rising core_clk edge of a cycle that carries a sample
+  task automatic smp_reset_in_sample_cycle(input bit marker, input real after_edge, input real width, inout int hits);
+    realtime limit;
+    limit = $realtime + (marker ? 600000.0 : 20000.0);
+    do begin
+      @(posedge core_clk);
+      #0.001;
+    end while (!(fft_valid === 1'b1 && (!marker || fft_start === 1'b1)) && $realtime < limit);
+    if (fft_valid !== 1'b1) begin
+      fail($sformatf("no %s on fft_* for the smp reset", marker ? "marker" : "sample"));
+      return;
+    end
+    wait_ns(after_edge - 0.001);
+    if (fft_valid === 1'b1 && (!marker || fft_start === 1'b1)) hits++;
+    smp_rst_n = 1'b0;
+    wait_ns(width);
+    release_reset(SMP);
+    wait_first_accepting(SMP);
+  endtask
+
+  // smp resets between core_clk edges while samples leave: the FFT port changes only at edges
+  task automatic smp_resets_between_core_edges();
+    real leads[8] = '{0.01, 0.03, 0.05, 0.08, 0.1, 0.15, 0.2, 0.3};
+    real after_edge;
+    int errors;
+    int misses;
+    int marker_hits;
+    int hits;
+    errors = begin_case();
+    misses = edge_misses;
+    edge_watch = 1'b1;
+
+    // Reset in the cycle of a marker, 50 ps before the next edge
+    marker_hits = 0;
+    smp_reset_in_sample_cycle(1'b1, core_period - 0.05, 20.0, marker_hits);
+    progress($sformatf("smp reset 50 ps before the core_clk edge that ends a marker cycle: %0d port changes off the edges",
+                       edge_misses - misses));
+    wait_ns(2000.0);
+
+    // Reset in sample cycles, just before the next edge and at random phases
+    hits = 0;
+    for (int n = 0; n < 16; n++) begin
+      after_edge = n < 8 ? core_period - leads[n] : core_period * real'(1 + mix(n, 11) % 98) / 100.0;
+      smp_reset_in_sample_cycle(1'b0, after_edge, 10.0 + 40.0 * (n % 3), hits);
+      wait_ns(1500.0);
+    end
+    edge_watch = 1'b0;
+    if (marker_hits != 1 || hits != 16)
+      fail($sformatf("smp resets: %0d of 1 met fft_start high and %0d of 16 met fft_valid high", marker_hits, hits));
+    progress($sformatf("%0d smp resets in cycles with fft_valid high: %0d changes of fft_valid or fft_start off the rising core_clk edges",
+                       marker_hits + hits, edge_misses - misses));
+    repair_verdict("FFT port outputs at smp resets between core_clk edges", errors);
+  endtask
+
+  task automatic run_repairs();
+    watchdog_ns = 9.0e6;
+    partner_check = 1'b1;
+    power_on_reset();
+    start_noise();
+    wait_flags_clear();
+
+    progress("repairs: reg resets after one and after two declarations");
+    acquire("repairs declaration 1");
+    reg_reset_after_declaration(1);
+    reg_write(CTRL, 32'h1);
+    ref_acquire = 1'b1;
+    acquire("repairs declaration 2");
+    reg_reset_after_declaration(2);
+
+    progress("repairs: core reset with a loop update pending");
+    update_at_core_reset();
+
+    progress("repairs: interpolator around aborted symbols");
+    restart_domains();
+    bins_auto = 1'b0;
+    acquire("repairs interpolation");
+    interpolation_after_aborts();
+
+    progress("repairs: smp resets between core_clk edges");
+    smp_resets_between_core_edges();
+
+    foreach (repair_verdicts[n]) $display("summary: %s", repair_verdicts[n]);
+  endtask
