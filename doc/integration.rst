@@ -548,9 +548,14 @@ Each functional domain has its own active-low reset pin: ``smp_rst_n`` on the we
 ``core_rst_n`` on the east edge and ``reg_rst_n`` on the south edge. Assertion is
 asynchronous. Release is synchronized in the domain, which leaves reset at the second
 rising edge of its clock after the pin rises and accepts its first transfer at the
-rising edge after that (Galatia-SYNC interface, section Clocks and resets). You can
-therefore assert and release each reset at any time and in any order, and a pulse of any
-length is seen. The constraints bound each reset pin to 12.121 ns with clock latency
+rising edge after that (Galatia-SYNC interface, section Clocks and resets). While every
+functional clock runs, you can therefore assert and release each reset at any time and
+in any order, and a pulse of any length is seen.
+
+Another domain sees a reset only through its "in reset" flag, so keep every other
+functional clock running from the reset's assertion until the flag clears (100 ns
+after an smp release, 88.9 ns after a core release), at power-up as well. If a clock
+was stopped during another domain's reset, repeat that reset with every clock running. The constraints bound each reset pin to 12.121 ns with clock latency
 ignored and check no hold or removal at the pin. At the slow corner the reset pins have
 at least 10.626 ns of slack against that bound in func mode, and 6.918 ns in shift and
 capture, where they reach the flops directly (sign-off of the eighth pass).
@@ -565,14 +570,16 @@ capture, where they reach the flops directly (sign-off of the eighth pass).
    * - ``smp_rst_n``
      - ring fill count, accumulators, peak search, frame timer, offset word, phase,
        trim, pending loop update and the smp registers. A new search starts at release.
-     - The sample FIFO is flushed, so ``fft_valid`` and ``fft_start`` stay low until the
-       first sample accepted after release. Register accesses to the smp domain
+     - The sample FIFO is flushed. Up to three words queued before the fall can still
+       leave on ``fft_*``, one a cycle, in the first three core_clk cycles after it.
+       Then ``fft_valid`` and ``fft_start`` stay low until the first sample accepted
+       after release. Register accesses to the smp domain
        complete at once with read data 0 and ``ERROR.reset_access``.
    * - ``core_rst_n``
      - marker queue, pilot store state, partner flag, estimate pipeline and the core
        registers
      - The sample FIFO is flushed. The synchronizer keeps its timing and offset, and a
-       pending loop update is discarded. Register accesses to the core domain complete
+       loop update still pending when the flag reaches the smp domain is discarded. Register accesses to the core domain complete
        with an error as above.
    * - ``reg_rst_n``
      - register port, reg-domain registers and interrupt state

@@ -221,12 +221,18 @@ outputs hold their idle values (all zero) and its inputs are ignored.
    * - ``smp_rst_n``
      - ring fill count, accumulators, peak search, frame timer, offset word, phase,
        trim, pending loop update, smp registers; a new search starts at release
-     - the FIFO is flushed, so ``fft_valid`` and ``fft_start`` stay low until the first
-       sample accepted after release; smp register accesses complete with an error
+     - the FIFO is flushed. Up to three words queued before the fall can still leave on
+       ``fft_*``, one a cycle, in the first three core_clk cycles after it, while the
+       flag crosses. Then ``fft_valid`` and ``fft_start`` stay low until the first
+       sample accepted after release; smp register accesses complete with an error; a
+       window open in the core domain is not cancelled. It completes with samples
+       accepted after the release, and its symbol's loop update is handled like any
+       other. Reset ``core_rst_n`` as well to discard them
    * - ``core_rst_n``
      - marker queue, pilot store state, partner flag, estimate pipeline, core registers
-     - the FIFO is flushed; the synchronizer keeps its timing and offset; a pending loop
-       update is discarded; core register accesses complete with an error
+     - the FIFO is flushed; the synchronizer keeps its timing and offset; a loop update
+       still pending when the flag reaches the smp domain is discarded; core register
+       accesses complete with an error
    * - ``reg_rst_n``
      - register port, reg-domain registers, interrupt state
      - an open cross-domain access is abandoned and its handshake returns to idle
@@ -236,7 +242,13 @@ synchronizer. The flag is set by the reset asynchronously and is held after rele
 for 8 core_clk cycles (core domain) or 4 smp_clk cycles (smp domain), which is at
 least two periods of the slowest clock that reads it: 8 x 11.111 = 88.9 ns (97.0 ns at
 82.5 MHz) and 4 x 25.0 = 100 ns, against 2 x 37.037 = 74.1 ns of reg_clk. A reset
-pulse of any length is therefore seen by every reader.
+pulse of any length is therefore seen by every reader whose clock runs.
+
+Another domain sees a reset only through its "in reset" flag, so keep every other
+functional clock running from the reset's assertion until the flag clears (100 ns
+after an smp release, 88.9 ns after a core release), at power-up as well. If a clock
+was stopped during another domain's reset, repeat that reset with every clock running.
+The table above holds only with every clock running.
 
 The sample FIFO never clears a flip-flop that feeds the other domain asynchronously.
 Each half clears its own pointers synchronously, in its own clock, while its own domain
@@ -276,7 +288,13 @@ each sample: if M(k) > M_max, then M_max = M(k), P = k, A_peak = A(k) and
 ``since`` = 0; otherwise ``since`` increments, holding at 257. When ``since`` reaches exactly 256 and
 M_max >= ``SYNC_THRESHOLD`` * 32, the peak is declared at sample P + 256, the state
 becomes locked and the search stops. Otherwise the search goes on. A declaration sets
-``IRQ_STATUS.acquired``.
+``IRQ_STATUS.acquired``, and ``reg_irq`` rises if it is enabled, at the fourth reg_clk
+edge after the ninth smp_clk edge that follows the edge accepting the declaring sample
+(the fifth where a synchronizer takes an extra cycle).
+
+An accepted sample changes ``PEAK_METRIC`` and ``SYNC_STATUS[1:0]`` at the ninth
+smp_clk edge after the edge that accepted it, and ``CFO_ANGLE`` at the 38th. A register
+access returns the new value once its bridge samples the register after that edge.
 
 **Offset.** At the declaration the angle of A_peak is taken with the vectoring CORDIC
 (below), giving ``theta`` in units of 2^-16 turn. ``theta`` is the phase advance over
@@ -308,7 +326,9 @@ and frequency paper (section II) and gives 250,000 samples (25 ms) per slot.
      - 4,480, the last of which is P + 250,000
 
 From the declaration on, the frame timer counts pos = (k - P) mod 250,000 and raises a
-window marker on every sample with pos = 537 + 4632 n, n = 0 to 52. The marker carries:
+window marker on every sample with pos = 537 + 4632 n, n = 0 to 52. ``SYNC_STATUS[7:2]``
+takes a marker's symbol number at the tenth smp_clk edge after the edge that accepted
+its sample. The marker carries:
 
 .. list-table:: Window marker
    :header-rows: 1
@@ -344,7 +364,9 @@ The derotator keeps a 32-bit phase ``phi``, the 32-bit ``offset_word`` and a 16-
     phi(k+1) = phi(k) + offset_word              (mod 2^32)
 
 At the marker of symbol 0 after a declaration, phi is set to 0, trim to 0 and
-``offset_word`` to the new value, all in force for that marker's sample.
+``offset_word`` to the new value, all in force for that marker's sample. ``PHASE_TRIM``
+and ``OFFSET_WORD`` take a marker's new values at the 11th and 12th smp_clk edges after
+the edge that accepted its sample.
 
 **Loop.** For every symbol n with a valid partner (below) whose continual-pilot sum S
 is not zero, the core domain measures d(n), the phase change from symbol n-1 to
@@ -367,14 +389,25 @@ n + 1 can arrive while that of symbol n still waits, so the smp domain holds up 
 pending updates, one for each target ``seq``. A new update replaces only a pending one
 with the same target. At each marker a pending update is applied if the marker's
 ``seq`` is its target, kept if the marker is the one before the target, and otherwise
-discarded, which sets ``SMP_ERROR.cpe_late``. A declaration discards every pending
-update without setting ``cpe_late``. An update with d = 0 changes nothing.
+discarded, which sets ``SMP_ERROR.cpe_late``. The first marker after a declaration
+discards every pending update, also one that arrived after the declaration, and sets
+no ``cpe_late``. An update that arrives in that marker's own cycle is kept. An update
+with d = 0 changes nothing.
+
+The update of symbol n is held in the smp domain at the fourth smp_clk edge after the
+33rd core_clk edge that follows bin 4095 of the symbol on ``bin_*`` (the fifth where a
+synchronizer takes an extra cycle), at most 492 ns later. It therefore acts two symbols
+later if bin 4095 of symbol n is on ``bin_*`` within 462 us of ``fft_start`` of symbol
+n + 1.
 
 Time samples to the FFT
 -----------------------
 
 Every derotated sample crosses to core_clk in an 8-word FIFO and leaves on
-``fft_i``/``fft_q`` with ``fft_valid`` high for one core_clk cycle. ``fft_start`` is high
+``fft_i``/``fft_q`` with ``fft_valid`` high for one core_clk cycle. A sample enters the
+FIFO at the 29th smp_clk edge after the edge that accepted it, and leaves at the third
+core_clk edge after that (the fourth where a synchronizer takes an extra cycle) unless
+older words still wait. ``fft_start`` is high
 with the sample that carries a window marker. Samples leave in order, none is repeated,
 and none is dropped unless the FIFO is full (``SMP_ERROR.fifo_overflow``), which cannot
 happen while core_clk runs.
@@ -391,7 +424,11 @@ Bins and estimates
 
 The FFT returns a symbol as 4,096 bins with ``bin_index`` 0 to 4095 on consecutive
 cycles. Between symbols ``bin_valid`` may be low for any number of cycles. A bin with
-index 0 starts a symbol and takes the oldest marker of the queue. A cycle without
+index 0 starts a symbol and takes the oldest marker of the queue. Bin 0 on ``bin_*`` in
+cycle t takes the oldest marker as the queue stands in cycle t + 2. The marker of a
+window whose last sample is on ``fft_*`` in cycle t + 1 or earlier has entered it by
+then, dropping the oldest if the queue was full. A bin with a nonzero index outside a
+symbol is ignored and sets no error. A cycle without
 ``bin_valid`` between bin 0 and bin 4095 of a symbol counts as a missing bin. If the queue is empty
 the symbol is ignored: no estimate leaves for it, nothing is stored, and
 ``CORE_ERROR.orphan_bins`` is set. A missing or out-of-order bin inside a symbol aborts
@@ -468,8 +505,8 @@ including the cycles for unused bins.
     S = sum over the 82 continual pilots c of H(n, c) * conj(H'(n-1, c))
     d(n) = vector_angle(S_re, S_im)
 
-S_re and S_im are 40-bit sums of exact products. If S is zero no update is sent. The
-latest d is readable in ``CPE``.
+S_re and S_im are 40-bit sums of exact products. If S is zero no update is sent.
+``CPE`` holds the d of the last update sent, so a symbol with S = 0 leaves it unchanged.
 
 CORDIC definitions
 ------------------
@@ -507,19 +544,24 @@ An access starts when ``reg_req`` is sampled high while the port is idle and
 ``reg_ack`` is high for one cycle, with the read data on ``reg_rdata`` for a read and
 zero for a write. Accesses to the reg domain complete in the cycle after the request is
 sampled. Accesses to the smp and core domains cross through a four-phase bridge and
-complete within about ten reg_clk cycles.
+complete within 13 reg_clk cycles of the request while the far clock runs at its rated
+frequency.
 
 An access never waits without bound:
 
 * An access to a domain whose "in reset" flag is set completes within two cycles with
   read data 0 and no write, and sets ``ERROR.reset_access``.
-* An access that the far domain does not answer within 64 reg_clk cycles of the
-  request completes the same way and sets ``ERROR.timeout``. A timed-out write may or
-  may not take effect.
+* An access that the far domain does not answer completes with ``reg_ack`` in the 64th
+  reg_clk cycle after the request is sampled, the same way, and sets ``ERROR.timeout``.
+  An answer seen in the 63rd cycle still completes the access normally, also in the
+  64th. A timed-out write may or may not take effect.
 * After a time-out the bridge keeps its request, address and data until the far
   domain finishes the handshake or enters reset. Until then every access to that
   domain completes at once with read data 0 and no write, and sets ``ERROR.busy``. A
   late answer is never taken for a later access.
+* An access that is open when its far domain enters reset completes with read data 0
+  and ``ERROR.reset_access`` once the flag is seen, unless its answer came first. A
+  write may or may not take effect.
 * A reg reset abandons an open access to another domain, but not its handshake,
   which still completes when the far domain runs. A new access to that domain
   waits for it within the 64-cycle time-out.
@@ -564,7 +606,8 @@ registers.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] acquired (a declaration), [1] error (a bit of ``ERROR`` was set),
+     - [0] acquired (a declaration), [1] error, set by every access that sets a bit of
+       ``ERROR``, also one already set,
        [2] smp_error (``STATUS.smp_error`` rose), [3] core_error (``STATUS.core_error``
        rose)
    * - 0x05
@@ -586,7 +629,8 @@ registers.
      - ``SYNC_STATUS``
      - RO
      - 0x2
-     - [0] locked, [1] searching, [7:2] symbol number of the last marker
+     - [0] locked, set by a declaration and cleared only by the smp reset, so it stays 1
+       during a new search, [1] searching, [7:2] symbol number of the last marker
    * - 0x43
      - ``PEAK_METRIC``
      - RO
@@ -621,13 +665,13 @@ registers.
      - ``CORE_STATUS``
      - RO
      - 0
-     - [0] partner valid for the last symbol, [7:2] its symbol number, [31:16] symbols
-       completed modulo 65,536
+     - [0] partner valid for the last symbol whose bin 0 took a marker, kept if that
+       symbol aborts, [7:2] its symbol number, [31:16] symbols completed modulo 65,536
    * - 0x81
      - ``CPE``
      - RO
      - 0
-     - [15:0] d of the last update, sign-extended
+     - [15:0] d of the last update sent, sign-extended
    * - 0x82
      - ``CORE_ERROR``
      - W1C
