@@ -40,6 +40,9 @@ module channel_interp #(
   localparam int WRITE_STAGE = 24;
   localparam int LAST_STAGE = 28;
 
+  // A bin on the tags reads its bank 22 cycles later, and the bank may shift from then on
+  localparam int HOLD_CYCLES = 21;
+
   // Describe the grids relative to the first subcarrier of a half
   // Mode 0 has a partner. Modes 1 and 2 use the own pilots of an even or odd symbol.
   function automatic int grid_spacing(input int mode);
@@ -233,6 +236,55 @@ module channel_interp #(
     end
   end
 
+  // Give each half a grid bank
+  // A half takes the bank that the half armed before it does not use, so that a
+  // symbol that starts while an aborted symbol's bins are still in the pipeline
+  // fills the other bank.
+  logic       arm_upper;
+  logic       arm_lower;
+  logic       arm;
+  logic       arm_bank;
+  logic       upper_bank [4];
+  logic [4:0] live_hold [2];
+  logic [4:0] fill_hold [2];
+
+  assign arm_upper = tag_start;
+  assign arm_lower = tag_live && (tag_index == 12'd2557);
+  assign arm = arm_upper || arm_lower;
+
+  // Hold a new half's bank until the last bin of the bank's previous half has read it
+  always_ff @(posedge interp_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_bank <= 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        live_hold[h] <= '0;
+        fill_hold[h] <= '0;
+      end
+      for (int e = 0; e < 4; e++) begin
+        upper_bank[e] <= 1'b1;
+      end
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (tag_live && !arm && (h[0] == arm_bank)) begin
+          live_hold[h] <= 5'(HOLD_CYCLES);
+        end else if (live_hold[h] != 5'd0) begin
+          live_hold[h] <= live_hold[h] - 5'd1;
+        end
+        if (arm && (h[0] != arm_bank)) begin
+          fill_hold[h] <= (live_hold[h] != 5'd0) ? live_hold[h] - 5'd1 : 5'd0;
+        end else if (fill_hold[h] != 5'd0) begin
+          fill_hold[h] <= fill_hold[h] - 5'd1;
+        end
+      end
+      if (arm) begin
+        arm_bank <= !arm_bank;
+      end
+      if (arm_upper) begin
+        upper_bank[tag_epoch] <= !arm_bank;
+      end
+    end
+  end
+
   // Count the bin index at the key stage
   logic [11:0] key_index;
   logic [11:0] key_index_q;
@@ -360,21 +412,34 @@ module channel_interp #(
   assign offset_23 = 5'(newest_23 - rel_23);
   assign write_23 = used_23 && on_grid_23 && !top_23 && (rel_23 != 12'd0);
 
+  // Find the bank and the source of the new point
+  // With a partner, own and partner points alternate along the grid, so bit 2 of
+  // the point's place in the half gives its source.
+  logic bank_23;
+  logic own_23;
+
+  assign bank_23 = upper_23 ? upper_bank[epoch_line[WRITE_STAGE-1]] : !upper_bank[epoch_line[WRITE_STAGE-1]];
+  assign own_23 = (mode_23 != 2'd0)
+                  || (floor_23[2] == (upper_23 ? !odd_line[WRITE_STAGE-1] : odd_line[WRITE_STAGE-1]));
+
   logic [8:0]  key_24;
   logic        write_24;
-  logic        upper_24;
+  logic        bank_24;
+  logic        own_24;
   logic        used_24;
 
   always_ff @(posedge interp_clock or negedge rst_n) begin
     if (!rst_n) begin
       key_24 <= '0;
       write_24 <= 1'b0;
-      upper_24 <= 1'b0;
+      bank_24 <= 1'b0;
+      own_24 <= 1'b0;
       used_24 <= 1'b0;
     end else begin
       key_24 <= {(mode_23 == 2'd0), offset_23, count_23 - 3'd1};
       write_24 <= write_23;
-      upper_24 <= upper_23;
+      bank_24 <= bank_23;
+      own_24 <= own_23;
       used_24 <= used_23;
     end
   end
@@ -382,7 +447,7 @@ module channel_interp #(
   // Look up the coefficients
   logic [SET_BITS-1:0] coefficient_next;
   logic [SET_BITS-1:0] coefficient_25;
-  logic                upper_25;
+  logic                bank_25;
   logic                used_25;
 
   always_comb begin
@@ -397,43 +462,59 @@ module channel_interp #(
   always_ff @(posedge interp_clock or negedge rst_n) begin
     if (!rst_n) begin
       coefficient_25 <= '0;
-      upper_25 <= 1'b0;
+      bank_25 <= 1'b0;
       used_25 <= 1'b0;
     end else begin
       coefficient_25 <= coefficient_next;
-      upper_25 <= upper_24;
+      bank_25 <= bank_24;
       used_25 <= used_24;
     end
   end
 
-  // Fill the grid of each half
+  // Fill the grid banks
   // A burst loads the first points of a half, then each new grid point enters on its bin's schedule.
   logic [1:0]  burst_pending [2];
   logic [1:0]  burst_epoch [2];
-  logic        burst_partner [2];
+  logic        burst_cut [2];
   logic        own_next [2];
+  logic        bank_held [2];
+  logic        burst_ready [2];
+  logic        fill_own [2];
   logic        scheduled_write;
   logic        scheduled_own;
   logic        scheduled_ready;
   logic [1:0]  burst_take;
+  logic [1:0]  burst_skip;
   logic [31:0] grid [2][TAPS];
 
   // A point that never came, after an aborted symbol, is shifted in without a pop
   assign scheduled_write = write_24;
-  assign scheduled_own = own_next[upper_24];
+  assign scheduled_own = own_24;
   assign scheduled_ready = scheduled_own ? (own_valid && (own_epoch == epoch_line[WRITE_STAGE]))
                                          : (partner_valid && (partner_epoch == epoch_line[WRITE_STAGE]));
+
+  // Skip an own burst point whose bin never came
+  // Once the symbol has stopped sending bins, its own points are all on the queue
+  // behind those of the symbol before, so an own point is gone when the queue is
+  // empty or its head belongs to a later symbol. The burst still shifts for it, so
+  // that the earlier points reach their entries.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      bank_held[h] = (fill_hold[h] != 5'd0);
+      burst_ready[h] = own_next[h] ? (own_valid && (own_epoch == burst_epoch[h]))
+                                   : (partner_valid && (partner_epoch == burst_epoch[h]));
+      fill_own[h] = ((burst_pending[h] != 2'd0) && !bank_held[h]) ? own_next[h] : scheduled_own;
+      burst_skip[h] = burst_cut[h] && (burst_pending[h] != 2'd0) && !bank_held[h] && own_next[h]
+                      && (!own_valid || ((own_epoch != burst_epoch[h]) && (own_epoch != burst_epoch[h] - 2'd1)));
+    end
+  end
 
   always_comb begin
     burst_take = '0;
     for (int h = 1; h >= 0; h--) begin
-      if ((burst_pending[h] != 2'd0) && (burst_take == 2'b00)
+      if ((burst_pending[h] != 2'd0) && !bank_held[h] && (burst_take == 2'b00)
           && !(scheduled_write && (scheduled_own == own_next[h]))) begin
-        if (own_next[h]) begin
-          burst_take[h] = own_valid && (own_epoch == burst_epoch[h]);
-        end else begin
-          burst_take[h] = partner_valid && (partner_epoch == burst_epoch[h]);
-        end
+        burst_take[h] = burst_ready[h];
       end
     end
   end
@@ -448,7 +529,7 @@ module channel_interp #(
       for (int h = 0; h < 2; h++) begin
         burst_pending[h] <= '0;
         burst_epoch[h] <= '0;
-        burst_partner[h] <= 1'b0;
+        burst_cut[h] <= 1'b0;
         own_next[h] <= 1'b1;
         for (int k = 0; k < TAPS; k++) begin
           grid[h][k] <= '0;
@@ -456,35 +537,36 @@ module channel_interp #(
       end
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (burst_take[h] || (scheduled_write && (upper_24 == h[0]))) begin
-          grid[h][0] <= own_next[h] ? own_value : partner_value;
+        if (burst_take[h] || burst_skip[h] || (scheduled_write && (bank_24 == h[0]))) begin
+          grid[h][0] <= fill_own[h] ? own_value : partner_value;
           for (int k = 1; k < TAPS; k++) begin
             grid[h][k] <= grid[h][k-1];
           end
-          if (burst_partner[h]) begin
-            own_next[h] <= !own_next[h];
-          end
         end
-        if (burst_take[h]) begin
+        if (burst_take[h] || burst_skip[h]) begin
           burst_pending[h] <= burst_pending[h] - 2'd1;
+          own_next[h] <= !own_next[h];
+        end
+
+        // Mark a burst whose symbol has stopped sending bins
+        if ((burst_pending[h] != 2'd0) && !(tag_live && !tag_start && (tag_epoch == burst_epoch[h]))) begin
+          burst_cut[h] <= 1'b1;
         end
         if (kill && (kill_epoch == burst_epoch[h])) begin
           burst_pending[h] <= '0;
         end
-      end
 
-      // Arm the upper half at the symbol start and the lower half before its first bin
-      if (tag_start) begin
-        burst_pending[1] <= tag_partner ? 2'(HALF_TAPS) : 2'd1;
-        burst_epoch[1] <= tag_epoch;
-        burst_partner[1] <= tag_partner;
-        own_next[1] <= tag_partner ? tag_odd : 1'b1;
-      end
-      if (tag_live && (tag_index == 12'd2557)) begin
-        burst_pending[0] <= tag_partner ? 2'(HALF_TAPS) : 2'd1;
-        burst_epoch[0] <= tag_epoch;
-        burst_partner[0] <= tag_partner;
-        own_next[0] <= tag_partner ? !tag_odd : 1'b1;
+        // Arm the next half's bank, at the symbol start or before the first lower bin
+        if (arm && (h[0] != arm_bank)) begin
+          burst_pending[h] <= tag_partner ? 2'(HALF_TAPS) : 2'd1;
+          burst_epoch[h] <= tag_epoch;
+          burst_cut[h] <= 1'b0;
+          if (tag_partner) begin
+            own_next[h] <= arm_upper ? tag_odd : !tag_odd;
+          end else begin
+            own_next[h] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -498,10 +580,10 @@ module channel_interp #(
 
   always_ff @(posedge interp_clock) begin
     for (int k = 0; k < TAPS; k++) begin
-      high_i[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'(grid[upper_25][k][31:24]));
-      high_q[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'(grid[upper_25][k][15:8]));
-      low_i[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'({1'b0, grid[upper_25][k][23:16]}));
-      low_q[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'({1'b0, grid[upper_25][k][7:0]}));
+      high_i[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'(grid[bank_25][k][31:24]));
+      high_q[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'(grid[bank_25][k][15:8]));
+      low_i[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'({1'b0, grid[bank_25][k][23:16]}));
+      low_q[k] <= 24'(signed'(coefficient_25[k*16+:16])) * 24'(signed'({1'b0, grid[bank_25][k][7:0]}));
     end
   end
 
