@@ -117,8 +117,8 @@ clean-flow:
 GRADE_CONFIG = signoff/galatia_sync_90.toml
 CI_DIR = build/ci
 CI_RESULTS = build/flow_ci/results/sky130hd/galatia_sync/base
-.PHONY: ci ci-function ci-model ci-occ ci-early
-ci: ci-function ci-model ci-occ ci-early
+.PHONY: ci ci-function ci-model ci-occ ci-taps ci-early
+ci: ci-function ci-model ci-occ ci-taps ci-early
 
 ci-function:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
@@ -128,6 +128,9 @@ ci-model:
 
 ci-occ:
 	BUILD_DIR=$(CI_DIR)/occ scripts/occ_pulse_sim.sh
+
+ci-taps:
+	python3 scripts/taps_bench.py $(CI_DIR)/taps_bench
 
 ci-early: ci-flow
 	signoff run $(GRADE_CONFIG) --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_DIR)/early
@@ -153,6 +156,11 @@ include flow/releases.mk
 readme-image: runs/placed.png
 runs/placed.png: $(FLOW_BUILD)/place.png
 	convert $< -resize 360x -strip -colors 64 $@
+
+# The repairs run with the interpolator at four and six taps, also run by make signoff
+.PHONY: taps-bench
+taps-bench:
+	python3 scripts/taps_bench.py build/taps_bench
 
 # Targeted mutants of the error interrupt logic, also run by make signoff
 .PHONY: irq-mutants

@@ -46,6 +46,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set setup_lag [expr {max(0.0, $setup_lag)}]
 set hold_lag [expr {max(0.0, $hold_lag)}]
+set ::neighbor_lag [list setup $setup_lag hold $hold_lag]
 set outside [at_mean_arrival $core_port_clock]
 set_input_delay {*}$outside -max [expr {7.9 + $setup_lag}] [get_ports bin_*]
 set_input_delay {*}$outside -min 0.0 [get_ports bin_*]

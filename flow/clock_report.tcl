@@ -49,8 +49,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) eq "placement"} {
 if {[info exists ::env(CLOCK_PORTS)] && $::env(CLOCK_PORTS)} {
   set mean [mean_clock_arrival core_clk]
   set reference [lindex [array get ::clock_arrival::chosen core_clk,*] 1]
-  puts [format "clock_report: ports %s mean core_clk arrival %.3f ns, bin lag %.3f ns, reference %s at %.3f (late) / %.3f (early)" \
-    $corner $mean [expr {max(0.0, 3.5 - $mean)}] [get_full_name $reference] \
+  puts [format "clock_report: ports %s mean core_clk arrival %.3f ns, neighbor lag %.3f ns, reference %s at %.3f (late) / %.3f (early)" \
+    $corner $mean [dict get $::neighbor_lag setup] [get_full_name $reference] \
     [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
   foreach {group direction} {bin_* in est_* out fft_* out} {
     foreach {check side} {setup max hold min} {

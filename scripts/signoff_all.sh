@@ -87,6 +87,7 @@ run_check scan_shift env BUILD_DIR=$out/own/scan_shift FLOW_RESULTS=$results SCA
 run_check occ_pulse env BUILD_DIR=$out/own/occ_pulse DESIGN_JSON=$design scripts/occ_pulse_sim.sh
 run_check occ_netlist env BUILD_DIR=$out/own/occ_netlist DESIGN_JSON=$design scripts/occ_netlist_sim.sh $final $build
 run_check reset_xcheck env BUILD_DIR=$out/own/reset_xcheck DESIGN_JSON=$design scripts/reset_xcheck_sim.sh
+run_check taps_bench env DESIGN_JSON=$design python3 scripts/taps_bench.py $out/own/taps_bench
 # Targeted mutants of the error interrupt logic, on two jobs
 run_check irq_mutants env DESIGN_JSON=$design IRQ_MUTANT_JOBS=2 \
   python3 scripts/irq_mutants.py tests/cases/error_irq_mutants.tsv $out/own/irq_mutants
