@@ -1010,6 +1010,15 @@ module galatia_sync_tb;
   int est_differ[int];
   int est_differ_first[int];
   int est_differ_last[int];
+
+  // One checked estimate kept for a progress line
+  int watch_window = -1;
+  int watch_bin = -1;
+  bit watch_seen = 1'b0;
+  int watch_want_i;
+  int watch_want_q;
+  int watch_got_i;
+  int watch_got_q;
   longint symbol_first_bin = 0;
   longint symbol_cycles_max = 0;
   longint symbol_cycles_min = 1 << 30;
@@ -1250,6 +1259,13 @@ module galatia_sync_tb;
           if (est_expect[0].index != int'(est_index)) begin
             est_mismatch($sformatf("estimate index %0d, expected %0d", est_index, est_expect[0].index));
           end else if (est_expect[0].check_values) begin
+            if (est_expect[0].window == watch_window && est_expect[0].index == watch_bin) begin
+              watch_seen = 1'b1;
+              watch_want_i = est_expect[0].value_i;
+              watch_want_q = est_expect[0].value_q;
+              watch_got_i = int'($signed(est_i));
+              watch_got_q = int'($signed(est_q));
+            end
             if (est_expect[0].value_i != int'($signed(est_i)) || est_expect[0].value_q != int'($signed(est_q))) begin
               est_mismatch($sformatf("window %0d estimate for bin %0d: expected %0d %0d, got %0d %0d",
                                      est_expect[0].window, est_index, est_expect[0].value_i, est_expect[0].value_q,

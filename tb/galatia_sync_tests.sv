@@ -2498,6 +2498,31 @@
     repair_verdict("loop update pending at a core reset", errors);
   endtask
 
+  // Interpolator cases around aborted symbols
+  localparam int ABORT_FOLLOWED = 0;
+  localparam int ABORT_ALONE = 1;
+  localparam int WHOLE_SYMBOL = 2;
+
+  typedef struct {
+    int kind;
+    bit odd;
+    int gap;
+    int idle;
+  } interp_case_t;
+
+  function automatic interp_case_t interp_case(input int kind, input bit odd, input int gap, input int idle);
+    interp_case_t entry;
+    entry.kind = kind;
+    entry.odd = odd;
+    entry.gap = gap;
+    entry.idle = idle;
+    return entry;
+  endfunction
+
+  function automatic string parity(input int symbol);
+    return symbol % 2 == 1 ? "odd" : "even";
+  endfunction
+
   // Send a window cut at a missing bin, then the next window from bin 0 after some idle cycles
   task automatic cut_and_follow(input int window, input int gap, input int idle);
     int errors;
@@ -2512,7 +2537,36 @@
     reg_expect_masked(CORE_ERROR, 32'h1, 32'h1, $sformatf("CORE_ERROR.bin_gap after window %0d was cut", window));
     progress($sformatf("cut at bin %0d: %s", gap, window_result(window)));
     progress($sformatf("bin 0 %0d cycles after the missing bin: %s", idle, window_result(window + 1)));
-    repair_verdict($sformatf("estimates around an abort at bin %0d followed by bin 0 after %0d idle cycles", gap, idle), errors);
+    repair_verdict($sformatf("estimates around an abort at bin %0d and a new %s symbol from bin 0 after %0d idle cycles",
+                             gap, parity(window_symbol[window + 1]), idle), errors);
+  endtask
+
+  // Send a window with a partner up to a missing bin, with no bin after it
+  task automatic cut_alone(input int window, input int gap);
+    int errors;
+    string half;
+    await_window_complete(window, 1000.0);
+    reg_write(CORE_ERROR, 32'h7);
+    errors = begin_case();
+    half = gap <= 1538 ? "upper" : "lower";
+
+    // Keep the estimate of the half's first grid point for the progress line
+    watch_window = window;
+    watch_bin = gap <= 1538 ? 4 : 2559;
+    watch_seen = 1'b0;
+    schedule_window(window, core_cycle + BIN_DELAY, gap);
+    symbol_queue[$].cut = 1'b1;
+    await_window_bins(window, 200.0);
+    reg_expect_masked(CORE_ERROR, 32'h1, 32'h1, $sformatf("CORE_ERROR.bin_gap after bin %0d of window %0d", gap, window));
+    if (!watch_seen)
+      fail($sformatf("window %0d: the estimate of bin %0d was not compared", window, watch_bin));
+    else
+      progress($sformatf("bin %0d missing, bin %0d (m = %0d) the first grid point: expected %0d %0d, got %0d %0d; %s", gap,
+                         watch_bin, watch_bin <= 1538 ? watch_bin + 1537 : watch_bin - 2558, watch_want_i, watch_want_q,
+                         watch_got_i, watch_got_q, window_result(window)));
+    watch_window = -1;
+    repair_verdict($sformatf("estimates before a missing bin %0d at the start of the %s half of an %s symbol, TAPS %0d", gap,
+                             half, parity(window_symbol[window]), taps), errors);
   endtask
 
   // Send a whole window with its partner
@@ -2524,42 +2578,102 @@
     await_window_bins(window, 200.0);
     progress($sformatf("whole symbol with its partner: %s of %0d", window_result(window), USED_BINS));
     if (!est_equal.exists(window) || est_equal[window] != USED_BINS) fail($sformatf("window %0d not checked in full", window));
-    repair_verdict($sformatf("estimates of a whole %0s symbol with a partner", window_symbol[window] % 2 ? "odd" : "even"),
-                   errors);
+    repair_verdict($sformatf("estimates of a whole %0s symbol with a partner", parity(window_symbol[window])), errors);
+  endtask
+
+  // Send a whole window that no case takes, so that the next window has a partner
+  task automatic send_between(input int window);
+    await_window_complete(window, 1000.0);
+    schedule_window(window, core_cycle + BIN_DELAY, -1);
+    await_window_bins(window, 200.0);
+    progress($sformatf("whole symbol between the cases: %s", window_result(window)));
   endtask
 
   // Estimates of aborted symbols and of the symbols that follow them
-  // Windows with a partner are checked against the interpolation rule at the bench's TAPS.
+  // Windows with a partner are checked against the interpolation rule at the bench's TAPS. Each case takes
+  // the next window with a partner whose symbol has the parity that it needs.
   task automatic interpolation_after_aborts();
+    interp_case_t cases[$];
+    interp_case_t chosen;
     int first;
-    int errors;
+    int window;
+    int symbol;
+    int pick;
+    int sent;
     int errors_all;
+    bit partner;
+    int upper_last[2];
+    int lower_last[2];
+
+    // Abort points across the upper half and one in the lower half, with bin 0 after each idle count
+    cases.push_back(interp_case(ABORT_FOLLOWED, 1'b1, 900, 0));
+    cases.push_back(interp_case(ABORT_FOLLOWED, 1'b1, 1, 1));
+    cases.push_back(interp_case(ABORT_FOLLOWED, 1'b1, 1538, 5));
+    cases.push_back(interp_case(ABORT_FOLLOWED, 1'b0, 1500, 11));
+    cases.push_back(interp_case(ABORT_FOLLOWED, 1'b0, 300, 0));
+    cases.push_back(interp_case(ABORT_FOLLOWED, 1'b0, 3000, 0));
+
+    // Missing bins over the first three grid points of each half (bins 4 to 12 and 2559 to 2567)
+    // At two taps the first grid point of a half is loaded alone, so one missing bin per half is enough there.
+    // Fewer abort cases keep that run short, since sign-off repeats it for gate-level runs and mutants.
+    upper_last = '{12, 12};
+    lower_last = '{2567, 2567};
+    if (taps > 2) begin
+      cases.push_back(interp_case(ABORT_FOLLOWED, 1'b1, 300, 11));
+      cases.push_back(interp_case(ABORT_FOLLOWED, 1'b0, 1, 5));
+      cases.push_back(interp_case(ABORT_FOLLOWED, 1'b0, 1538, 1));
+    end else begin
+      upper_last = '{4, 5};
+      lower_last = '{2560, 2559};
+    end
+    for (int odd = 1; odd >= 0; odd--) begin
+      for (int gap = 5; gap <= upper_last[odd]; gap++) cases.push_back(interp_case(ABORT_ALONE, odd, gap, 0));
+      for (int gap = 2560; gap <= lower_last[odd]; gap++) cases.push_back(interp_case(ABORT_ALONE, odd, gap, 0));
+      cases.push_back(interp_case(WHOLE_SYMBOL, odd, -1, 0));
+    end
+    watchdog_ns = $realtime + real'(2 * cases.size() + 12) * SYMBOL_SAMPLES * 4.0 * smp_period;
+    progress($sformatf("repairs: %0d interpolator cases, watchdog at %0.0f ns", cases.size(), watchdog_ns));
+
     errors_all = error_count;
     first = window_count;
     await_window_start(first, 200.0);
     if (window_symbol[first] != 0 || !window_first[first]) fail($sformatf("window %0d is not the first symbol 0", first));
 
-    // Send symbol 0 whole
-    await_window_complete(first, 1000.0);
-    schedule_window(first, core_cycle + BIN_DELAY, -1);
-
-    // Cut odd symbol 1 at bin 900 with bin 0 of symbol 2, then send symbol 3 whole
-    cut_and_follow(first + 1, 900, 0);
-    whole_with_partner(first + 3);
-
-    // Cut even symbol 4 at bin 1500 with bin 0 of symbol 5 eleven cycles later, then send symbol 6 whole
-    cut_and_follow(first + 4, 1500, 11);
-    whole_with_partner(first + 6);
-
-    // Send odd symbol 7 up to bin 4, with no bin after it
-    await_window_complete(first + 7, 1000.0);
-    reg_write(CORE_ERROR, 32'h7);
-    errors = begin_case();
-    schedule_window(first + 7, core_cycle + BIN_DELAY, 5);
-    symbol_queue[$].cut = 1'b1;
-    await_window_bins(first + 7, 200.0);
-    progress($sformatf("bin 5 missing, bin 4 (m = 1541) a grid point: %s", window_result(first + 7)));
-    repair_verdict($sformatf("grid point at the start of the upper half with bin 5 missing, TAPS %0d", taps), errors);
+    // Give each window to the first case that fits it, or send it whole
+    window = first;
+    sent = 0;
+    while (cases.size() > 0 && sent < 200) begin
+      await_window_start(window, 1000.0);
+      symbol = window_symbol[window];
+      partner = stored_valid && !window_first[window] && symbol != 0 && stored_symbol == symbol - 1;
+      pick = -1;
+      foreach (cases[n])
+        if (pick < 0 && partner && cases[n].odd == symbol % 2 && (cases[n].kind != ABORT_FOLLOWED || symbol < 52)) pick = n;
+      if (pick < 0) begin
+        send_between(window);
+        window++;
+      end else begin
+        chosen = cases[pick];
+        cases.delete(pick);
+        case (chosen.kind)
+          ABORT_FOLLOWED: begin
+            cut_and_follow(window, chosen.gap, chosen.idle);
+            window += 2;
+          end
+          ABORT_ALONE: begin
+            cut_alone(window, chosen.gap);
+            window++;
+          end
+          default: begin
+            whole_with_partner(window);
+            window++;
+          end
+        endcase
+      end
+      sent++;
+    end
+    if (cases.size() > 0) fail($sformatf("%0d interpolator cases found no window", cases.size()));
+    progress($sformatf("repairs: interpolator cases took windows %0d to %0d", first, window - 1));
     repair_verdict("interpolator around aborted symbols", errors_all);
   endtask
 
