@@ -22,15 +22,11 @@ read_liberty $cell_lib/[dict get $libraries $corner].lib
 read_liberty $::env(CLOCK_SRAM_LIB)
 read_db $::env(CLOCK_DB)
 
-# Read the functional constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 # Read the corner's own extraction
 # A missing SPEF stops the report, so that no corner falls back to estimated
 # wires. A tree database before routing is measured on placement parasitics
 # only when CLOCK_SPEF says placement.
+source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) eq "placement"} {
   estimate_parasitics -placement
   puts "clock_report: $corner corner, cells [dict get $libraries $corner], parasitics estimated from placement"
@@ -41,6 +37,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) eq "placement"} {
   read_spef $::env(CLOCK_SPEF)
   puts "clock_report: $corner corner, cells [dict get $libraries $corner], parasitics extracted ($::env(CLOCK_SPEF))"
 }
+
+# Read the functional constraints with the tree built
+# The port delays take the neighbor's lag from the mean arrival as the
+# constraints find it, so the wires must be loaded first, as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
 
 # Report the east-edge port paths with the sign-off derates
 # Each group's worst setup and hold path is printed in full, with the capture

@@ -445,30 +445,72 @@ proc tap_arrivals {tap_name} {
   return $arrivals
 }
 
-# Lay a chain of clock buffers from one point to another
-# The first buffer sits at the start and one more every 900 um along an L
-# route, horizontal first, since a clkbuf_16 drives 900 um of clock wire with
-# an edge well inside the slew limit. Returns the last net, which reaches the
-# end.
-proc lay_route {prefix input from to {spacing 900}} {
+# Find the corners of a route that keeps off the macros
+# A route runs horizontal first, so its vertical leg lies at the end's x. An
+# SRAM leaves met4 clear only in strips along its two edges, which the router
+# reaches from a leg near an edge. From a leg deep inside, it took detours of
+# twice the length down to met1 (570 to 780 ohm a 540 um stage, where a clear
+# one has 150 to 250, for the ring's channel regions on smp_clk). Such a leg
+# runs 15 um beyond the macro instead, on the side away from the core edge that
+# the macro is flush with, and the route reaches the end along the end's own
+# row, which is clear since a tap stands there.
+proc route_corners {from to} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set step [expr {$spacing * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   lassign $from x0 y0
   lassign $to x1 y1
-  set dx [expr {$x1 - $x0}]
-  set dy [expr {$y1 - $y0}]
-  set length [expr {abs($dx) + abs($dy)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {50 * $dbu}]
+    if {$x1 < [$box xMin] + $edge || $x1 > [$box xMax] - $edge || max($y0, $y1) < [$box yMin] || min($y0, $y1) > [$box yMax]} {
+      continue
+    }
+    set gap [expr {15 * $dbu}]
+    set x [expr {[$box xMin] - [$core xMin] < $gap ? [$box xMax] + $gap : [$box xMin] - $gap}]
+    return [list $from [list $x $y1] $to]
+  }
+  return [list $from $to]
+}
+
+# Lay a chain of clock buffers from one point to another
+# The first buffer sits at the start and one more every 900 um along the route
+# of route_corners, horizontal first between its corners, since a clkbuf_16
+# drives 900 um of clock wire with an edge well inside the slew limit. Returns
+# the last net, which reaches the end.
+proc lay_route {prefix input from to} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set step [expr {900 * [$block getDbUnitsPerMicron]}]
+  set corners [route_corners $from $to]
+  if {[llength $corners] > 2} {
+    incr ::detoured_routes
+  }
+  set legs {}
+  set length 0
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    lappend legs [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
   set stages [expr {max(1, int(ceil(double($length) / $step)))}]
   set net $input
   for {set stage 0} {$stage < $stages} {incr stage} {
     set distance [expr {$length * $stage / $stages}]
-    if {$distance <= abs($dx)} {
-      set point [list [expr {$x0 + ($dx < 0 ? -$distance : $distance)}] $y0]
-    } else {
-      set rest [expr {$distance - abs($dx)}]
-      set point [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+    foreach leg $legs {
+      lassign $leg xa ya xb yb
+      set leg_length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      if {$distance <= $leg_length} {
+        break
+      }
+      set distance [expr {$distance - $leg_length}]
     }
+    set point [list [expr {$xa + ($xb < $xa ? -$distance : ($xb > $xa ? $distance : 0))}] \
+      [expr {$ya + ($yb < $ya ? -$distance : ($yb > $ya ? $distance : 0))}]]
     lassign [add_clock_buffer $master ${prefix}_$stage ${prefix}_${stage}_clock $point $net] buffer net
   }
   return $net
@@ -520,11 +562,8 @@ proc split_point {from locations} {
 # the others, where a gate below the split point would make them a gate later.
 # smp_clk's registers spread over the whole width from a pin on the west edge,
 # so a longer trunk would add a level to every path there, and its tree splits
-# beside its mux. Its feeds to the regions above and below the ring SRAMs run
-# up the columns beside them, where a 900 um stage took 0.73 ns at ss and left
-# one region 0.34 ns after the rest, so they get a repeater every 600 um
-# where core_clk's get one every 900 um.
-set repeater_spacing {core 900 smp 600}
+# beside its mux.
+set ::detoured_routes 0
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set split_points {}
@@ -556,13 +595,13 @@ foreach {domain mux} {core u_occ_core/u_mux/u_cell smp u_occ_smp/u_mux/u_cell} {
         $input connect $above
         continue
       }
-      $input connect [lay_route ${tap_name}_feed $split_net $split_at [$inst getLocation] \
-        [dict get $repeater_spacing $domain]]
+      $input connect [lay_route ${tap_name}_feed $split_net $split_at [$inst getLocation]]
     }
     puts [format "post_cts: %s splits at (%.1f, %.1f) into %d taps" $parent \
       {*}[lmap coordinate $split_at {expr {double($coordinate) / $dbu}}] [llength $tap_names]]
   }
 }
+puts "post_cts: $::detoured_routes routes laid beside a macro"
 source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement
 

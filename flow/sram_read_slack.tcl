@@ -9,8 +9,6 @@ set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $cell_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(SRAM_DB)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {$::env(SRAM_SPEF) ne ""} {
   read_spef $::env(SRAM_SPEF)
@@ -19,6 +17,8 @@ if {$::env(SRAM_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 set out [open $::env(OUT) w]
 puts $out "SRAM read paths, slow corner (ss, 1.60 V, 100 C), func mode, parasitics $parasitics; estimates"
 set srams [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]
