@@ -4,21 +4,17 @@ source [file dirname [info script]]/handoff_common.tcl
 set mode_sdc $::env(HANDOFF_MODE_SDC)
 set out $::env(HANDOFF_SDC)
 
-# Load every corner with its parasitics
-# The port delays count from the register nearest the mean clock arrival at
-# all loaded corners, so one file serves ss, tt and ff.
-set corners [dict keys $handoff_corners]
-define_corners {*}[lmap corner $corners {session_corner $corner}]
-foreach corner $corners {
-  foreach library [corner_libraries $corner] {
-    read_liberty -corner [session_corner $corner] $library
-  }
+# Load one corner with its parasitics
+# The port delays count from the register nearest the mean clock arrival, and
+# the neighbor's lag on the east edge follows the corner, so each corner has a
+# file of its own, written as sign-off reads the mode, one corner a session.
+set corner $::env(HANDOFF_CORNER)
+foreach library [corner_libraries $corner] {
+  read_liberty $library
 }
 read_db $::env(HANDOFF_DB)
-foreach corner $corners {
-  read_spef -corner [session_corner $corner] [string map [list %CORNER% $corner] $::env(HANDOFF_SPEF_PATTERN)]
-}
-puts "views: loaded $::env(HANDOFF_DB) at [join $corners {, }]"
+read_spef $::env(HANDOFF_SPEF)
+puts "views: loaded $::env(HANDOFF_DB) at $corner"
 
 # Read the mode as sign-off does, with the tree built
 set ::clock_tree_built 1
@@ -27,8 +23,7 @@ puts "views: read $mode_sdc"
 write_sdc -no_timestamp $out.raw
 
 # Name the SRAM by its cell alone
-# write_sdc names each loaded library, which no other session has, and gives
-# every corner's copy a line of its own.
+# write_sdc names each loaded library, which no other session has.
 set channel [open $out.raw r]
 set lines [split [read $channel] \n]
 close $channel
@@ -49,7 +44,7 @@ foreach line $lines {
   lappend kept $line
 }
 set channel [open $out w]
-puts $channel "# [file rootname [file tail $mode_sdc]] mode of [file tail $::env(HANDOFF_DB)], read from constraints/[file tail $mode_sdc] and written by flow/handoff_sdc.tcl"
+puts $channel "# [file rootname [file tail $mode_sdc]] mode of [file tail $::env(HANDOFF_DB)] at $corner, read from constraints/[file tail $mode_sdc] and written by flow/handoff_sdc.tcl"
 puts -nonewline $channel [join $kept \n]
 close $channel
 puts "views: wrote $out"

@@ -683,15 +683,16 @@ source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement
 
 # Delay the core tree's root to its mean arrival at the fast corner
-# The bins' window at ff grows with the mean core_clk arrival, and the east-edge
-# budget needs 1.15 ns there. Delay cells at the mux output make up what the
-# balanced tree lacks, on the path common to every register. The target is set
-# 0.04 ns above the 1.17 ns of the third attempt, whose routed mean came to 1.100
-# ns against 1.151 at this stage and left the bins +0.003 ns of setup at ff. Each
-# 0.01 ns at ff costs about 0.026 ns at ss, where the core's latest sink had
-# 3.215 ns against the 3.5 allowed, so the smallest cell that closes the gap is
-# taken. The fast-corner delays in the table are the third attempt's figures
-# (clkbuf_1 a first guess), and each round measures again.
+# The estimates and time samples must stay until the neighbor's registers,
+# clocked at 1.27 ns at ff, have taken them. A mean near that leaves their hold
+# to the short port paths, where an earlier mean would need delay cells on the
+# outputs that cost about three times their delay in setup at ss. Delay cells
+# at the mux output make up what the balanced tree lacks, on the path common to
+# every register. The routed mean came out 0.05 ns below this stage's estimate
+# in a trial run (1.165 against 1.215 ns). Each 0.01 ns at ff costs about 0.026
+# ns at ss, where the core's latest sink must stay within 3.5 ns, so the
+# smallest cell that closes the gap is taken. The fast-corner delays in the
+# table are earlier runs' figures, and each round measures again.
 source /opt/signoff/sdc.tcl
 set root_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.36 sky130_fd_sc_hd__clkdlybuf4s25_2 0.22 sky130_fd_sc_hd__clkbuf_2 0.09
   sky130_fd_sc_hd__clkbuf_1 0.06}

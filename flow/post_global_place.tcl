@@ -51,18 +51,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "post_global_place: $moved port flops and buffers moved beside their pins"
 
-# Slow the bin port buffers to the middle of the fast-corner window
-# At ff the bins' setup and hold share about 0.07 ns, and a buf_2 beside the
-# flop leaves the data 0.1 ns too early for hold while setup has that much to
-# spare. In shift mode the bins' hold also carries the derate on scan_clk's feed
-# from the south pin, about 0.05 ns more than in func at ff, which the raised
-# core_clk mean gives back on setup (post_cts.tcl). clkdlybuf4s25_1 takes 0.157
-# ns rising and 0.153 ns falling at ff with a flop's pin as load (Liberty tables
-# at 0.03 ns input slew), 0.035 and 0.030 ns more than clkdlybuf4s18_1, which the
-# third attempt had: shift hold -0.013 ns and setup +0.003 ns at ff. The two
-# cells share one footprint. The buffer and its two nets are dont_touch, because
-# the flow's repairs time the fast corner's bins with the slow corner's lag and
-# would upset the split.
+# Slow the bin port buffers for hold at ff
+# The bins' hold counts from this block's mean arrival, which the neighbor's
+# lag never loosens, and a buf_2 beside the flop leaves the data 0.1 ns too
+# early for it at ff. In shift mode the bins' hold also carries the derate on
+# scan_clk's feed from the south pin, about 0.05 ns more than in func.
+# clkdlybuf4s25_1 takes 0.157 ns rising and 0.153 ns falling at ff with a
+# flop's pin as load (Liberty tables at 0.03 ns input slew), 0.035 and 0.030 ns
+# more than clkdlybuf4s18_1, which left shift hold at -0.013 ns. The two cells
+# share one footprint. The buffer and its two nets are dont_touch, because the
+# flow's repairs time every corner's bins with the slow corner's lag and would
+# undo the delay.
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_1]
 set slowed 0
 foreach bterm [$block getBTerms] {
