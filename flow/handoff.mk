@@ -29,14 +29,14 @@ handoff_readbacks = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOF
 views: $(HANDOFF_DIR)/check_views.txt $(HANDOFF_DIR)/check_readback.txt
 
 # Run one OpenROAD session in the work folder, with its log there
-# Arguments: what it writes, script, log name. Each rule gives its own
-# settings in session_env.
+# Arguments: what it writes, script, log name, and the tool when it is not
+# OpenROAD. Each rule gives its own settings in session_env.
 define handoff_session
 	@echo "views: $(1)"
 	@mkdir -p $(HANDOFF_WORK)
 	@cd $(HANDOFF_WORK) && env HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_VIEWS=$(abspath $(HANDOFF_VIEWS)) \
 	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) $(session_env) \
-	  timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(CURDIR)/$(2) > $(3).log 2>&1 \
+	  timeout $(HANDOFF_TIMEOUT) $(or $(4),openroad -no_init -no_splash -threads $(HANDOFF_THREADS)) -exit $(CURDIR)/$(2) > $(3).log 2>&1 \
 	  || { tail -20 $(3).log; echo "views: $(2) failed, see $(HANDOFF_WORK)/$(3).log"; exit 1; }
 	@grep "^views:" $(HANDOFF_WORK)/$(3).log
 endef
@@ -64,12 +64,13 @@ $(handoff)_$(1)_$(2).sdc: constraints/$(1).sdc $(wildcard constraints/*.sdc) $(h
 	$$(call handoff_session,$(1) constraints at $(2),flow/handoff_sdc.tcl,sdc_$(1)_$(2))
 
 # Read each file back on the hand-off netlist and parasitics
+# OpenSTA reads the netlist without the technology that OpenROAD would want.
 $(HANDOFF_WORK)/readback_$(1)_$(2).txt: private session_env = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
   HANDOFF_SDC=$(abspath $(handoff)_$(1)_$(2).sdc) HANDOFF_SPEF=$(abspath $(handoff)_$(2).spef) \
   HANDOFF_NETLIST=$(abspath $(handoff).v) HANDOFF_READBACK=$$(abspath $$@)
 $(HANDOFF_WORK)/readback_$(1)_$(2).txt: $(handoff)_$(1)_$(2).sdc $(handoff).v $(handoff)_$(2).spef $(SRAM_VIEWS) \
   flow/handoff_readback.tcl flow/handoff_common.tcl
-	$$(call handoff_session,$(1) read back at $(2),flow/handoff_readback.tcl,readback_$(1)_$(2))
+	$$(call handoff_session,$(1) read back at $(2),flow/handoff_readback.tcl,readback_$(1)_$(2),sta -no_init -no_splash)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
