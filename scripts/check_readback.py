@@ -60,7 +60,7 @@ def main():
                 difference = found[key] - figures[figure]
                 verdict = "ok" if abs(difference) <= args.tolerance else "MISS"
                 misses += verdict == "MISS"
-                groups = ", ".join(f"{group} {value:+.3f}" for (c, m, k, group), value in sorted(found.items())
+                groups = ", ".join(f"{group} {value:+.3f}" for (c, m, k, group), value in found.items()
                                    if (c, m, k) == (check, mode, corner) and group)
                 print(f"check_readback: {verdict:4} {mode:7} {corner} {check:5} read back {found[key]:+.3f} ns, "
                       f"sign-off {figures[figure]:+.3f} ns ({groups})", flush=True)
