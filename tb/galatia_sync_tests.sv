@@ -236,6 +236,10 @@
     progress("registers: stopped smp_clk");
     stopped_clock_cases();
 
+    // Late core writes after a time-out
+    progress("registers: late core writes with core_clk stopped");
+    late_core_writes();
+
     // Reg reset during a far access with the far clock stopped
     progress("registers: reg reset with a far clock stopped");
     reset_with_far_clock_stopped();
@@ -384,6 +388,10 @@
         if (got[2] == 1'b0) break;
       end
       if (got[2] !== 1'b0) fail("smp bridge stayed busy after smp_clk restarted");
+
+      // The late write reaches SMP_SCRATCH with its own data, and a late read writes nothing
+      reg_expect(SMP_SCRATCH, variant % 2 == 1 ? 32'hbad00000 | variant : scratch,
+                 $sformatf("SMP_SCRATCH after the late answer of case %0d", variant));
       reg_write(SMP_SCRATCH, scratch);
       reg_expect(SMP_SCRATCH, scratch, "SMP_SCRATCH after restart");
       fft_deadline_off = 1'b0;
@@ -391,6 +399,70 @@
       wait_ns(2000.0);
     end
     reg_write(ERROR, 32'h7);
+  endtask
+
+  // Timed-out core writes that the core domain finishes once its clock runs again
+  // The bridge keeps the write's number and data over the accesses that follow, so
+  // with no core reset the late write must reach CORE_SCRATCH with its own data.
+  task automatic late_core_writes();
+    logic [31:0] value;
+    logic [31:0] got;
+    logic [31:0] error_bits;
+    int cycles;
+    int late;
+
+    // Drain the FIFO before core_clk stops
+    fe_run = 1'b0;
+    fft_deadline_off = 1'b1;
+    wait_ns(1000.0);
+
+    late = 0;
+    for (int stop = 0; stop < 14; stop++) begin
+      value = 32'h1a7e0000 | stop;
+      await_bridge_idle(CORE);
+      reg_write(CORE_SCRATCH, 32'h0);
+      reg_write(ERROR, 32'h7);
+
+      // Write CORE_SCRATCH and stop core_clk some core edges after the port samples it
+      fork
+        reg_access(1'b1, CORE_SCRATCH, value, got, cycles);
+        begin
+          @(posedge reg_req);
+          @(posedge reg_clk);
+          for (int n = 0; n < stop; n++) @(posedge core_clk);
+          core_run = 1'b0;
+        end
+      join
+
+      // Put other register numbers and data on the port while the write is held
+      if (cycles >= 62) begin
+        late++;
+        reg_expect_masked(ERROR, 32'h2, 32'h2, $sformatf("ERROR.timeout, core_clk stopped %0d edges into the write", stop));
+        reg_expect_refused(1'b1, CORE_ERROR, 32'h4, "core write while the late write is held");
+        reg_expect_refused(1'b1, CORE_SCRATCH, 32'h4, "core write while the late write is held");
+        reg_expect_refused(1'b0, CORE_STATUS, 32'h4, "core read while the late write is held");
+        reg_write(SCRATCH, ~value);
+      end
+
+      // Restart core_clk and find where the write went
+      @(negedge reg_clk);
+      core_run = 1'b1;
+      await_bridge_idle(CORE);
+      reg_read(CORE_SCRATCH, got);
+      reg_read(ERROR, error_bits);
+      if (got !== value)
+        fail($sformatf("CORE_SCRATCH read 0x%08h after a write of 0x%08h %s with core_clk stopped %0d edges into it",
+                       got, value, cycles >= 62 ? "timed out" : "completed", stop));
+      progress($sformatf("core_clk stopped %0d edges into a CORE_SCRATCH write: acknowledged after %0d cycles, then CORE_SCRATCH 0x%08h, ERROR 0x%0h",
+                         stop, cycles, got, error_bits));
+    end
+    if (late < 4 || late == 14) fail($sformatf("%0d of 14 core writes timed out", late));
+
+    // Resume the samples
+    reg_write(ERROR, 32'h7);
+    fft_deadline_off = 1'b0;
+    start_noise();
+    wait_ns(2000.0);
   endtask
 
   // Wait until a far bridge has returned to idle
@@ -2502,6 +2574,7 @@
   localparam int ABORT_FOLLOWED = 0;
   localparam int ABORT_ALONE = 1;
   localparam int WHOLE_SYMBOL = 2;
+  localparam int WHOLE_THEN_CUT = 3;
 
   typedef struct {
     int kind;
@@ -2569,6 +2642,38 @@
                              half, parity(window_symbol[window]), taps), errors);
   endtask
 
+  // Send a whole window, the next one from bin 0 in the cycle after its last bin up to a missing bin, then a third
+  // The cut symbol stops while the whole symbol's last own points still wait on the queue, so the first grid
+  // point of its upper half must wait for them rather than shift past them.
+  task automatic whole_then_cut(input int window, input int gap, input int idle);
+    int errors;
+    await_window_complete(window + 2, 1600.0);
+    reg_write(CORE_ERROR, 32'h7);
+    errors = begin_case();
+
+    // Keep the estimate of the cut symbol's first grid point for the progress line
+    watch_window = window + 1;
+    watch_bin = 4;
+    watch_seen = 1'b0;
+    schedule_window(window, core_cycle + 4, -1);
+    schedule_window(window + 1, core_cycle + 4, gap);
+    symbol_queue[$].cut = 1'b1;
+    symbol_queue[$].idle_after = idle;
+    schedule_window(window + 2, core_cycle + 4, -1);
+    await_window_bins(window + 2, 200.0);
+    reg_expect_masked(CORE_ERROR, 32'h1, 32'h1, $sformatf("CORE_ERROR.bin_gap after window %0d was cut", window + 1));
+    progress($sformatf("whole symbol before the cut one: %s", window_result(window)));
+    if (!watch_seen)
+      fail($sformatf("window %0d: the estimate of bin 4 was not compared", window + 1));
+    else
+      progress($sformatf("bin 0 in the next cycle, bin %0d missing, bin 4 (m = 1541) the first grid point: expected %0d %0d, got %0d %0d; %s",
+                         gap, watch_want_i, watch_want_q, watch_got_i, watch_got_q, window_result(window + 1)));
+    progress($sformatf("bin 0 %0d cycles after the missing bin: %s", idle, window_result(window + 2)));
+    watch_window = -1;
+    repair_verdict($sformatf("estimates of an %s symbol that starts in the cycle after a whole one and stops at a missing bin %0d, and of the symbol after it",
+                             parity(window_symbol[window + 1]), gap), errors);
+  endtask
+
   // Send a whole window with its partner
   task automatic whole_with_partner(input int window);
     int errors;
@@ -2591,7 +2696,8 @@
 
   // Estimates of aborted symbols and of the symbols that follow them
   // Windows with a partner are checked against the interpolation rule at the bench's TAPS. Each case takes
-  // the next window with a partner whose symbol has the parity that it needs.
+  // the next window with a partner whose symbol has the parity that it needs, except the case that sends a
+  // whole symbol first, which takes the window before a symbol of its parity.
   task automatic interpolation_after_aborts();
     interp_case_t cases[$];
     interp_case_t chosen;
@@ -2604,6 +2710,9 @@
     bit partner;
     int upper_last[2];
     int lower_last[2];
+
+    // An odd symbol that follows a whole one at once and stops after the first grid point of its upper half
+    cases.push_back(interp_case(WHOLE_THEN_CUT, 1'b1, 8, 0));
 
     // Abort points across the upper half and one in the lower half, with bin 0 after each idle count
     cases.push_back(interp_case(ABORT_FOLLOWED, 1'b1, 900, 0));
@@ -2647,8 +2756,13 @@
       symbol = window_symbol[window];
       partner = stored_valid && !window_first[window] && symbol != 0 && stored_symbol == symbol - 1;
       pick = -1;
-      foreach (cases[n])
-        if (pick < 0 && partner && cases[n].odd == symbol % 2 && (cases[n].kind != ABORT_FOLLOWED || symbol < 52)) pick = n;
+      foreach (cases[n]) begin
+        if (pick < 0 && cases[n].kind == WHOLE_THEN_CUT) begin
+          if (cases[n].odd != symbol % 2 && symbol < 51) pick = n;
+        end else if (pick < 0 && partner && cases[n].odd == symbol % 2 && (cases[n].kind != ABORT_FOLLOWED || symbol < 52)) begin
+          pick = n;
+        end
+      end
       if (pick < 0) begin
         send_between(window);
         window++;
@@ -2663,6 +2777,10 @@
           ABORT_ALONE: begin
             cut_alone(window, chosen.gap);
             window++;
+          end
+          WHOLE_THEN_CUT: begin
+            whole_then_cut(window, chosen.gap, chosen.idle);
+            window += 3;
           end
           default: begin
             whole_with_partner(window);
