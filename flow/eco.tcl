@@ -79,6 +79,35 @@ source $::env(FLOW_DIR)/eco_clock.tcl
 balance_leaves u_occ_core/u_mux/u_cell 0.40
 balance_leaves u_occ_smp/u_mux/u_cell 0.70
 
+# Slow the bin port buffers for hold in shift mode at ff
+# In shift mode the bins' hold counts from scan_clk's mean. With the smp feeds
+# laid beside the ring SRAMs that mean came 0.046 ns earlier at ff, and 33 bins
+# had -0.013 ns of shift hold at sign-off with the placement's clkdlybuf4s25_1.
+# clkdlybuf4s50_1 has its footprint and takes 0.155 ns more at ff and 0.33 ns
+# more at ss, where the bins kept +0.96 ns of setup. Its pins are drawn apart,
+# and both nets of each buffer are routed again, as every net whose pins changed.
+set bin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
+set bins 0
+set slowed 0
+foreach bterm [$block getBTerms] {
+  if {![string match bin_* [$bterm getName]]} {
+    continue
+  }
+  incr bins
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkdlybuf4s25_1"} {
+      continue
+    }
+    $inst swapMaster $bin_master
+    incr slowed
+  }
+}
+if {$slowed != $bins} {
+  error "eco: $slowed of $bins bin port buffers found as clkdlybuf4s25_1"
+}
+puts "eco: $slowed bin port buffers now clkdlybuf4s50_1"
+
 # Repair setup on the extracted wires, by sizing and pin swaps alone
 # A resized cell keeps its nets' extracted wires, whereas a new buffer's net
 # would have no wire until routed and look faster than it is. The 0.10 ns
