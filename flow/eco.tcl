@@ -86,6 +86,7 @@ balance_leaves u_occ_smp/u_mux/u_cell 0.70
 # clkdlybuf4s50_1 has its footprint and takes 0.155 ns more at ff and 0.33 ns
 # more at ss, where the bins kept +0.96 ns of setup. Its pins are drawn apart,
 # and both nets of each buffer are routed again, as every net whose pins changed.
+# The buffers stay dont_touch, which is lifted for the swap alone.
 set bin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
 set bins 0
 set slowed 0
@@ -99,7 +100,9 @@ foreach bterm [$block getBTerms] {
     if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkdlybuf4s25_1"} {
       continue
     }
+    $inst setDoNotTouch 0
     $inst swapMaster $bin_master
+    $inst setDoNotTouch 1
     incr slowed
   }
 }
