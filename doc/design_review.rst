@@ -327,3 +327,57 @@ here are those of the grade's configuration, ``galatia_sync_90``.
        was at 12.121 ns.
      - sign-off ``clocks`` and ``sdc`` of ``galatia_sync_90`` against the locked
        limits
+   * - DR-29
+     - A core reset while a loop update waits in the smp domain for its marker leaves
+       the update pending, and the marker applies it.
+     - serious
+     - The derotator clears its pending updates while the core's synchronized "in
+       reset" flag is set.
+     - bench ``repairs`` (loop update pending at a core reset)
+   * - DR-30
+     - A symbol that starts while an aborted upper half is still in the interpolator
+       shares its grid: the new burst shifts the grid under the aborted symbol's last
+       reads, and the aborted symbol's remaining writes shift the new grid. A missing
+       bin within the first (TAPS/2) x 4 - 1 bins of a half leaves its first grid point
+       reading a stale entry.
+     - serious
+     - The two grids are banks that each half takes in turn, held until the previous
+       half's last read, each scheduled write takes its source from its position, and
+       a burst whose symbol stopped shifts past the own points that will not come.
+     - bench ``repairs`` (aborts at bins 1 to 1538 with bin 0 after 0 to 11 idle cycles,
+       a missing bin across the first grid points of both halves) at TAPS 2, and
+       ``scripts/taps_bench.py`` at TAPS 4 and 6
+   * - DR-31
+     - A reg reset clears the declaration toggle's synchronizer and its copies, which
+       take the toggle's level after the release and set ``IRQ_STATUS.acquired``
+       without a declaration.
+     - minor
+     - The synchronizer and its copies stay out of the reg reset, as the flag and
+       error synchronizers are.
+     - bench ``repairs`` (reg resets of 20 to 220 ns after one and two declarations)
+   * - DR-32
+     - An smp reset clears ``fft_valid`` and ``fft_start`` asynchronously while core_clk
+       runs, inside the setup window of the FFT's input register and of the window
+       tracking.
+     - serious
+     - No asynchronous clear from the smp reset into the core domain. The read half
+       stops at the synchronized smp flag, and up to three queued words can leave
+       meanwhile (interface, section Clocks and resets).
+     - bench ``repairs`` (smp resets at random phases of core_clk, each change of the two
+       ports checked against the last rising edge in the event-driven simulation)
+   * - DR-33
+     - The constraints take the neighbor 3.5 ns late for the bins' setup at every corner
+       but count the outputs' hold from this block's mean, so no check covers an
+       output held too briefly for a neighbor register clocked that late.
+     - serious
+     - One neighbor clock at each corner, 3.5, 1.91 and 1.27 ns at ss, tt and ff, for
+       the setup and hold of the bins, estimates and time samples alike (plan, section
+       East-edge budget).
+     - sign-off ``slack`` of ``galatia_sync_90``, items ``output_hold`` at ss, tt and ff
+   * - DR-34
+     - The hand-off constraints are written with every corner loaded and carry the slow
+       corner's lag at tt and ff too.
+     - minor
+     - A file for each mode and corner, written in a session of that corner alone.
+     - ``make views``: each file read back on the hand-off netlist and parasitics
+       within 0.01 ns of sign-off's worst setup and hold (``scripts/check_readback.py``)

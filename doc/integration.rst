@@ -504,42 +504,56 @@ The FFT/equalizer clock
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification gives bins in and channel estimates out an input and output delay
-of 7.9 ns each, against a neighbour clock with 3.5 ns latency (Galatia-SYNC
-requirements, section Targets). The port constraints (``constraints/ports.sdc``) count
-those delays from the block's mean core_clk arrival at each corner. A bin therefore
-leaves the neighbour's register later than that reference by 3.5 ns less the mean
-arrival, and the bins' setup delay carries that lag on top of the 7.9 ns. The lag is
-taken at each corner from the block's own mean, so at tt and ff, where the block's
-tree is faster, the constraints assume a neighbour that is still 3.5 ns late, which
-is pessimistic (Galatia-SYNC plan, section Budgets). The estimate outputs stay counted
-from the mean, which is pessimistic for hold by the same amount, because the neighbour
-samples them later than that reference.
+of 7.9 ns each, and the time samples an output delay of 5.5 ns, against a neighbor
+clock with 3.5 ns latency (Galatia-SYNC requirements, section Targets). The port
+constraints (``constraints/ports.sdc``) take one model of that clock at each corner
+and use it for setup and hold alike. The neighbor's registers are clocked 3.5 ns
+after the clock source at ss. Its tree is taken as built of the same cells as this
+block's, so at tt and ff its latency falls in the ratio of this block's own tree
+means (1 : 0.545 : 0.361), rounded up to 1.91 ns and 1.27 ns.
 
-.. list-table:: Bin lag taken by the constraints (mean arrivals of the sign-off of the
-   eighth pass, flow 4b744aa)
+The delays count from the block's mean core_clk arrival at each corner, and each
+adds the neighbor's lag behind that mean wherever the lag makes the check harder:
+
+* the bins' setup delay is 7.9 ns plus the lag, since the neighbor launches them late;
+* the estimates' and time samples' hold delay is minus the lag, since the neighbor
+  takes them late, so each output must hold its value for the lag after the mean;
+* the bins' hold delay stays 0 and the outputs' setup delays stay 7.9 and 5.5 ns,
+  because a later neighbor would only loosen them.
+
+A lag below zero counts as zero. The flow, which loads the slow and the fast corner
+in one session, takes the slow corner's lag for setup and the fast corner's for hold.
+Sign-off and the hand-off constraints take each corner's own lag.
+
+.. list-table:: Neighbor latency and lag (release 2.0, run f1, mean arrivals of its
+   sign-off)
    :header-rows: 1
 
    * - Corner
+     - Neighbor latency (ns)
      - Block mean core_clk arrival (ns)
-     - Lag added to the bins' setup delay (ns)
+     - Lag (ns)
    * - ss
-     - 3.071
-     - 0.429
+     - 3.5
+     - 3.187
+     - 0.313
    * - tt
-     - 1.672
-     - 1.828
+     - 1.91
+     - 1.735
+     - 0.175
    * - ff
-     - 1.109
-     - 2.391
+     - 1.27
+     - 1.151
+     - 0.119
 
-If your chip's tree clocks the FFT/equalizer earlier than 3.5 ns, the bins gain that
-difference. Keep the neighbour's latency at 3.5 ns or less at every corner, and keep
-the block's mean arrival at or below it, since the constraints add no lag where the
-mean exceeds 3.5 ns.
+Your chip meets these budgets if the FFT/equalizer's registers are clocked at the
+latencies in the table, within the port slack of the sign-off tables at each corner
+(section Release 2.0). A later neighbor takes that much from the outputs' hold slack,
+and an earlier one takes it from the bins' hold and the outputs' setup slack.
 
-The ``fft_*`` outputs, the ``fe_*`` inputs and the register port count from the mean
-arrival of their clocks in the same way, so the same balance applies to the FFT's
-sample input, the front end and the host bus.
+The ``fe_*`` inputs and the register port count from the mean arrival of their clocks
+and add no lag, so the front end and the host bus are to be balanced to the block's
+mean.
 
 Resets
 ------
@@ -861,10 +875,11 @@ does not cover.
    * - Item
      - Figure
      - What it means for you
-   * - neighbour latency
-     - the bins' setup delay carries the 3.5 ns less the block's mean arrival at each
-       corner
-     - keep the neighbour's latency at 3.5 ns or less
+   * - neighbor latency
+     - the east-edge ports are timed against the FFT/equalizer clocked at 3.5, 1.91 and
+       1.27 ns at ss, tt and ff (section The FFT/equalizer clock)
+     - keep the neighbor's latency at each corner within the port slack of that
+       section's model
    * - hand-off views
      - the LEF abstract and the timing models have not been read at a chip top, and the
        abstract carries no antenna values
@@ -998,16 +1013,14 @@ synchronizer are bounded to 38.2 ns, inside the OCC's window of 16 + 2 x 11.111 
 66 ns). The error interrupt of the core domain now reaches ``STATUS`` within 85.2 ns
 and ``reg_irq`` within 122.2 ns (Galatia-SYNC interface, section Error interrupts).
 
-The port budgets at the east edge keep their values and still count from the mean
-core_clk arrival at the port registers. The bins' window is narrow at ff: with the
-neighbor's 3.5 ns latency, setup and hold of a bin bit at ff share about 0.14 ns
-before margins, and in shift mode the derate on scan_clk's longer feed takes about
-0.05 ns more of it. The grade's tree puts the mean core_clk arrival at 1.179 ns at
-ff (3.262 at ss, 1.778 at tt), and each bin port buffer is a clkdlybuf4s25_1. A
-neighbor whose clock latency differs from 3.5 ns moves the bins' window by the
-difference.
+The port budgets at the east edge keep their values and count from the mean core_clk
+arrival at the port registers, with the neighbor's lag of section The FFT/equalizer
+clock. The grade's tree puts the mean at 3.187, 1.735 and 1.151 ns at ss, tt and ff.
+Each bin port buffer is a clkdlybuf4s50_1, which the closure change sets for the bins'
+hold in shift mode, and each estimate and time-sample output holds its value for the
+neighbor's lag.
 
-.. list-table:: East-edge slack as signed off (release 2.0, fourth attempt run a4, ns)
+.. list-table:: East-edge slack as signed off (release 2.0, run f1 at e99d6e6, ns)
    :header-rows: 1
 
    * - Path
@@ -1015,28 +1028,28 @@ difference.
      - tt
      - ff
    * - bins, setup (func and capture)
-     - +1.004
-     - +0.328
-     - +0.042
+     - +0.694
+     - +1.712
+     - +2.136
    * - bins, hold (func and capture)
-     - +0.374
-     - +0.158
-     - +0.078
+     - +0.659
+     - +0.346
+     - +0.205
    * - bins, hold (shift)
-     - +0.225
-     - +0.069
-     - +0.018
-   * - estimates, output setup (func)
-     - +1.506
-     - +2.234
-     - +2.494
-   * - estimates, output hold (func)
-     - at least +0.827
-     - +0.362
-     - +0.193
+     - +0.468
+     - +0.230
+     - +0.133
+   * - estimates and time samples, output setup (func)
+     - +1.484
+     - +2.228
+     - +2.486
+   * - estimates and time samples, output hold (func), against the neighbor
+     - +0.634
+     - +0.245
+     - +0.112
 
-At ss the worst output hold of any port, +0.827 ns, is a register port output, so
-the estimates have at least that. The LEF keeps
+The bin and output figures are those of the hand-off constraints read back on the
+hand-off views (``make views``), which agree with sign-off within 0.002 ns. The LEF keeps
 the outline, layers, supply pins and pin shapes of release 1.1; only the places of
 the 118 east pins change (table above).
 
@@ -1059,13 +1072,13 @@ nearest domain.
      - Cells
      - Area (um2)
    * - core_clk
-     - 28
-     - 308
-     - 2,312.2
+     - 27
+     - 297
+     - 2,229.6
    * - smp_clk
-     - 26
-     - 286
-     - 2,147.1
+     - 27
+     - 297
+     - 2,229.6
    * - reg_clk
      - 2
      - 22
@@ -1085,16 +1098,16 @@ tester must see needs a chain change, which is not a metal-only change. The spar
 report gives each group's cells, place and nearest domain, from which a change
 picks the group beside the logic it mends.
 
-The chains hold 5,864 scan flops: four core_clk chains of 807 or 808 flops, three
-smp_clk chains of 819 or 820 and one reg_clk chain of 176.
+The chains hold 5,878 scan flops (run f1): four core_clk chains of 814 or 815 flops,
+three smp_clk chains of 814 or 815 and one reg_clk chain of 176. 58 synchronizer,
+``reset_sync`` and OCC flops are left off the chains.
 
 Sign-off
 ~~~~~~~~
 
-Release 2.0 passes the sign-off command in every mode and corner
-(``SIGNOFF PASS galatia_sync_90: 28 passed``, run record Fourth attempt at the grade),
-but one own check misses: smp_clk's insertion delay at ss is 3.522 ns against the
-3.5 ns of the specification. The grade's clock figures at ss are 3.430 / 0.353 ns
-(core_clk insertion and skew) and 3.522 / 0.661 ns (smp_clk); at ff 1.237 / 0.122
-and 1.296 / 0.250 ns. The figures of the release 1.0 tables above stay as they are
-until the grade is closed.
+Release 2.0 is signed off in every mode and corner: ``make signoff`` of run f1 at
+e99d6e6 ended ``SIGNOFF PASS galatia_sync_90: 28 passed`` with every own check passing
+(run record Release 2.0 repairs). The grade's clock figures from the own clock report
+are 3.312 / 0.270 ns (core_clk insertion and skew) and 3.224 / 0.495 ns (smp_clk) at ss,
+1.815 / 0.178 and 1.810 / 0.304 ns at tt, and 1.216 / 0.144 and 1.209 / 0.207 ns at ff.
+The other tables of this guide that name an earlier run keep that run's figures.

@@ -214,9 +214,10 @@ and a feed of its own from there to each tap, with a repeater every 900 um. A un
 gate sits beside the trunk's last buffer and drives its own wire to the split point, so
 its registers have the same depth as the free ones. Taps are balanced by delay cells at
 the start of their feeds: core_clk's to its latest tap, smp_clk's to within 0.30 ns of
-it. Delay cells at the core mux then set the mean core_clk arrival, which the east-edge
-budget needs at 1.15 ns or later at ff (section East-edge budget), against the 3.5 ns cap
-at ss. Pad buffers on early leaves come only as a last step, and never on the leaves of
+it. Delay cells at the core mux then set the mean core_clk arrival at ff near the
+neighbor's 1.27 ns, which the outputs' hold asks for (section East-edge budget), against
+the 3.5 ns cap at ss. A feed whose vertical leg would lie deep over an SRAM runs beside
+it instead, since an SRAM leaves met4 clear only along its edges. Pad buffers on early leaves come only as a last step, and never on the leaves of
 the port flop groups, whose place the east-edge budget sets. scan_clk is buffered at its
 pin on the south edge with a feed to each mux, so that its mean stays within 0.47 ns of
 core_clk's, and a delay cell at the scan_clk pin of the earlier OCC mux brings the core and
@@ -381,12 +382,12 @@ Budgets
      - half a core_clk cycle (5.556 ns) less the SRAM's clock-to-data, at most one
        buffer
    * - ``bin_*`` input
-     - 11.111 - (7.9 + lag) - 0.334 = 2.877 ns - lag, with lag = max(0, 3.5 - mean
-       core_clk arrival), taken apart in section East-edge budget
+     - 11.111 - (7.9 + lag) - 0.334 = 2.877 ns - lag, with lag the neighbor's latency
+       less the mean core_clk arrival, taken apart in section East-edge budget
    * - ``est_*`` output
-     - 11.111 - 7.9 - 0.334 = 2.877 ns
+     - 11.111 - 7.9 - 0.334 = 2.877 ns; held for the lag after the mean
    * - ``fft_*`` output
-     - 11.111 - 5.5 - 0.334 = 5.277 ns
+     - 11.111 - 5.5 - 0.334 = 5.277 ns; held for the lag after the mean
    * - ``fe_*`` input
      - 25.0 - 11.2 - 0.75 = 13.05 ns
    * - register port and scan
@@ -409,19 +410,18 @@ in nanoseconds, and every east-edge path has 0.980 ns less than in release 1.0
 (11.757 ns of period less uncertainty against 10.777 ns).
 
 The port delays count from the mean clock arrival at the block's registers. The FFT on
-the east edge launches the bins on a clock with 3.5 ns of latency at its registers, so a
-bin leaves its flop later than the budget assumes by the lag in the table. The SDC adds
-the lag to the bins' ``-max`` input delay, which may exceed the specification's 7.9 ns.
-The ``est_*`` and ``fft_*`` outputs stay counted from the mean, which is pessimistic by
-the same lag, since the FFT captures them late too. core_clk insertion is capped at
-3.5 ns, so the lag is never negative by design.
+the east edge clocks its registers at 3.5 ns at ss, 1.91 ns at tt and 1.27 ns at ff
+(section East-edge budget, The neighbor clock), so a bin leaves its flop, and an
+output is taken, later than the mean by the lag. The SDC adds the lag to the bins'
+``-max`` input delay, which may exceed the specification's 7.9 ns, and takes it as a
+negative ``-min`` output delay of the ``est_*`` and ``fft_*`` outputs. A negative lag
+counts as zero.
 
 The lag is measured in each timing session from the mean arrival at that session's
-corner, at the slow corner where the flow loads two. At tt and ff it therefore takes
-the 3.5 ns latency against a shorter mean. In release 1.0 this cost margin only at
-corners that had plenty. At 11.111 ns it makes the fast corner, not the slow one, decide
-the bin path (section East-edge budget). Before the tree the clocks are ideal, the FFT's
-tree is taken to match this block's, and no lag is added.
+corner, which it names by its cell library. The flow loads the slow and the fast
+corner in one session and takes the slow lag for setup and the fast one for hold.
+Before the tree the clocks are ideal, the FFT's tree is taken to match this block's,
+and no lag is added.
 
 The SRAMs have a typical Liberty view only, so every SRAM timing figure is an estimate
 with a 10% derate.
@@ -539,13 +539,14 @@ credit (negative) when the flop is later.
      - 7.900
      - 7.900
      - 7.900
-   * - lag, 3.5 less the mean core_clk arrival
+   * - lag, the neighbor's latency less the mean core_clk arrival (1.0: 3.5 ns at
+       every corner)
      - 0.429 (mean 3.071)
      - 1.828 (mean 1.672)
      - 2.391 (mean 1.109)
-     - 0.32 (mean 3.18)
-     - 1.77 (mean 1.73)
-     - 2.35 (mean 1.15)
+     - 0.28 (3.5, mean 3.22)
+     - 0.15 (1.91, mean 1.76)
+     - 0.10 (1.27, mean 1.17)
    * - reference register at the mean, late derate
      - 0.156
      - 0.084
@@ -606,9 +607,9 @@ credit (negative) when the flop is later.
      - +0.312
      - +0.497
      - +0.478
-     - at least +0.99
-     - at least +0.32
-     - at least +0.03
+     - at least +1.04
+     - at least +1.94
+     - at least +2.28
    * - the same path at 11.111 ns
      - -0.668
      - -0.483
@@ -646,125 +647,79 @@ mean (no credit), release 1.0's flop setup on the slower (falling) edge, and a p
 D delay of 0.18 ns at ff, scaled to the other corners by release 1.0's ratios of
 mean arrivals (2.77 at ss, 1.51 at tt), which its pin-side buffers also follow.
 
-The fast-corner window
-~~~~~~~~~~~~~~~~~~~~~~
+The neighbor clock
+~~~~~~~~~~~~~~~~~~
 
-The minimum input delay of the bins is 0 ns, so the setup and hold slack of one bin bit
-at ff add up to at most 11.111 - 7.9 - 0.334 - lag - 0.05. With release 1.0's lag of
-2.391 ns that is 0.436 ns, less the flop's setup and hold. The port delays count from
-a reference register at the mean, and the 5% derates act on its whole clock path and
-on the capture flop's, with no common-path credit, so the window shrinks further. A
-later port-flop clock or a delay cell moves slack between setup and hold and adds derate
-spread, but does not widen the window.
+The port constraints take one model of the FFT/equalizer's clock at each corner and
+use it for the setup and the hold of the bins, the estimates and the time samples
+alike. Its registers are clocked 3.5 ns after the source at ss, as the requirements
+give, and its tree is taken as built of the same cells as this block's, so at tt and
+ff its latency falls in the ratio of this block's own tree means, 1 : 0.545 : 0.361
+(sign-off of the grade's fourth attempt, means 3.262, 1.778 and 1.179 ns), rounded up
+to 1.91 and 1.27 ns. The delays count from the block's mean core_clk arrival, and the
+neighbor's lag behind that mean is added where it makes a check harder: to the bins'
+setup delay and, as a negative hold delay, to the estimates and time samples. The
+bins' hold delay stays 0 and the outputs' setup delays stay 7.9 and 5.5 ns, as the
+specification's limits hold them.
 
-Hold is tighter in shift mode than in func mode. Shift mode counts the bins from
-scan_clk's mean, which lies 0.469 ns after core_clk's at ff (1.578 against 1.109 ns in
-release 1.0), and the bin flops' scan_clk arrival lies 0.008 ns further after that mean
-than their core_clk arrival after core_clk's. The derates on that longer tree cost
-0.1 x 0.469 + 1.05 x 0.008 = 0.056 ns, and release 1.0 shows exactly this: the shift
-hold of every bin bit at ff is 0.056 ns below its func hold. The shares of the window
-are therefore ff setup and ff shift hold.
-
-.. list-table:: Window of a bin bit at ff, 11.111 ns (ns)
+.. list-table:: Neighbor latency and lag behind the block's mean (ns)
    :header-rows: 1
 
-   * - Term
-     - Release 1.0 tree
-     - 2.0 budget
-   * - 11.111 - 7.9 - 0.334 - lag - 0.05
-     - 0.436 (lag 2.391)
-     - 0.477 (lag 2.35)
-   * - flop setup (falling data) and hold (rising data), sdfrtp_2
-     - 0.195 - 0.071 = 0.124
-     - 0.124
-   * - derate, 10% of the reference's and of the capture flop's arrival
-     - 0.111 + 0.114 = 0.225
-     - 0.115 + 0.115 = 0.230
-   * - data path, late falling delay less early rising delay
-     - -0.023
-     - -0.016
-   * - window, setup plus func hold
-     - 0.110
-     - 0.139
-   * - shift hold offset
-     - 0.056
-     - at most 0.056
-   * - left for ff setup and ff shift hold
-     - 0.054
-     - 0.083
-   * - spread between bits
-     - 0.036
-     - at most 0.03
-   * - left for the worst bits' margins
-     - 0.018
-     - 0.053: setup at least +0.03, shift hold at least +0.02
+   * - Corner
+     - Neighbor latency
+     - Grade's mean core_clk arrival, budget
+     - Lag
+   * - ss
+     - 3.5
+     - about 3.22
+     - about 0.28
+   * - tt
+     - 1.91
+     - about 1.76
+     - about 0.15
+   * - ff
+     - 1.27
+     - about 1.17
+     - about 0.10
 
-The release 1.0 column is that of its seven bin bits without a delay cell, whose setup
-and func hold at ff add up to 1.087 to 1.095 ns at 12.121 ns, or 0.107 to 0.115 ns at
-11.111 ns, and whose setup slack at ff spans 0.036 ns. With release 1.0's tree the
-grade's bins would close at ff with about 0.01 ns on each side, which leaves nothing for
-the difference between a trial layout and the final one.
-
-The window grows with the mean core_clk arrival at ff. Each 0.1 ns later takes 0.1 ns
-off the lag and adds 0.01 ns of derate on the reference and 0.01 ns on the capture
-flop, 0.08 ns in all. A shorter tree shrinks it by the same rate. If scan_clk's mean
-moves with core_clk's, the shift hold offset stays. If only the core domain's scan_clk
-arrival moves, about half of scan_clk's sinks move, and the offset grows by
-0.1 x (0.05 - 0.1) + 1.05 x 0.05 = 0.0475 ns per 0.1 ns, leaving 0.0325 ns of it.
+Release 1.0's constraints kept the neighbor 3.5 ns late at every corner, which the
+1.0 columns of the bin table show. With the grade's model the bins' window at ff,
+11.111 - 7.9 - 0.334 - 0.10 - 0.05 = 2.73 ns less the flop's setup and hold and the
+derates, no longer limits the tree. What the east edge now asks of the tree is the outputs' hold: an estimate or
+time sample launched at the mean must stay at the pin until the neighbor's registers
+take it, the lag later.
 
 Clock requirements
 ~~~~~~~~~~~~~~~~~~
-
-These requirements follow from the window above, with the margins of its last row.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.0 (ff unless named)
      - Grade requirement
-   * - mean core_clk arrival at ff, as sign-off measures it
-     - 1.109 ns
-     - at least 1.15 ns, which leaves 0.083 ns for the shares (window table)
-   * - mean core_clk arrival at ss
-     - 3.071 ns; the own clock report gives a mean of 3.076 ns and the latest sink
-       0.268 ns after it, at 3.344 ns
-     - about 3.18 ns (1.15 x 2.77), with the latest sink at most 3.5 ns, so at most
-       0.32 ns after the mean
-   * - scan_clk's mean less core_clk's mean, shift mode
-     - 0.469 ns
-     - at most 0.47 ns; a later core tree is matched by scan_clk's paths to the smp and
-       reg domains
-   * - bin flops' scan_clk arrival after scan_clk's mean, less their core_clk arrival
-       after core_clk's mean
-     - 0.008 ns
-     - at most 0.01 ns
+   * - latest core_clk sink at ss
+     - at most 3.5 ns, which bounds the mean at ss from above
+   * - mean core_clk arrival at ff
+     - near the neighbor's 1.27 ns, so that the outputs' hold of about 0.1 ns is met by
+       their flop and buffer without delay cells, which would cost about three times
+       their delay in setup at ss
+   * - bins' hold at ff, shift mode
+     - at least +0.02 ns: the bins' hold counts from the mean, which the lag never
+       loosens, and shift mode adds the derate on scan_clk's feed, about 0.05 ns; each
+       bin port buffer is a clkdlybuf4s25_1 for it
    * - bin flops' core_clk arrival against the mean
-     - -0.019 to +0.048 ns
      - the group's mean within 0.02 ns of the core mean; the split between setup and
        hold is made by the data path, not by the clock
-   * - bin pin to D, ff
-     - 0.27 ns falling and 0.32 ns rising on ``bin_index[0]``, 0.83 ns on
-       ``bin_index[9]`` with its delay cell
-     - 0.18 ns late, falling data, with no delay cell; every bit within the spread
-       above
-
-The ss and tt columns of the bin table follow from these at release 1.0's ratios of
-mean arrivals. A mean below 3.5 ns at every corner keeps the lag positive, as the
-constraints assume. The ss mean is bounded from above by the 3.5 ns insertion cap and
-the ff mean from below by the window, so the grade's core tree must keep its latest sink
-at ss within 0.32 ns of its mean, and any change that shortens the tree must be made up
-at its root.
 
 Estimates
 ~~~~~~~~~
 
 The estimate outputs count from the mean at both ends: the reference register sets the
 required time and the launch flop sits on the same tree. The mean therefore cancels in
-their budget, and only the launch flop's arrival against the reference counts. A later
-mean leaves their slack in the constraints as it is. It uses up only margin that the
-constraints never credit, since the neighbor captures the estimates at its own 3.5 ns
-latency, later than the mean. The worst estimate bit of release 1.0 is
+their budget, and only the launch flop's arrival against the reference counts. Their
+hold counts from the neighbor's registers, the lag after the mean (section The
+neighbor clock), so a later mean leaves their setup as it is and takes the lag off
+their hold. The worst estimate bit of release 1.0 is
 ``est_index[11]`` at every corner. Delay cells sit on 12 of the 45 estimate paths.
 
 .. list-table:: Estimate output path, setup (ns)

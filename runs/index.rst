@@ -448,3 +448,30 @@ ss, hold at any corner). DRC is the router's marker count.
      - 0
      - 517,347 (sign-off's figure)
      - grade-fourth-attempt
+   * - Repairs pilot p1 (e2ddfd0): old RTL, neighbor clock per corner, smp repeaters every 600 um
+     - GDS (eco variant), sign-off; own clock report failed
+     - +0.493 (estimates at ss)
+     - 0.000
+     - +0.062 (shift, ff)
+     - 0
+     - 0
+     - 513,628 (spare report)
+     - grade-repairs
+   * - Repairs run f1 (6535362): four RTL faults mended, feeds beside the SRAMs
+     - GDS (eco variant), sign-off: SIGNOFF FAIL, shift hold
+     - +0.782 at ss
+     - 0.000
+     - -0.013 (shift, ff, bins)
+     - 0
+     - 0
+     - 522,876 (sign-off's figure)
+     - grade-repairs
+   * - Repairs run f1 at e99d6e6: bin port buffers clkdlybuf4s50_1 in the closure change
+     - GDS (eco variant), sign-off: SIGNOFF PASS, release PASS
+     - +0.696 (bins at ss)
+     - 0.000
+     - +0.094 (capture, ff)
+     - 0
+     - 0
+     - 522,876 (sign-off's figure)
+     - grade-repairs

@@ -31,16 +31,16 @@ galatia_sync-error_irq,timed_endpoints,47266
 galatia_sync-error_irq,wire_length_um,1.94465e+06
 galatia_sync_90,bench_estimate_latency_cycles,29
 galatia_sync_90,bench_symbol_cycles,4124
-galatia_sync_90,cell_area_um2,517347
+galatia_sync_90,cell_area_um2,522876
 galatia_sync_90,core_area_um2,4.56228e+06
 galatia_sync_90,die_area_um2,4.65177e+06
-galatia_sync_90,excepted_endpoints,33084
+galatia_sync_90,excepted_endpoints,33226
 galatia_sync_90,exceptions,23
-galatia_sync_90,hold_slack_ns,0.017515
+galatia_sync_90,hold_slack_ns,0.093743
 galatia_sync_90,max_delays_ns,114.311
 galatia_sync_90,period_ns,11.111
-galatia_sync_90,power_mw,120.25
-galatia_sync_90,setup_slack_ns,0.042258
-galatia_sync_90,synth_cells,55325
-galatia_sync_90,timed_endpoints,49209
-galatia_sync_90,wire_length_um,1.9481e+06
+galatia_sync_90,power_mw,120.123
+galatia_sync_90,setup_slack_ns,0.69562
+galatia_sync_90,synth_cells,56482
+galatia_sync_90,timed_endpoints,49371
+galatia_sync_90,wire_length_um,1.97094e+06
